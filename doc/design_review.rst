@@ -1,0 +1,156 @@
+=========================================
+shrike-mdet design review of the plan
+=========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. Each row below gives the failing case, its
+severity, the fix that the specification now carries, and the bench run,
+assertion or flow run that exercises it. Bench runs are those of
+``tb/shrike_mdet_tb.sv`` with the vectors of ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Symbols of 66 RBs back to back put three RBs on partition 0 within 72
+       cycles for two lanes that each need 96; at one lane RB 4 reaches a lane
+       that started RB 0 48 cycles earlier.
+     - high
+     - Free-running 96-cycle admission frame. An RB starts only in a slot of
+       its own partition, and the slot selects the lane.
+     - runs workload, odd_symbols; model rule checks in
+       ``model/test_model.py``
+   * - DR-2
+     - An idle gap of 31 cycles between symbols starts a lane's next RB 127
+       cycles after the previous one, and the static schedule meets itself on
+       the single-port buffers and the QR unit.
+     - high
+     - Lane starts are always a whole multiple of 96 cycles apart, and every
+       unit is placed modulo 96.
+     - runs gaps, small_symbols; lane schedule assertions
+   * - DR-3
+     - With four RBs per symbol the next RB's index is known only at its first
+       beat, so a lane reads a matrix that another lane still holds.
+     - medium
+     - ``rxv_last`` marks the last subcarrier of a symbol, so the next index is
+       known a cycle ahead.
+     - runs workload, odd_symbols
+   * - DR-4
+     - Both buffer copies are written in the slot while the rotation needs a
+       vector every 4 cycles, and the LMS cannot be fed every 2 cycles.
+     - medium
+     - Buffer reads are placed outside the slot with a prefetch register, and
+       the LMS trails the first detection.
+     - lane bench ``tests/unit/lane``; run workload
+   * - DR-5
+     - ``rxv_ready`` stays high for edges after ``rst_n`` falls, and a lost
+       estimate beat followed by the other beats wrote a half-stale matrix.
+     - high
+     - Both ready outputs fall asynchronously with ``rst_n`` and rise after
+       every reset stage. The estimate stage keeps a six-bit beat mask.
+     - run rst_core (ready checked before the next edge); run est_race
+   * - DR-6
+     - A write-back and another lane's read meet on the single-port channel
+       macros after a legal idle gap.
+     - medium
+     - Reads at fixed frame phases; write-backs and estimate writes at fixed
+       offsets or from holding registers in free cycles.
+     - partition bench ``tests/unit/part``; run workload
+   * - DR-7
+     - A symbol start on an odd sequence number puts two RBs in one
+       delay-buffer word; a valid gap shifts subcarriers into the next RB.
+     - medium
+     - Every RB takes 12 sequence numbers. Gaps are absorbed by the ingress
+       storage (see I-1).
+     - runs protocol, gaps
+   * - DR-8
+     - A ring reset after an odd number of updates looks like an update to the
+       core; a new LMS step lands in the middle of an RB.
+     - medium
+     - The core's copy of the toggle follows the ring's while either reset is
+       asserted; each lane latches the configuration at RB start.
+     - runs rst_ring, ring_update
+   * - DR-9
+     - The partition area of 11,000 um2 put the core at 66% instead of 63%.
+     - medium
+     - Bottom-up estimate of 13,500 um2, recomputed from the first synthesis.
+     - flow run of the partition (``runs/``)
+   * - DR-10
+     - About 560 east-west wires cross the middle of a 20 um spine, 84% of its
+       tracks.
+     - medium
+     - The spine is 30 um tall (about 1,090 tracks).
+     - flow run of the top (``runs/``)
+   * - DR-11
+     - The column, partition and channel widths add up to 637 um, not the
+       610 um die.
+     - medium
+     - The die is restated from its parts (about 667 x 330 um) and recomputed
+       from the first synthesis.
+     - floorplan check ``scripts/check_floorplan.py``
+
+2. Second review
+================
+
+A second reading of the plan gave the following cases. Each is entered with
+the rule that the specification now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I-1
+     - A one-cycle valid gap inside an RB, which a valid/ready source may
+       always make, padded the RB with zeros and shifted the rest of the
+       symbol. A vector first offered in cycle 3 of a slot was accepted
+       although the RB could only start in cycle 1.
+     - high
+     - Ingress storage of 24 vectors. An RB opens only within 24 cycles of its
+       slot and starts there once complete. An incomplete RB moves once to the
+       partition's next slot, so at least 48 idle cycles are absorbed per RB
+       at two lanes. Release stays at acceptance + L.
+     - run gaps
+   * - I-2
+     - An estimate accepted before an RB had no defined order against the
+       lane's matrix read, and one written after the start but before the
+       read was used while the write-back was cancelled.
+     - medium
+     - An RB starting at S uses the estimate whose last beat was accepted
+       before S. An estimate accepted at S or later is not used by it and
+       cancels its write-back. The partition forwards a complete estimate
+       that is not yet written.
+     - run est_race (last beat at S - 1 and at S)
+   * - I-3
+     - Write-back suppression ended at the next symbol while up to 15 RBs of
+       the faulty symbol were still in the lanes.
+     - medium
+     - Each RB carries its no-write-back mark from admission to write-back.
+     - run protocol
+   * - I-4
+     - Ring bits shifted in the first ring cycles after ``ring_rst_n`` rises
+       were lost while the ring registers were still in reset.
+     - medium
+     - The ring's shift register has no reset. Only the held configuration
+       and the request toggle are reset.
+     - run rst_ring (shift from the first ring cycle)
+   * - I-5
+     - Three sectors that each restart the RB count at 0 share one set of
+       matrices.
+     - medium
+     - RBs are numbered consecutively through the three sectors, with
+       ``rxv_last`` after the last sector only (specification section 4.7).
+     - specification rule; not testable at the ports

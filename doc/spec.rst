@@ -1,0 +1,391 @@
+==========================================
+shrike-mdet soft-output MIMO detector
+==========================================
+
+1. Design
+=========
+
+shrike-mdet detects the four airborne users of a base-station receiver with
+eight antennas in 16-QAM and gives 6-bit max-log soft bits for each of them.
+It is one block of the baseband SoC, and the SoC carries two of them, one per
+array face. The block is built in ASAP7 for a core clock of 1.41 GHz (709 ps)
+at the SS corner, 0.63 V and 100 C.
+
+The FFT delivers one received vector (one subcarrier) per transfer. The top
+counts the vectors into resource blocks (RB) of 12 subcarriers and hands
+RB *r* to partition *r* mod 4 in a slot of a fixed admission frame. Each
+partition holds the channel matrices of its RBs and ``LANES`` detector lanes.
+For every RB a lane reads the RB's matrix, computes its QR decomposition,
+detects the 12 subcarriers with a slicing K-best search (K = 4), updates the
+matrix by LMS from the hard decisions, decomposes the updated matrix, detects
+the subcarriers again and writes the updated matrix back. The soft bits of the
+second detection return to the top, where a delay buffer releases every
+subcarrier exactly L = 480 cycles after it was accepted.
+
+The block is built in two levels, listed in the following table.
+
+============  ================  ======  ============================
+level         module            copies  macros
+============  ================  ======  ============================
+partition     ``mdet_part``     4       6 x 256x128, 4 x 64x256
+top           ``shrike_mdet``   1       4 x 256x64
+============  ================  ======  ============================
+
+The sizing parameter ``LANES`` (1 or 2) sets the lanes per partition. At two
+lanes the block accepts one subcarrier per cycle, which covers three 400 MHz
+sectors. At one lane it accepts one subcarrier every second cycle.
+
+2. Signal model and number formats
+==================================
+
+The received vector of one subcarrier is
+
+.. math::
+
+   y = \tfrac{1}{8} H x + n
+
+with *y* and the channel matrix *H* (8 x 4) in 12-bit signed integers for the
+real and imaginary part, and *x* the users' symbols with real and imaginary
+parts in {-3, -1, +1, +3}. The factor 1/8 is the fixed scale between the
+matrix and the vector. Every intermediate quantity of the lane is an integer
+of the width in the following table. Right shifts are arithmetic (rounding to
+minus infinity) and saturation clamps to the signed range of the stated
+width.
+
+=====================  =======  =========================================
+quantity               bits     format
+=====================  =======  =========================================
+received vector *y*    12       integer, I and Q
+channel *H*            12       integer, I and Q
+working column *v*     16       *H* with 4 fractional bits
+*q* (columns of Q)     14       12 fractional bits
+*R*                    18       units of *v*, diagonal real
+rotated vector *ỹ*     22       128 Q\ :sup:`H` y, same units as *R x*
+metric difference      12       (z - R\ :sub:`kk` x) >> 6, saturated
+path metric            24       unsigned, saturating
+LMS accumulator        20       *H* with 8 fractional bits
+LLR                    6        signed, -31 to +31
+=====================  =======  =========================================
+
+The word layouts at the ports and inside the partition follow.
+
+=====================  ==========  ==================================================
+word                   bits        layout
+=====================  ==========  ==================================================
+received vector        192         antenna *a*: I in [24a+11:24a], Q in [24a+23:24a+12]
+channel matrix         768         entry *e* = 8u + a: I in [24e+11:24e], Q in [24e+23:24e+12]
+soft bits              96          LLR *n* = 4u + b in [6n+5:6n]
+=====================  ==========  ==================================================
+
+The four labels *b* of a user's symbol are the I sign, the I outer bit, the Q
+sign and the Q outer bit. A sign bit is 1 for a negative level and an outer
+bit is 1 for a level of magnitude 3, so the labels are Gray coded in each
+dimension.
+
+3. Lane arithmetic
+==================
+
+The bit-exact definition of every step is the reference model
+(``model/mdet_arith.py``). This section states the method and the rules that
+the model makes exact.
+
+3.1 QR decomposition
+--------------------
+
+The decomposition is modified Gram-Schmidt on the columns in user order 1 to
+4. For column *k* the squared norm of the working column is normalised by an
+even shift into [2\ :sup:`8`, 2\ :sup:`10`), and its upper bits index a table
+of 192 reciprocal square roots (entry *i* = round(2\ :sup:`16` / sqrt(4i + 2))).
+The column of Q is the working column times the table value, shifted back.
+R\ :sub:`kj` = q\ :sub:`k`\ :sup:`H` v\ :sub:`j` for *j* >= *k*, and the
+working columns *j* > *k* lose their projection on q\ :sub:`k`. The diagonal
+R\ :sub:`kk` is real and positive, its imaginary part is set to zero. A
+column of zero norm gives q\ :sub:`k` = 0 and a zero row of R.
+
+3.2 Rotation
+------------
+
+The rotated vector is ỹ = Q\ :sup:`H` y, scaled so that ỹ equals R x for a
+noiseless vector.
+
+3.3 Slicing K-best search
+-------------------------
+
+The search visits the layers from user 4 down to user 1. For each survivor the
+interference of the layers already decided is cancelled,
+
+.. math::
+
+   z = \tilde{y}_k - \sum_{j > k} R_{kj} x_j ,
+
+and *z* is sliced against the thresholds t R\ :sub:`kk`, t = -4 to 4, in each
+dimension. The thresholds are the integers of the slicing list detector,
+scaled by the diagonal instead of dividing *z* by it. The 10 x 10 regions
+select one of 100 decision lists of four symbols each. The lists minimise the
+mean-squared error of the list distances of the criterion in *Reduced-Complexity
+MIMO Detection via a Slicing Breadth-First Tree Search*, Section III-B, at an
+SNR of 0 dB. They are computed once by the model (Monte Carlo with 250,000
+samples and a fixed seed, folded into one quadrant, exhaustive search over the
+1,820 four-symbol subsets, the other quadrants by symmetry) and emitted as the
+generated package ``rtl/mdet_tables_pkg.sv``. Each list is ordered by I level
+and then Q level.
+
+The first layer keeps its four list symbols in list order. In every other
+layer each of the four survivors is extended by its four list symbols, the
+metric increment |z - R\ :sub:`kk` x|\ :sup:`2` (after the scaling of section 2)
+is added, and the four smallest of the 16 candidates survive in ascending
+order of metric. Ties go to the lower candidate index (survivor x 4 + list
+position).
+
+3.4 Soft bits
+-------------
+
+The LLRs are the max-log values of the same reference, Section V-B, from the
+four final survivors. For each label the smallest metric among survivors with
+the label 0 (M0) and with the label 1 (M1) give
+
+.. math::
+
+   \mathrm{LLR} = \mathrm{clamp}\left((M_0 - M_1) \gg s_{llr},\ -31,\ 31\right),
+
+so a positive LLR favours a 1. A label that has the same value in all four
+survivors gets the saturated LLR of that value (+31 for 1, -31 for 0).
+
+3.5 LMS update
+--------------
+
+The hard decision of a subcarrier is the first survivor of the first
+detection. The channel is updated over the 12 subcarriers of the RB in order,
+
+.. math::
+
+   H \leftarrow H + 2^{-m} (y - \tfrac{1}{8} H \hat{x}) \hat{x}^H ,
+
+in a 20-bit accumulator with 8 fractional bits that saturates after every
+step. Padded subcarriers (section 4.3) take part with a zero vector. The
+updated matrix is rounded to 12 bits, decomposed again, used for the second
+detection and written back for the next symbol. The multiplications by the
+symbol levels are shifts and additions.
+
+3.6 Configuration
+-----------------
+
+The lane takes three fields of the configuration ring when it starts an RB,
+listed here.
+
+===============  ====  =======  =============================================
+field            bits  default  use
+===============  ====  =======  =============================================
+``lms_shift``    4     7        LMS step 2\ :sup:`-m`
+``llr_shift``    4     12       LLR scaling *s*\ :sub:`llr`
+``lms_enable``   1     1        0 leaves the matrix unchanged
+===============  ====  =======  =============================================
+
+4. Admission and release
+========================
+
+4.1 Frame and slots
+-------------------
+
+Times are core cycles from the first cycle after a core reset in which
+``rxv_ready`` can be high (t = 0). The admission frame runs freely with a
+period of 96 cycles and phase phi(t) = (t + 72) mod 96, so the first
+subcarrier after a reset is accepted at once. The slots of the frame are
+listed in the following table.
+
+=======  =========================  ===========  =========
+LANES    slot *j* starts at phi     partition    lane
+=======  =========================  ===========  =========
+2        12 *j*, *j* = 0 to 7       *j* mod 4    *j* div 4
+1        24 *j*, *j* = 0 to 3       *j*          0
+=======  =========================  ===========  =========
+
+A partition therefore has a slot every P\ :sub:`s` = 48 cycles at two lanes
+and every 96 cycles at one lane, and every lane starts its RBs a whole
+multiple of 96 cycles apart.
+
+4.2 Opening an RB
+-----------------
+
+RB indices count from 0 after a reset and after every RB that holds
+``rxv_last``, and otherwise by one per RB (modulo 1024). RB *r* goes to
+partition *r* mod 4 at address *r* div 4. In a cycle *t* with no open RB, the
+target S of the next RB is the earliest slot start of its partition with
+S >= t + 12 that comes after the target of the previous RB and at least 192
+cycles after the start of the last RB with the same index. ``rxv_ready`` is
+high if S <= t + 24, and a subcarrier accepted then opens the RB with target
+S. While the open RB has fewer than 12 subcarriers, ``rxv_ready`` stays high.
+An RB needs up to 24 entries of ingress storage.
+
+At full load the source offers a subcarrier in every cycle, and every RB
+opens exactly 24 cycles before its slot, so the block accepts one subcarrier
+per cycle at two lanes without a gap.
+
+4.3 Closing an RB
+-----------------
+
+An RB closes after its 12th subcarrier or after a subcarrier with
+``rxv_last``. If its target arrives before it is complete, the target moves
+once by P\ :sub:`s`. If the moved target arrives first too, the RB closes
+short. A short RB (closed by ``rxv_last`` before the 12th subcarrier, or by
+the moved target) is completed with zero vectors that are detected but never
+released, and sets the sticky error ``rxv_last_error`` or ``rxv_gap_error``.
+Idle cycles of the source inside an RB are normal. At least P\ :sub:`s` of
+them (48 at two lanes, 96 at one) are absorbed in every RB without loss.
+
+Every RB takes 12 sequence numbers (9 bits), padded subcarriers included, so
+every RB starts on an even number and a delay-buffer word never holds two RBs.
+
+4.4 Write-back marks
+--------------------
+
+Each RB carries a no-write-back mark from its close to its write-back. The
+mark is set for a short RB and for every RB that closes after one, up to and
+including the next RB that holds ``rxv_last``. An RB with the mark is detected
+normally, but its updated matrix is discarded. The mark travels with the RB,
+so the RBs of a faulty symbol that are still in the lanes when the next
+symbol starts are suppressed too.
+
+4.5 Release
+-----------
+
+Every real subcarrier accepted in cycle *a* leaves the soft-bit port in cycle
+*a* + L with ``llr_valid`` high, its LLRs on ``llr_data`` and ``llr_last``
+high if it carried ``rxv_last``. In every other cycle the three outputs are
+zero. The soft-bit port has no ready.
+
+4.6 Channel estimates
+---------------------
+
+``chest_ready`` is high whenever the core is out of reset. A beat is steered
+to the partition of ``chest_rb``. The six beats of one RB are gathered under a
+six-bit mask, and the complete matrix is written in one cycle, so a lane
+never reads a half-updated matrix. A beat of another RB while a matrix is
+partly gathered discards the partial matrix and sets the sticky error
+``chest_partial_error``. A repeated beat number replaces the earlier beat.
+
+An RB that starts at S uses a complete estimate of its index whose last beat
+was accepted in a cycle before S. An estimate accepted at S or later is not
+used by that RB, and it cancels that RB's write-back, so the estimate is the
+matrix that the next symbol reads. An RB whose matrix was never loaded since
+reset or MBIST gives zero LLRs, writes nothing back and sets the sticky error
+``unloaded_error``.
+
+4.7 Sector numbering
+--------------------
+
+Three sectors share one block. Their RBs must be numbered consecutively
+through all three sectors, ``chest_rb`` uses the same numbering, and
+``rxv_last`` is asserted only on the last subcarrier of the last sector. The
+channel memory holds 1,024 RBs in all.
+
+5. Latency
+==========
+
+L is a constant of the design, 480 cycles. The following table derives it for
+the subcarrier that waits longest, the first one of an RB.
+
+===================================================  =========  =========
+contribution                                          LANES = 2  LANES = 1
+===================================================  =========  =========
+opening window, acceptance to slot                    24         24
+one moved target                                      48         96
+slot to partition pins                                2
+lane, rb_start to the last LLR of the RB              (section 6)
+partition output, collection and delay-buffer write   (section 7)
+===================================================  =========  =========
+
+6. Lane
+=======
+
+The lane runs a static schedule with an initiation interval of 96 cycles.
+Every unit is used by the first and the second pass of an RB at phases 48
+cycles apart, so the RBs in flight never meet.
+
+7. Top
+======
+
+The top's units, west to east, are the ingress with the admission frame, the
+estimate ingress, the broadcast pipeline (one registered copy of the vector
+and its tags for each pair of partitions), the LLR collection, the delay
+buffer of four 256x64 macros used as 256 words of 256 bits, and the egress
+with the output registers at the east pins.
+
+8. Memories
+===========
+
+All 44 macros are listed here with their use.
+
+=====================  =====  ======  ============================================
+macro                  count  word    contents
+=====================  =====  ======  ============================================
+``fakeram_256x128``    24     128     one 768-bit matrix per RB, six per partition
+``fakeram7_64x256``    16     256     received vectors and tags, two per lane
+``fakeram_256x64``     4      64      soft bits of two subcarriers per 256-bit word
+=====================  =====  ======  ============================================
+
+Every macro output is registered next to the macro and every input is driven
+from a register, because the clock-to-output time is about a third of the
+period. The kit's models are not used in simulation. The project has its own
+models of the three macros in ``tests/models``.
+
+9. Clocks, resets and modes
+===========================
+
+The block has three clocks, listed here.
+
+=============  =======  ===============================================
+clock          period   use
+=============  =======  ===============================================
+``clk``        709 ps   core
+``ring_clk``   10 ns    configuration ring, asynchronous to the core
+``scan_clk``   10 ns    scan shift, muxed onto the core and ring clocks
+=============  =======  ===============================================
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low,
+asserted asynchronously and released through a two-flop synchronizer, after
+which the core reset is pipelined through register stages to the
+partitions. ``rxv_ready`` and ``chest_ready`` fall as soon as ``rst_n`` falls
+and rise only after every pipelined reset stage has released. A core reset
+discards all traffic in flight and clears the matrix valid bits and the sticky
+errors. A ring reset alone returns the ring to its defaults and leaves the
+core's configuration as it is.
+
+The modes are functional, scan shift and MBIST at core speed. MBIST and scan
+overwrite state, so both resets must follow either.
+
+10. Test
+========
+
+Scan covers every register. The scan ports stand in the RTL with their
+outputs tied low, and the flow replaces the flops by scan flops and stitches
+the chains by location: 16 chains at the block's pins, 4 in each partition.
+ASAP7's scan flop has no asynchronous reset, so registers use synchronous
+resets behind the reset synchronizers, and datapath registers have none.
+Clock gates are instantiated through a wrapper of ``ICGx1_ASAP7_75t_R`` with
+the test enable on ``scan_en``.
+
+MBIST runs March C- on every macro at core speed. It starts when
+``mbist_mode`` rises and reports on ``mbist_done`` and ``mbist_fail``. Each
+macro's result is readable through the ring.
+
+11. Floorplan
+=============
+
+The outline is a rectangle about twice as wide as tall. The partitions sit in
+two rows with a horizontal spine between them, which holds the top's
+pipeline, ring and MBIST logic. A west column holds the input registers at the
+west pins, and an east column holds the delay-buffer macros and the output
+registers at the east pins. The two partitions of a row are 12 um apart. The
+north partitions are placed R0 and the south ones MX, so every partition's
+pin edge faces the spine.
+
+12. Power grid
+==============
+
+Bumps stand at a 50 um pitch over the whole die and alternate VDD and VSS.
+The static IR-drop limit of 3% per rail at 1.25 times the peak workload's
+power is shared as 1.0% for the partition and 2.0% for the top, so at the
+workload's own power the limits are 0.8% and 1.6%. Macro power for the IR
+analysis is 2.6 mW per 256x128, 2.2 mW per 64x256 and 1.6 mW per 256x64
+macro, and the results are estimates.

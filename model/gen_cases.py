@@ -1,0 +1,753 @@
+# ----------------------------------------------------------------------------
+# gen_cases.py : writes the top-level testbench vectors
+# ----------------------------------------------------------------------------
+import argparse
+import math
+import os
+import random
+import sys
+import time
+
+import mdet_arith as arith
+import mdet_model as model
+
+# ============================================================================
+# Bench timing assumptions
+# ============================================================================
+
+# A 64-bit shift and update at 10 ns take about 66 ring cycles, or 931 core
+# cycles at 709 ps. The update window leaves 19 ring cycles for clock
+# alignment, the synchronizers and a ring reset ahead of the shift.
+UPDATE_WINDOW        = 1200
+RING_OP_CYCLES       = 1000
+RING_RESET_OP_CYCLES = 100
+STATUS_GUARD         = 300
+STATUS_SETTLE        = 100
+RESET_CYCLES         = 8
+RING_RESET_CYCLES    = 4
+DRAIN_MARGIN         = 16
+
+CONTROL_RESET      = 1
+CONTROL_RING_RESET = 2
+CONTROL_CONFIGURE  = 3
+CONTROL_STATUS     = 4
+CONTROL_END        = 5
+CONTROL_MBIST      = 6
+
+RXV_BITS     = 16 + 1 + 192
+CHEST_BITS   = 16 + 10 + 3 + 128
+EXPECT_BITS  = 24 + 4 + 1 + 96 + 96
+ACCEPT_BITS  = 24
+CONTROL_BITS = 24 + 8 + 64
+HEADER_BITS  = 8 + 8 + 16
+
+# ============================================================================
+# Random source
+# ============================================================================
+
+class Draw:
+    """Draws built on random() alone, whose sequence Python keeps stable."""
+
+    def __init__(self, seed):
+        self.source = random.Random(seed)
+
+    def uniform(self):
+        return self.source.random()
+
+    def below(self, count):
+        return min(int(self.uniform() * count), count - 1)
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def chance(self, probability):
+        return self.uniform() < probability
+
+    def choice(self, values):
+        return values[self.below(len(values))]
+
+    def sample(self, values, count):
+        pool = list(values)
+        picked = []
+        for _ in range(count):
+            picked.append(pool.pop(self.below(len(pool))))
+        return picked
+
+    def normal(self):
+        radius = math.sqrt(-2.0 * math.log(1.0 - self.uniform()))
+        return radius * math.cos(2.0 * math.pi * self.uniform())
+
+
+# ============================================================================
+# Channel and received data
+# ============================================================================
+
+class Channel:
+    CHANNEL_SIGMA  = 200.0
+    DRIFT_SIGMA    = 3.0
+    ESTIMATE_SIGMA = 4.0
+    NOISE_SIGMA    = 45.0
+
+    def __init__(self, draw):
+        self.draw = draw
+        self.true = {}
+
+    def matrix(self, index):
+        if index not in self.true:
+            self.true[index] = [[(self.draw.normal() * self.CHANNEL_SIGMA,
+                                  self.draw.normal() * self.CHANNEL_SIGMA)
+                                 for _ in range(arith.USERS)] for _ in range(arith.ANTENNAS)]
+        return self.true[index]
+
+    def drift(self):
+        for index in sorted(self.true):
+            self.true[index] = [[(re + self.draw.normal() * self.DRIFT_SIGMA,
+                                  im + self.draw.normal() * self.DRIFT_SIGMA)
+                                 for re, im in row] for row in self.true[index]]
+
+    def estimate(self, index):
+        h = self.matrix(index)
+        return arith.pack_matrix([[(arith.sat(round(re + self.draw.normal() * self.ESTIMATE_SIGMA), 12),
+                                    arith.sat(round(im + self.draw.normal() * self.ESTIMATE_SIGMA), 12))
+                                   for re, im in row] for row in h])
+
+    def receive(self, index):
+        h = self.matrix(index)
+        x = [(self.draw.choice(arith.LEVELS), self.draw.choice(arith.LEVELS)) for _ in range(arith.USERS)]
+        y = []
+        for a in range(arith.ANTENNAS):
+            re = sum(h[a][u][0] * x[u][0] - h[a][u][1] * x[u][1] for u in range(arith.USERS)) / 8.0
+            im = sum(h[a][u][0] * x[u][1] + h[a][u][1] * x[u][0] for u in range(arith.USERS)) / 8.0
+            y.append((arith.sat(round(re + self.draw.normal() * self.NOISE_SIGMA), 12),
+                      arith.sat(round(im + self.draw.normal() * self.NOISE_SIGMA), 12)))
+        return y
+
+
+# ============================================================================
+# Stimulus builders
+# ============================================================================
+
+class RxvSource:
+    def __init__(self, channel):
+        self.channel = channel
+        self.items = []
+        self.idle_cycles = 0
+
+    def idle(self, cycles):
+        self.idle_cycles += cycles
+
+    def subcarrier(self, index, last=False):
+        gap = (1 if self.items else 0) + self.idle_cycles
+        self.idle_cycles = 0
+        self.items.append(model.RxvItem(gap, last, self.channel.receive(index)))
+
+    def rb(self, index, count=model.SUBCARRIERS, last=False, idle=None):
+        for i in range(count):
+            if idle is not None and i > 0:
+                self.idle(idle[i - 1])
+            self.subcarrier(index, last=last and i == count - 1)
+
+    def symbol(self, size):
+        for index in range(size):
+            self.rb(index, last=index == size - 1)
+        self.channel.drift()
+
+
+class ChestSchedule:
+    def __init__(self, channel):
+        self.channel = channel
+        self.slots = {}
+
+    def put(self, cycle, rb, beat, data):
+        assert cycle >= 0 and cycle not in self.slots, f"estimate port cycle {cycle} taken"
+        self.slots[cycle] = (rb, beat, data)
+
+    def free_from(self, cycle, count):
+        found = []
+        while len(found) < count:
+            if cycle not in self.slots:
+                found.append(cycle)
+            cycle += 1
+        return found
+
+    def load(self, rb, earliest, word=None, order=range(model.BEATS)):
+        """Places the beats in free cycles from `earliest` and returns the last one."""
+        word = self.channel.estimate(rb) if word is None else word
+        data = model.split_beats(word)
+        order = list(order)
+        cycles = self.free_from(earliest, len(order))
+        for cycle, beat in zip(cycles, order):
+            self.put(cycle, rb, beat, data[beat])
+        return cycles[-1]
+
+    def load_ending(self, rb, last, word=None):
+        word = self.channel.estimate(rb) if word is None else word
+        data = model.split_beats(word)
+        for beat in range(model.BEATS):
+            self.put(last - model.BEATS + 1 + beat, rb, beat, data[beat])
+        return last
+
+    def load_all(self, indices, earliest=0):
+        cycle = earliest
+        for rb in indices:
+            cycle = self.load(rb, cycle) + 1
+        return cycle - 1
+
+    def beats(self):
+        beats = []
+        previous = None
+        for cycle in sorted(self.slots):
+            rb, beat, data = self.slots[cycle]
+            gap = cycle if previous is None else cycle - previous
+            beats.append(model.ChestBeat(gap, rb, beat, data))
+            previous = cycle
+        return beats
+
+
+# ============================================================================
+# Segments
+# ============================================================================
+
+class SegmentBuilder:
+    def __init__(self, run):
+        self.run = run
+        self.channel = run.channel
+        self.rxv = RxvSource(self.channel)
+        self.chest = ChestSchedule(self.channel)
+        self.controls = []
+        self.plan = model.ConfigPlan(run.ring_config)
+        self.ring_changes = [(0, run.ring_config)]
+        self.reads = []
+        self.stop = None
+        self.closing = None
+
+    def preview(self):
+        ingress, _ = model.play_rxv(self.rxv.items, self.run.lanes)
+        return ingress.blocks
+
+    def starts(self):
+        return [(b.index, b.start) for b in self.preview()]
+
+    # ring events
+    def configure(self, cycle, config, ring_reset=False):
+        if ring_reset:
+            self.controls.append((cycle, CONTROL_RING_RESET, RING_RESET_CYCLES))
+        self.controls.append((cycle, CONTROL_CONFIGURE, config.ring_value()))
+        self.plan.add_change(cycle, UPDATE_WINDOW, config)
+        self.ring_changes.append((cycle, config))
+
+    def read_status(self, cycle):
+        self.reads.append(cycle)
+
+    # closing events
+    def core_reset(self, cycle):
+        self.stop = cycle
+        self.closing = (cycle, CONTROL_RESET, RESET_CYCLES)
+
+    def mbist(self, cycle):
+        self.stop = cycle
+        self.closing = (cycle, CONTROL_MBIST, RING_RESET_CYCLES)
+
+    def held_config(self, cycle):
+        held = None
+        for when, config in self.ring_changes:
+            if when <= cycle:
+                held = config
+        return held
+
+    def finish(self, lists):
+        beats = self.chest.beats()
+        segment = model.Segment(self.run.lanes, self.rxv.items, beats, self.plan, self.stop).run(lists)
+
+        # reads
+        self.read_values = [(cycle, self.held_config(cycle).ring_value() | segment.sticky(cycle))
+                            for cycle in self.reads]
+        controls = list(self.controls)
+        controls += [(cycle, CONTROL_STATUS, value) for cycle, value in self.read_values]
+        controls.sort(key=lambda c: c[0])
+
+        # ring operations one at a time
+        ring_free = 0
+        for cycle, kind, _ in controls:
+            begin = max(cycle, ring_free)
+            ring_free = begin + (RING_RESET_OP_CYCLES if kind == CONTROL_RING_RESET else RING_OP_CYCLES)
+            if kind == CONTROL_STATUS:
+                late = segment.errors_between(cycle - STATUS_GUARD, begin + STATUS_SETTLE)
+                assert not late, f"{self.run.name}: error {late} too close to the status read at {cycle}"
+
+        # sources as played up to the closing event
+        rxv_items = self.rxv.items
+        if self.stop is not None:
+            rxv_items = trim_source(rxv_items, segment.rxv_accepts, self.stop)
+            beats = trim_source(beats, segment.chest_accepts, self.stop)
+
+        # closing
+        if self.closing is None:
+            last = max([o[0] for o in segment.outputs] + segment.rxv_accepts + segment.chest_accepts + [0])
+            controls.append((max(last + DRAIN_MARGIN, ring_free), CONTROL_END, 0))
+        else:
+            assert ring_free < self.closing[0], f"{self.run.name}: ring still busy at the closing event"
+            controls.append(self.closing)
+
+        self.segment = segment
+        self.files = {
+            "rxv": [pack_rxv(item) for item in rxv_items],
+            "chest": [pack_chest(beat) for beat in beats],
+            "expect": [pack_expect(output) for output in segment.outputs],
+            "accept": [hex_record(cycle, ACCEPT_BITS) for cycle in segment.rxv_accepts],
+            "control": [pack_control(control) for control in controls],
+        }
+        self.end = controls[-1][0]
+        return segment
+
+
+def trim_source(records, accepts, stop):
+    """Accepted records and the one still presented at the closing event."""
+    accepted = len(accepts)
+    if accepted < len(records):
+        gap = records[accepted].gap
+        presented = gap if accepted == 0 else accepts[-1] + max(gap, 1)
+        if presented <= stop:
+            return records[:accepted + 1]
+    return records[:accepted]
+
+
+class RunBuilder:
+    def __init__(self, name, lanes, seed):
+        self.name = name
+        self.lanes = lanes
+        self.draw = Draw(seed)
+        self.channel = Channel(self.draw)
+        self.ring_config = model.Config()
+        self.segments = []
+
+    def segment(self):
+        if self.segments:
+            previous = self.segments[-1]
+            self.ring_config = previous.held_config(previous.stop)
+            if previous.closing[1] == CONTROL_MBIST:
+                self.ring_config = model.Config()
+        builder = SegmentBuilder(self)
+        self.segments.append(builder)
+        return builder
+
+
+# ============================================================================
+# Record packing
+# ============================================================================
+
+def hex_record(value, bits):
+    assert 0 <= value < (1 << bits)
+    assert value != (1 << bits) - 1, "an all-ones record would read as the end marker"
+    return f"{value:0{(bits + 3) // 4}x}"
+
+
+def pack_rxv(item):
+    value = (item.gap << 193) | (int(item.last) << 192) | arith.pack_vector(item.vector)
+    return hex_record(value, RXV_BITS)
+
+
+def pack_chest(beat):
+    value = (beat.gap << 141) | (beat.rb << 131) | (beat.beat << 128) | beat.data
+    return hex_record(value, CHEST_BITS)
+
+
+def pack_expect(output):
+    cycle, kind, last, llr_a, llr_b = output
+    value = (cycle << 197) | (kind << 193) | (last << 192) | (llr_a << 96) | llr_b
+    return hex_record(value, EXPECT_BITS)
+
+
+def pack_control(control):
+    cycle, kind, value = control
+    return hex_record((cycle << 72) | (kind << 64) | value, CONTROL_BITS)
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def build_workload(run):
+    seg = run.segment()
+    for size in (32, 32, 16, 16, 32):
+        seg.rxv.symbol(size)
+    seg.chest.load_all(range(32))
+
+    # reloads in traffic
+    starts = seg.starts()
+    for rb in run.draw.sample(range(32), 10):
+        seg.chest.load(rb, run.draw.between(starts[32][1], starts[-1][1]))
+
+
+def check_workload(run):
+    segment = run.segments[0].segment
+    accepts = segment.rxv_accepts
+    assert accepts == list(range(accepts[0], accepts[0] + len(accepts))), "workload is not at full rate"
+    assert len(accepts) == 128 * model.SUBCARRIERS
+    assert not segment.errors
+    assert all(b.loaded for b in segment.blocks)
+    assert len(segment.estimates) == 42
+
+
+def build_gaps(run):
+    seg = run.segment()
+    seg.chest.load_all(range(16))
+    for size in (16, 16, 8):
+        for index in range(size):
+            if run.draw.chance(0.3):
+                seg.rxv.idle(run.draw.between(1, 8))
+
+            # at most 40 idle cycles inside an RB, below the 48 that a retarget adds
+            budget = run.draw.choice((0, 4, 10, 20, 40))
+            idle = [0] * (model.SUBCARRIERS - 1)
+            while budget > 0:
+                step = min(budget, run.draw.between(1, 6))
+                idle[run.draw.below(len(idle))] += step
+                budget -= step
+            seg.rxv.rb(index, last=index == size - 1, idle=idle)
+        seg.channel.drift()
+
+
+def check_gaps(run):
+    blocks = run.segments[0].segment.blocks
+    assert not run.segments[0].segment.errors
+    assert not any(b.padded or b.mark for b in blocks)
+    retargeted = sum(b.retargeted for b in blocks)
+    assert 5 <= retargeted < len(blocks) - 5, f"{retargeted} retargets"
+
+
+def build_rst_core(run):
+    first = run.segment()
+    first.configure(0, model.Config(llr_shift=13))
+    for _ in range(4):
+        first.rxv.symbol(32)
+    first.chest.load_all(range(32))
+    reset = 1320
+    for rb in (5, 6, 7):
+        first.chest.load(rb, reset - 9 + model.BEATS * (rb - 5))
+    first.core_reset(reset)
+
+    # access in the first cycle after the reset
+    second = run.segment()
+    for _ in range(2):
+        second.rxv.symbol(16)
+    second.chest.load_all(range(16))
+
+
+def check_rst_core(run):
+    first = run.segments[0].segment
+    reset = run.segments[0].stop
+    assert first.rxv_accepts[-1] == reset - 1 and first.chest_accepts[-1] == reset - 1
+    released = len(first.outputs)
+    assert 0 < released < len(first.rxv_accepts)
+    second = run.segments[1].segment
+    assert second.rxv_accepts[0] == 0 and second.chest_accepts[0] == 0
+    assert all(b.loaded and b.kind == 0 and b.configs[0].llr_shift == 13 for b in second.blocks)
+    assert not first.errors and not second.errors
+
+
+def build_rst_ring(run):
+    seg = run.segment()
+    seg.configure(0, model.Config(lms_shift=5, llr_shift=10))
+    seg.rxv.idle(1180)
+    for size in (32, 32, 32, 32, 16):
+        seg.rxv.symbol(size)
+    seg.chest.load_all(range(32), earliest=980)
+    seg.configure(1250, model.Config(lms_shift=5, llr_shift=14), ring_reset=True)
+
+
+def check_rst_ring(run):
+    segment = run.segments[0].segment
+    assert segment.blocks[0].start >= UPDATE_WINDOW and segment.blocks[0].kind == 2
+    check_update(segment)
+
+
+def build_ring_update(run):
+    seg = run.segment()
+    for _ in range(4):
+        seg.rxv.symbol(32)
+    seg.chest.load_all(range(32))
+    seg.configure(200, model.Config(llr_shift=13))
+    seg.read_status(1150)
+
+
+def check_ring_update(run):
+    check_update(run.segments[0].segment)
+
+
+def check_update(segment):
+    kinds = [o[1] for o in segment.outputs]
+    assert kinds.count(1) > 0 and kinds.count(2) > 0
+    distinct = sum(1 for o in segment.outputs if o[1] == 1 and o[3] != o[4])
+    assert distinct > len(kinds) // 10, "the two settings give the same soft bits"
+    assert not segment.errors
+
+
+def build_protocol(run):
+    seg = run.segment()
+    seg.chest.load_all(range(8))
+
+    # symbol A
+    seg.rxv.symbol(8)
+
+    # symbol B: RB 2 stops after five subcarriers
+    seg.rxv.rb(0)
+    seg.rxv.rb(1)
+    seg.rxv.rb(2, count=5)
+    seg.rxv.idle(120)
+    for index in range(3, 8):
+        seg.rxv.rb(index, last=index == 7)
+    seg.channel.drift()
+
+    # symbol C
+    seg.rxv.symbol(8)
+
+    # symbol D: rxv_last on the seventh subcarrier of RB 3
+    for index in range(3):
+        seg.rxv.rb(index)
+    seg.rxv.rb(3, count=7, last=True)
+
+    # symbol E: rxv_last on the first subcarrier of RB 0
+    seg.rxv.rb(0, count=1, last=True)
+
+    # symbols F and G
+    seg.rxv.symbol(8)
+    seg.rxv.symbol(8)
+
+    last_error = max(b.closed for b in seg.preview() if b.padded)
+    seg.read_status(last_error + STATUS_GUARD + 20)
+
+
+def check_protocol(run):
+    segment = run.segments[0].segment
+    names = [e[0] for e in segment.errors]
+    assert names == ["rxv_gap_error", "rxv_last_error", "rxv_last_error"], names
+    marked = [(n, b.index) for n, b in enumerate(segment.blocks) if b.mark]
+    assert marked == [(10, 2), (11, 3), (12, 4), (13, 5), (14, 6), (15, 7), (27, 3), (28, 0)], marked
+    assert all(b.loaded for b in segment.blocks)
+
+
+def build_unloaded(run):
+    seg = run.segment()
+    seg.chest.load_all([0, 1, 2, 3, 4, 6, 7])
+    for _ in range(4):
+        seg.rxv.symbol(8)
+
+    # RB 5 completes exactly at its second start, so its first two uses find no matrix
+    starts = [s for index, s in seg.starts() if index == 5]
+    seg.chest.load_ending(5, starts[1])
+    seg.read_status(starts[1] + STATUS_GUARD + 20)
+
+
+def check_unloaded(run):
+    segment = run.segments[0].segment
+    unloaded = [b for b in segment.blocks if not b.loaded]
+    assert [b.index for b in unloaded] == [5, 5]
+    zero_cycles = {s.accept + model.LATENCY for b in unloaded for s in b.subcarriers}
+    assert all(o[3] == 0 and o[4] == 0 for o in segment.outputs if o[0] in zero_cycles)
+    assert sum(1 for o in segment.outputs if o[3] == 0) == len(zero_cycles)
+    assert [e[0] for e in segment.errors] == ["unloaded_error", "unloaded_error"]
+
+
+def build_est_race(run):
+    seg = run.segment()
+    seg.chest.load_all(range(8))
+    for _ in range(4):
+        seg.rxv.symbol(8)
+    starts = {}
+    for index, start in seg.starts():
+        starts.setdefault(index, []).append(start)
+
+    # completion one cycle before the start, and at the start
+    seg.chest.load_ending(2, starts[2][1] - 1)
+    seg.chest.load_ending(5, starts[5][1])
+
+    # RB 2 discards the partial RB 6 of its partition, RB 7 in between does not
+    begin = starts[0][1] - 40
+    data6 = model.split_beats(seg.channel.estimate(6))
+    for beat in range(3):
+        seg.chest.put(begin + beat, 6, beat, data6[beat])
+    seg.chest.load(7, begin + 3)
+    data2 = model.split_beats(seg.channel.estimate(2))
+    seg.chest.put(begin + 12, 2, 0, data2[0])
+    for beat in range(3, model.BEATS):
+        seg.chest.put(begin + 10 + beat, 6, beat, data6[beat])
+
+    # repeated beat number: the second beat 4 counts
+    data1 = model.split_beats(seg.channel.estimate(1))
+    spare = model.split_beats(seg.channel.estimate(1))
+    late = starts[1][2] - 30
+    for offset, beat in enumerate((0, 1, 2, 4, 3)):
+        seg.chest.put(late + offset, 1, beat, spare[4] if beat == 4 else data1[beat])
+    seg.chest.put(late + 5, 1, 4, data1[4])
+    seg.chest.put(late + 6, 1, 5, data1[5])
+    run.race = starts
+    seg.read_status(starts[2][1] + STATUS_GUARD)
+
+
+def check_est_race(run):
+    segment = run.segments[0].segment
+    completes = {}
+    for e in segment.estimates:
+        completes.setdefault(e.rb, []).append(e.complete)
+    starts = run.race
+    assert starts[2][1] - 1 in completes[2]
+    assert starts[5][1] in completes[5]
+    by_start = {b.start: b for b in segment.blocks}
+    assert by_start[starts[5][1]].cancelled and not by_start[starts[2][1]].cancelled
+    assert len(completes[6]) == 1
+    assert [e[0] for e in segment.errors] == ["chest_partial_error"] * 3
+    assert run.segments[0].read_values[0][1] >> model.STATUS_BIT["chest_partial_error"] & 1
+    assert all(b.loaded for b in segment.blocks)
+
+
+def build_small_symbols(run):
+    seg = run.segment()
+    seg.configure(0, model.Config(lms_enable=0))
+    seg.rxv.idle(1180)
+    seg.chest.load_all(range(8), earliest=1000)
+    for size in (1, 1, 1, 2, 2, 3, 3, 8, 8):
+        seg.rxv.symbol(size)
+
+
+def build_odd_symbols(run):
+    seg = run.segment()
+    seg.chest.load_all(range(13))
+    for size in (5, 5, 7, 7, 13, 13, 13):
+        seg.rxv.symbol(size)
+
+
+def check_in_flight(run):
+    segment = run.segments[0].segment
+    previous = {}
+    waits = 0
+    for b in segment.blocks:
+        if b.index in previous and b.start == previous[b.index] + model.REUSE_DISTANCE:
+            waits += 1
+        previous[b.index] = b.start
+    assert waits >= 5, f"{waits} RBs wait for their in-flight predecessor"
+    assert not segment.errors and all(b.loaded for b in segment.blocks)
+
+
+def check_small_symbols(run):
+    check_in_flight(run)
+    blocks = run.segments[0].segment.blocks
+    assert all(b.kind == 2 and b.configs[1].lms_enable == 0 for b in blocks)
+
+
+def build_mbist(run):
+    first = run.segment()
+    first.chest.load_all(range(4))
+    first.rxv.symbol(4)
+    last_output = max(s.accept for b in first.preview() for s in b.subcarriers if s.real) + model.LATENCY
+    first.mbist(last_output + 40)
+
+    second = run.segment()
+    second.chest.load_all(range(8))
+    for _ in range(2):
+        second.rxv.symbol(8)
+    second.read_status(100)
+
+
+def check_mbist(run):
+    first, second = (s.segment for s in run.segments)
+    assert len(first.outputs) == 4 * model.SUBCARRIERS
+    assert all(b.loaded for b in second.blocks) and not second.errors
+
+
+RUNS = {
+    "workload":      (build_workload,      check_workload,      101),
+    "gaps":          (build_gaps,          check_gaps,          102),
+    "rst_core":      (build_rst_core,      check_rst_core,      103),
+    "rst_ring":      (build_rst_ring,      check_rst_ring,      104),
+    "ring_update":   (build_ring_update,   check_ring_update,   105),
+    "protocol":      (build_protocol,      check_protocol,      106),
+    "unloaded":      (build_unloaded,      check_unloaded,      107),
+    "est_race":      (build_est_race,      check_est_race,      108),
+    "small_symbols": (build_small_symbols, check_small_symbols, 109),
+    "odd_symbols":   (build_odd_symbols,   check_in_flight,     110),
+    "mbist":         (build_mbist,         check_mbist,         111),
+}
+
+
+# ============================================================================
+# Output
+# ============================================================================
+
+HEADER = "// Generated by model/gen_cases.py; do not edit."
+
+
+def write_records(path, records):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for record in records:
+            handle.write(record + "\n")
+
+
+def write_run(run, directory):
+    os.makedirs(directory, exist_ok=True)
+    for name in os.listdir(directory):
+        if name.endswith(".hex"):
+            os.remove(os.path.join(directory, name))
+    header = (len(run.segments) << 24) | (run.lanes << 16) | model.LATENCY
+    write_records(os.path.join(directory, "run.hex"), [hex_record(header, HEADER_BITS)])
+    for k, seg in enumerate(run.segments):
+        for kind, records in seg.files.items():
+            write_records(os.path.join(directory, f"seg{k}_{kind}.hex"), records)
+
+
+def write_trace(run, directory):
+    os.makedirs(directory, exist_ok=True)
+    for k, seg in enumerate(run.segments):
+        with open(os.path.join(directory, f"{run.name}_seg{k}.txt"), "w") as handle:
+            handle.write("\n".join(seg.segment.trace_lines()) + "\n")
+            handle.write("accept " + " ".join(str(c) for c in seg.segment.rxv_accepts) + "\n")
+            handle.write("ready " + " ".join(str(c) for c in seg.segment.ready_cycles) + "\n")
+
+
+def run_cycles(run):
+    total = 0
+    for seg in run.segments:
+        total += seg.end
+        if seg.closing is not None:
+            total += seg.closing[2]
+    return total
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="Writes the testbench vectors of every run.")
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2))
+    parser.add_argument("--runs", default=",".join(RUNS))
+    parser.add_argument("--trace", help="folder for readable per-RB traces")
+    args = parser.parse_args()
+
+    lists = model.load_lists()
+    total = 0
+    began = time.time()
+    for name in args.runs.split(","):
+        build, check, seed = RUNS[name]
+        run = RunBuilder(name, args.lanes, seed)
+        build(run)
+        for seg in run.segments:
+            seg.finish(lists)
+            assert seg.segment.storage_peak <= model.STORAGE_DEPTH, f"{name}: ingress storage overflow"
+        if args.lanes == 2:
+            check(run)
+        write_run(run, os.path.join(args.out, name))
+        if args.trace:
+            write_trace(run, args.trace)
+        cycles = run_cycles(run)
+        total += cycles
+        outputs = sum(len(seg.segment.outputs) for seg in run.segments)
+        blocks = sum(len(seg.segment.blocks) for seg in run.segments)
+        peak = max(seg.segment.storage_peak for seg in run.segments)
+        print(f"{name:14s} segments {len(run.segments)}  cycles {cycles:6d}  rbs {blocks:4d}  "
+              f"outputs {outputs:5d}  storage_peak {peak:2d}")
+    print(f"total cycles {total}  time {time.time() - began:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
