@@ -1,0 +1,6 @@
+rtl/lib/sram_256x64.sv
+tests/models/fakeram_256x64.v
+rtl/top/llr_collect.sv
+rtl/top/delay_buffer.sv
+rtl/top/llr_egress.sv
+tests/unit/top/tb_llr_release.sv

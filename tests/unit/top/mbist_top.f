@@ -1,0 +1,7 @@
+rtl/lib/sync_2ff.sv
+rtl/lib/sram_256x64.sv
+tests/models/fakeram_256x64.v
+rtl/part/mbist_march.sv
+rtl/top/delay_buffer.sv
+rtl/top/mbist_top.sv
+tests/unit/top/tb_mbist_top.sv

@@ -1,0 +1,6 @@
+tests/models/ICGx1_ASAP7_75t_R.v
+rtl/lib/clock_gate.sv
+rtl/lib/reset_sync.sv
+rtl/top/rxv_ingress.sv
+rtl/top/rxv_bcast.sv
+tests/unit/top/tb_rxv_ingress.sv
