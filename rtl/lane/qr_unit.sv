@@ -17,189 +17,122 @@ module qr_unit (
   localparam int ANTENNAS  = 8;
   localparam int USERS     = 4;
   localparam int ENTRIES   = 10;
-  localparam int PAIRS     = ANTENNAS / 2;
-  localparam int LAST_STEP = 46;
+  localparam int LAST_STEP = 47;
 
   // ==========================================================================
   // Operations
   // ==========================================================================
 
-  // Every operation takes both multipliers of all eight antennas for one
-  // cycle. The inner products and updates of a complex entry are split into
-  // a real and an imaginary operation.
+  // Each operation takes the two multipliers of every antenna for one cycle.
+  // Norms and scales carry j = k, so j always names the column that is read.
+  typedef enum logic [2:0] {
+    IDLE,
+    NORM,
+    SCALE,
+    INNER_RE,
+    INNER_IM,
+    UPDATE_RE,
+    UPDATE_IM
+  } kind_t;
+
   typedef struct packed {
-    logic       norm;
-    logic       scale;
-    logic       inner_re;
-    logic       inner_im;
-    logic       update_a;
-    logic       update_b;
+    kind_t      kind;
     logic [1:0] k;
     logic [1:0] j;
-    logic [3:0] entry;
   } operation_t;
 
-  localparam int NORM     = 0;
-  localparam int SCALE    = 1;
-  localparam int INNER_RE = 2;
-  localparam int INNER_IM = 3;
-  localparam int UPDATE_A = 4;
-  localparam int UPDATE_B = 5;
-
-  function automatic operation_t make_operation(input int kind, input int k, input int j);
+  function automatic operation_t make_operation(input kind_t kind, input int k, input int j);
     operation_t op;
-    op          = '0;
-    op.norm     = (kind == NORM);
-    op.scale    = (kind == SCALE);
-    op.inner_re = (kind == INNER_RE);
-    op.inner_im = (kind == INNER_IM);
-    op.update_a = (kind == UPDATE_A);
-    op.update_b = (kind == UPDATE_B);
-    op.k        = 2'(k);
-    op.j        = 2'(j);
-    op.entry    = 4'(4 * k - (k * (k - 1)) / 2 + j - k);
+    op.kind = kind;
+    op.k    = 2'(k);
+    op.j    = 2'(j);
     return op;
   endfunction
 
-  // A result can be used by an operation issued this many cycles later:
-  // norm 5 (exactly, see the fetch stage), scale 2, inner product 3,
-  // update 2 after its second half. The critical chain is norm, scale,
-  // inner (k,k+1), update of column k+1: 13 cycles a column.
+  function automatic logic [3:0] entry_of(input logic [1:0] k, input logic [1:0] j);
+    return 4'(4 * int'(k) - (int'(k) * (int'(k) - 1)) / 2 + int'(j) - int'(k));
+  endfunction
+
+  // A result is written two cycles after its operation. Scaled columns and
+  // updated columns are forwarded to an operation in that same cycle, R
+  // entries are read from storage a cycle later. The scale must come exactly
+  // four cycles after its norm, when the rsqrt unit presents the factor.
+  // Column chain: norm, scale, inner (k,k+1), update of column k+1, 13 cycles.
   function automatic operation_t scheduled(input logic [5:0] step);
-    operation_t op;
-    op = '0;
     case (step)
-      6'd0:    op = make_operation(NORM,     0, 0);
-      6'd5:    op = make_operation(SCALE,    0, 0);
-      6'd7:    op = make_operation(INNER_RE, 0, 1);
-      6'd8:    op = make_operation(INNER_IM, 0, 1);
-      6'd9:    op = make_operation(INNER_RE, 0, 2);
-      6'd10:   op = make_operation(UPDATE_A, 0, 1);
-      6'd11:   op = make_operation(UPDATE_B, 0, 1);
-      6'd12:   op = make_operation(INNER_IM, 0, 2);
-      6'd13:   op = make_operation(NORM,     1, 1);
-      6'd14:   op = make_operation(UPDATE_A, 0, 2);
-      6'd15:   op = make_operation(UPDATE_B, 0, 2);
-      6'd16:   op = make_operation(INNER_RE, 0, 3);
-      6'd17:   op = make_operation(INNER_IM, 0, 3);
-      6'd18:   op = make_operation(SCALE,    1, 1);
-      6'd19:   op = make_operation(UPDATE_A, 0, 3);
-      6'd20:   op = make_operation(INNER_RE, 1, 2);
-      6'd21:   op = make_operation(INNER_IM, 1, 2);
-      6'd22:   op = make_operation(UPDATE_B, 0, 3);
-      6'd23:   op = make_operation(UPDATE_A, 1, 2);
-      6'd24:   op = make_operation(UPDATE_B, 1, 2);
-      6'd25:   op = make_operation(INNER_RE, 1, 3);
-      6'd26:   op = make_operation(NORM,     2, 2);
-      6'd27:   op = make_operation(INNER_IM, 1, 3);
-      6'd28:   op = make_operation(UPDATE_A, 1, 3);
-      6'd29:   op = make_operation(INNER_RE, 0, 0);
-      6'd30:   op = make_operation(UPDATE_B, 1, 3);
-      6'd31:   op = make_operation(SCALE,    2, 2);
-      6'd32:   op = make_operation(INNER_RE, 1, 1);
-      6'd33:   op = make_operation(INNER_RE, 2, 3);
-      6'd34:   op = make_operation(INNER_IM, 2, 3);
-      6'd35:   op = make_operation(INNER_RE, 2, 2);
-      6'd36:   op = make_operation(UPDATE_A, 2, 3);
-      6'd37:   op = make_operation(UPDATE_B, 2, 3);
-      6'd39:   op = make_operation(NORM,     3, 3);
-      6'd44:   op = make_operation(SCALE,    3, 3);
-      6'd46:   op = make_operation(INNER_RE, 3, 3);
-      default: op = '0;
+      6'd1:    return make_operation(NORM,      0, 0);
+      6'd5:    return make_operation(SCALE,     0, 0);
+      6'd7:    return make_operation(INNER_RE,  0, 1);
+      6'd8:    return make_operation(INNER_IM,  0, 1);
+      6'd9:    return make_operation(INNER_RE,  0, 2);
+      6'd10:   return make_operation(INNER_IM,  0, 2);
+      6'd11:   return make_operation(UPDATE_RE, 0, 1);
+      6'd12:   return make_operation(UPDATE_IM, 0, 1);
+      6'd13:   return make_operation(UPDATE_RE, 0, 2);
+      6'd14:   return make_operation(NORM,      1, 1);
+      6'd15:   return make_operation(UPDATE_IM, 0, 2);
+      6'd16:   return make_operation(INNER_RE,  0, 3);
+      6'd17:   return make_operation(INNER_IM,  0, 3);
+      6'd18:   return make_operation(SCALE,     1, 1);
+      6'd19:   return make_operation(INNER_RE,  0, 0);
+      6'd20:   return make_operation(INNER_RE,  1, 2);
+      6'd21:   return make_operation(INNER_IM,  1, 2);
+      6'd22:   return make_operation(UPDATE_RE, 0, 3);
+      6'd23:   return make_operation(UPDATE_IM, 0, 3);
+      6'd24:   return make_operation(UPDATE_RE, 1, 2);
+      6'd25:   return make_operation(UPDATE_IM, 1, 2);
+      6'd26:   return make_operation(INNER_RE,  1, 3);
+      6'd27:   return make_operation(INNER_IM,  1, 3);
+      6'd28:   return make_operation(NORM,      2, 2);
+      6'd29:   return make_operation(INNER_RE,  1, 1);
+      6'd30:   return make_operation(UPDATE_RE, 1, 3);
+      6'd31:   return make_operation(UPDATE_IM, 1, 3);
+      6'd32:   return make_operation(SCALE,     2, 2);
+      6'd34:   return make_operation(INNER_RE,  2, 3);
+      6'd35:   return make_operation(INNER_IM,  2, 3);
+      6'd36:   return make_operation(INNER_RE,  2, 2);
+      6'd38:   return make_operation(UPDATE_RE, 2, 3);
+      6'd39:   return make_operation(UPDATE_IM, 2, 3);
+      6'd41:   return make_operation(NORM,      3, 3);
+      6'd45:   return make_operation(SCALE,     3, 3);
+      6'd47:   return make_operation(INNER_RE,  3, 3);
+      default: return make_operation(IDLE,      0, 0);
     endcase
-    return op;
-  endfunction
-
-  // ==========================================================================
-  // Operand selects
-  // ==========================================================================
-
-  // One-hot selects of the multiplier operands, decoded a cycle ahead. The
-  // X and Y multipliers share the select lines and differ in the data wired
-  // to them (swap: real and imaginary parts exchanged).
-  typedef struct packed {
-    logic [USERS-1:0] a_v;
-    logic [USERS-1:0] a_q;
-    logic [USERS-1:0] a_q_swap;
-    logic [USERS-1:0] b_v;
-    logic [USERS-1:0] b_v_swap;
-    logic             b_scale;
-    logic             b_r;
-  } select_t;
-
-  function automatic select_t decode_select(input operation_t op);
-    select_t          select;
-    logic [USERS-1:0] column_k;
-    logic [USERS-1:0] column_j;
-    column_k        = USERS'(1) << op.k;
-    column_j        = USERS'(1) << op.j;
-    select.a_v      = (op.norm || op.scale) ? column_k : '0;
-    select.a_q      = (op.inner_re || op.inner_im || op.update_a) ? column_k : '0;
-    select.a_q_swap = op.update_b ? column_k : '0;
-    select.b_v      = (op.norm || op.inner_re) ? column_j : '0;
-    select.b_v_swap = op.inner_im ? column_j : '0;
-    select.b_scale  = op.scale;
-    select.b_r      = op.update_a || op.update_b;
-    return select;
   endfunction
 
   // ==========================================================================
   // Sequencer
   // ==========================================================================
 
-  // An operation spends one cycle in fetch (operand registers), then issue
-  // (partial products), combine and, for norms and inner products, tree.
-  logic       busy;
+  // An operation spends one cycle in fetch (operand registers), one in the
+  // multipliers and one in combine, where its result is written.
   logic [5:0] step;
-  operation_t op_next;
+  logic [5:0] step_next;
   operation_t op_fetch;
-  operation_t op_issue;
+  operation_t op_multiply;
   operation_t op_combine;
-  operation_t op_tree;
-
-  // Each antenna has its own copy of the selects to keep their fan-out low.
-  select_t    fetch_select [ANTENNAS];
 
   always_comb begin
     if (start) begin
-      op_next = scheduled(6'd0);
-    end else if (busy) begin
-      op_next = scheduled(step + 6'd1);
+      step_next = 6'd1;
+    end else if (step != '0 && step != 6'(LAST_STEP)) begin
+      step_next = step + 6'd1;
     end else begin
-      op_next = '0;
+      step_next = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
-      step       <= '0;
-      op_fetch   <= '0;
-      op_issue   <= '0;
-      op_combine <= '0;
-      op_tree    <= '0;
+      step        <= '0;
+      op_fetch    <= make_operation(IDLE, 0, 0);
+      op_multiply <= make_operation(IDLE, 0, 0);
+      op_combine  <= make_operation(IDLE, 0, 0);
     end else begin
-      if (start) begin
-        busy <= 1'b1;
-        step <= '0;
-      end else if (busy) begin
-        busy <= (step + 6'd1 != 6'(LAST_STEP));
-        step <= step + 6'd1;
-      end
-      op_fetch   <= op_next;
-      op_issue   <= op_fetch;
-      op_combine <= op_issue;
-      op_tree    <= op_combine;
-    end
-  end
-
-  for (genvar a = 0; a < ANTENNAS; a++) begin : g_select
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fetch_select[a] <= '0;
-      end else begin
-        fetch_select[a] <= decode_select(op_next);
-      end
+      step        <= step_next;
+      op_fetch    <= scheduled(step_next);
+      op_multiply <= op_fetch;
+      op_combine  <= op_multiply;
     end
   end
 
@@ -214,161 +147,151 @@ module qr_unit (
   logic signed [17:0] r_re [ENTRIES];
   logic signed [17:0] r_im [ENTRIES];
 
-  // Results of the combine and tree stages, written at the end of this cycle
-  logic signed [15:0] updated_re [ANTENNAS];
-  logic signed [15:0] updated_im [ANTENNAS];
+  // Combine results, written at the end of this cycle
+  logic signed [15:0] updated    [ANTENNAS];
   logic signed [13:0] scaled_re  [ANTENNAS];
   logic signed [13:0] scaled_im  [ANTENNAS];
   logic signed [17:0] r_value;
+  logic signed [17:0] r_result;
+  kind_t              r_write_kind;
+  logic [3:0]         r_write_entry;
 
   logic [16:0]        scale_factor;
   logic [1:0]         scale_shift;
-  logic [1:0]         issue_shift;
 
   // ==========================================================================
   // Fetch: operand registers
   // ==========================================================================
 
-  // A result written at the end of this cycle is forwarded to the operand
-  // registers, so that a dependent operation can issue in the next cycle.
-  // The rsqrt result is never stored: the scale operation is scheduled
-  // exactly when the rsqrt unit presents it.
+  // Operands per kind (X = ax * bx, Y = ay * by, the result is X + Y):
+  //   norm      vr vr   vi vi
+  //   scale     vr f    vi f     (X and Y kept apart)
+  //   inner re  qr vr   qi vi
+  //   inner im  qr vi  -qi vr
+  //   update re qr Rre -qi Rim
+  //   update im qr Rim  qi Rre
   logic signed [17:0] r_stored_re;
   logic signed [17:0] r_stored_im;
-  logic signed [17:0] r_fetch;
-  logic signed [17:0] scale_operand;
+  logic [3:0]         fetch_entry;
+  logic signed [17:0] global_x;
+  logic signed [17:0] global_y;
 
   // Only the entries above the diagonal feed a column update.
+  assign fetch_entry = entry_of(op_fetch.k, op_fetch.j);
+
+  // An entry still on its way to storage is taken from the result register.
   always_comb begin
-    case (op_fetch.entry)
-      4'd1:    r_stored_re = r_re[1];
-      4'd2:    r_stored_re = r_re[2];
-      4'd3:    r_stored_re = r_re[3];
-      4'd5:    r_stored_re = r_re[5];
-      4'd6:    r_stored_re = r_re[6];
-      default: r_stored_re = r_re[8];
+    case (fetch_entry)
+      4'd1:    begin r_stored_re = r_re[1]; r_stored_im = r_im[1]; end
+      4'd2:    begin r_stored_re = r_re[2]; r_stored_im = r_im[2]; end
+      4'd3:    begin r_stored_re = r_re[3]; r_stored_im = r_im[3]; end
+      4'd5:    begin r_stored_re = r_re[5]; r_stored_im = r_im[5]; end
+      4'd6:    begin r_stored_re = r_re[6]; r_stored_im = r_im[6]; end
+      default: begin r_stored_re = r_re[8]; r_stored_im = r_im[8]; end
     endcase
-    case (op_fetch.entry)
-      4'd1:    r_stored_im = r_im[1];
-      4'd2:    r_stored_im = r_im[2];
-      4'd3:    r_stored_im = r_im[3];
-      4'd5:    r_stored_im = r_im[5];
-      4'd6:    r_stored_im = r_im[6];
-      default: r_stored_im = r_im[8];
-    endcase
-    if (op_fetch.update_b) begin
-      r_fetch = (op_tree.inner_im && op_tree.entry == op_fetch.entry) ? r_value : r_stored_im;
-    end else begin
-      r_fetch = (op_tree.inner_re && op_tree.entry == op_fetch.entry) ? r_value : r_stored_re;
+    if (r_write_kind == INNER_IM && r_write_entry == fetch_entry) begin
+      r_stored_im = r_result;
     end
+    case (op_fetch.kind)
+      UPDATE_RE: begin global_x = r_stored_re; global_y = r_stored_im; end
+      UPDATE_IM: begin global_x = r_stored_im; global_y = r_stored_re; end
+      default:   begin
+        global_x = $signed({1'b0, scale_factor});
+        global_y = $signed({1'b0, scale_factor});
+      end
+    endcase
   end
 
-  assign scale_operand = $signed({1'b0, scale_factor});
-
-  always_ff @(posedge clk) begin
-    if (op_fetch.scale) begin
-      issue_shift <= scale_shift;
-    end
-  end
-
-  logic signed [15:0] operand_a_x [ANTENNAS];
-  logic signed [15:0] operand_a_y [ANTENNAS];
-  logic signed [17:0] operand_b_x [ANTENNAS];
-  logic signed [17:0] operand_b_y [ANTENNAS];
+  logic signed [15:0] operand_ax [ANTENNAS];
+  logic signed [17:0] operand_bx [ANTENNAS];
+  logic signed [15:0] operand_ay [ANTENNAS];
+  logic signed [17:0] operand_by [ANTENNAS];
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_fetch
-    select_t            select;
-    logic signed [15:0] stored_a_x;
-    logic signed [15:0] stored_a_y;
-    logic signed [17:0] stored_b_x;
-    logic signed [17:0] stored_b_y;
-    logic               forward_q;
-    logic               forward_q_swap;
-    logic               forward_v_a;
-    logic               forward_v_b;
-    logic               forward_v_b_swap;
+    logic signed [15:0] column_re;
+    logic signed [15:0] column_im;
+    logic signed [13:0] user_re;
+    logic signed [13:0] user_im;
+    logic signed [15:0] user_im_negated;
 
-    assign select = fetch_select[a];
-
+    // A column or user written by the combine stage in this cycle is taken
+    // from there. The negated imaginary part of q is never needed so soon.
     always_comb begin
-      stored_a_x = '0;
-      stored_a_y = '0;
-      stored_b_x = '0;
-      stored_b_y = '0;
-      for (int u = 0; u < USERS; u++) begin
-        stored_a_x = stored_a_x | ({16{select.a_v[u]}} & v_re[u][a]);
-        stored_a_y = stored_a_y | ({16{select.a_v[u]}} & v_im[u][a]);
-        stored_a_x = stored_a_x | ({16{select.a_q[u]}} & 16'(q_re[u][a]));
-        stored_a_y = stored_a_y | ({16{select.a_q[u]}} & 16'(q_im[u][a]));
-        stored_a_x = stored_a_x | ({16{select.a_q_swap[u]}} & 16'(q_im[u][a]));
-        stored_a_y = stored_a_y | ({16{select.a_q_swap[u]}} & 16'(q_re[u][a]));
-        stored_b_x = stored_b_x | ({18{select.b_v[u]}} & 18'(v_re[u][a]));
-        stored_b_y = stored_b_y | ({18{select.b_v[u]}} & 18'(v_im[u][a]));
-        stored_b_x = stored_b_x | ({18{select.b_v_swap[u]}} & 18'(v_im[u][a]));
-        stored_b_y = stored_b_y | ({18{select.b_v_swap[u]}} & 18'(v_re[u][a]));
+      column_re = v_re[op_fetch.j][a];
+      column_im = v_im[op_fetch.j][a];
+      if (op_combine.kind == UPDATE_RE && op_combine.j == op_fetch.j) begin
+        column_re = updated[a];
       end
-      stored_b_x = stored_b_x | ({18{select.b_scale}} & scale_operand);
-      stored_b_y = stored_b_y | ({18{select.b_scale}} & scale_operand);
-      stored_b_x = stored_b_x | ({18{select.b_r}} & r_fetch);
-      stored_b_y = stored_b_y | ({18{select.b_r}} & r_fetch);
+      if (op_combine.kind == UPDATE_IM && op_combine.j == op_fetch.j) begin
+        column_im = updated[a];
+      end
+      user_re = q_re[op_fetch.k][a];
+      user_im = q_im[op_fetch.k][a];
+      if (op_combine.kind == SCALE && op_combine.k == op_fetch.k) begin
+        user_re = scaled_re[a];
+        user_im = scaled_im[a];
+      end
+      user_im_negated = -16'(q_im[op_fetch.k][a]);
     end
 
-    assign forward_q        = op_combine.scale && select.a_q[op_combine.k];
-    assign forward_q_swap   = op_combine.scale && select.a_q_swap[op_combine.k];
-    assign forward_v_a      = op_combine.update_b && select.a_v[op_combine.j];
-    assign forward_v_b      = op_combine.update_b && select.b_v[op_combine.j];
-    assign forward_v_b_swap = op_combine.update_b && select.b_v_swap[op_combine.j];
-
     always_ff @(posedge clk) begin
-      if (forward_q) begin
-        operand_a_x[a] <= 16'(scaled_re[a]);
-        operand_a_y[a] <= 16'(scaled_im[a]);
-      end else if (forward_q_swap) begin
-        operand_a_x[a] <= 16'(scaled_im[a]);
-        operand_a_y[a] <= 16'(scaled_re[a]);
-      end else if (forward_v_a) begin
-        operand_a_x[a] <= updated_re[a];
-        operand_a_y[a] <= updated_im[a];
-      end else begin
-        operand_a_x[a] <= stored_a_x;
-        operand_a_y[a] <= stored_a_y;
-      end
-
-      if (forward_v_b) begin
-        operand_b_x[a] <= 18'(updated_re[a]);
-        operand_b_y[a] <= 18'(updated_im[a]);
-      end else if (forward_v_b_swap) begin
-        operand_b_x[a] <= 18'(updated_im[a]);
-        operand_b_y[a] <= 18'(updated_re[a]);
-      end else begin
-        operand_b_x[a] <= stored_b_x;
-        operand_b_y[a] <= stored_b_y;
-      end
+      case (op_fetch.kind)
+        NORM: begin
+          operand_ax[a] <= column_re;
+          operand_bx[a] <= 18'(column_re);
+          operand_ay[a] <= column_im;
+          operand_by[a] <= 18'(column_im);
+        end
+        SCALE: begin
+          operand_ax[a] <= column_re;
+          operand_bx[a] <= global_x;
+          operand_ay[a] <= column_im;
+          operand_by[a] <= global_y;
+        end
+        INNER_RE: begin
+          operand_ax[a] <= 16'(user_re);
+          operand_bx[a] <= 18'(column_re);
+          operand_ay[a] <= 16'(user_im);
+          operand_by[a] <= 18'(column_im);
+        end
+        INNER_IM: begin
+          operand_ax[a] <= 16'(user_re);
+          operand_bx[a] <= 18'(column_im);
+          operand_ay[a] <= user_im_negated;
+          operand_by[a] <= 18'(column_re);
+        end
+        UPDATE_RE: begin
+          operand_ax[a] <= 16'(user_re);
+          operand_bx[a] <= global_x;
+          operand_ay[a] <= user_im_negated;
+          operand_by[a] <= global_y;
+        end
+        default: begin
+          operand_ax[a] <= 16'(user_re);
+          operand_bx[a] <= global_x;
+          operand_ay[a] <= 16'(user_im);
+          operand_by[a] <= global_y;
+        end
+      endcase
     end
   end
 
   // ==========================================================================
-  // Issue: partial products
+  // Multiply
   // ==========================================================================
 
-  // Each 16 x 18 product is formed as two partial products on the low and
-  // high bytes of the second operand and added in the combine stage.
-  logic signed [24:0] product_x_low  [ANTENNAS];
-  logic signed [25:0] product_x_high [ANTENNAS];
-  logic signed [24:0] product_y_low  [ANTENNAS];
-  logic signed [25:0] product_y_high [ANTENNAS];
+  logic signed [33:0] product_x [ANTENNAS];
+  logic signed [33:0] product_y [ANTENNAS];
 
-  for (genvar a = 0; a < ANTENNAS; a++) begin : g_issue
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_multiply
     always_ff @(posedge clk) begin
-      product_x_low[a]  <= operand_a_x[a] * $signed({1'b0, operand_b_x[a][7:0]});
-      product_x_high[a] <= operand_a_x[a] * $signed(operand_b_x[a][17:8]);
-      product_y_low[a]  <= operand_a_y[a] * $signed({1'b0, operand_b_y[a][7:0]});
-      product_y_high[a] <= operand_a_y[a] * $signed(operand_b_y[a][17:8]);
+      product_x[a] <= operand_ax[a] * operand_bx[a];
+      product_y[a] <= operand_ay[a] * operand_by[a];
     end
   end
 
   // ==========================================================================
-  // Combine: pair sums, scaled columns, column updates
+  // Combine: scaled columns, column updates, sums over the antennas
   // ==========================================================================
 
   function automatic logic signed [13:0] saturate_q(input logic signed [33:0] value);
@@ -389,93 +312,6 @@ module qr_unit (
     return value[15:0];
   endfunction
 
-  logic signed [35:0] pair_sum   [PAIRS];
-  logic signed [35:0] hold_re    [ANTENNAS];
-  logic signed [35:0] hold_im    [ANTENNAS];
-  logic signed [33:0] x_full     [ANTENNAS];
-  logic signed [33:0] y_full     [ANTENNAS];
-  logic signed [24:0] y_low_sum  [ANTENNAS];
-  logic signed [25:0] y_high_sum [ANTENNAS];
-
-  // The imaginary inner product subtracts the Y products. They are inverted
-  // and the two carry-ins of each antenna (1 and 256) are added as one
-  // constant, so the pair sum stays a single adder tree.
-  logic               negate_y;
-  logic signed [35:0] negate_carry;
-
-  assign negate_y     = op_combine.inner_im;
-  assign negate_carry = negate_y ? 36'sd514 : 36'sd0;
-
-  for (genvar a = 0; a < ANTENNAS; a++) begin : g_combine
-    assign x_full[a]     = (34'(product_x_high[a]) <<< 8) + 34'(product_x_low[a]);
-    assign y_full[a]     = (34'(product_y_high[a]) <<< 8) + 34'(product_y_low[a]);
-    assign y_low_sum[a]  = product_y_low[a] ^ {25{negate_y}};
-    assign y_high_sum[a] = product_y_high[a] ^ {26{negate_y}};
-  end
-
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    always_ff @(posedge clk) begin
-      pair_sum[p] <= (36'(product_x_high[2*p]) <<< 8) + 36'(product_x_low[2*p])
-                   + (36'(product_x_high[2*p+1]) <<< 8) + 36'(product_x_low[2*p+1])
-                   + (36'(y_high_sum[2*p]) <<< 8) + 36'(y_low_sum[2*p])
-                   + (36'(y_high_sum[2*p+1]) <<< 8) + 36'(y_low_sum[2*p+1])
-                   + negate_carry;
-    end
-  end
-
-  // A column update subtracts floor(p / 2^12) from v. This equals
-  // floor((v * 2^12 + 4095 - p) / 2^12), which lets the two halves of p
-  // accumulate at full width before the single shift.
-  for (genvar a = 0; a < ANTENNAS; a++) begin : g_column
-    logic signed [27:0] v_extended_re;
-    logic signed [27:0] v_extended_im;
-    logic signed [36:0] update_sum_re;
-    logic signed [36:0] update_sum_im;
-
-    assign v_extended_re = {v_re[op_combine.j][a], 12'hfff};
-    assign v_extended_im = {v_im[op_combine.j][a], 12'hfff};
-    assign update_sum_re = 37'(hold_re[a]) + (37'(product_x_high[a]) <<< 8) + 37'(product_x_low[a]);
-    assign update_sum_im = 37'(hold_im[a]) - (37'(product_y_high[a]) <<< 8) - 37'(product_y_low[a]);
-    assign updated_re[a] = saturate_v(25'(update_sum_re >>> 12));
-    assign updated_im[a] = saturate_v(25'(update_sum_im >>> 12));
-    assign scaled_re[a]  = saturate_q(x_full[a] >>> (6 * issue_shift));
-    assign scaled_im[a]  = saturate_q(y_full[a] >>> (6 * issue_shift));
-
-    always_ff @(posedge clk) begin
-      if (op_combine.update_a) begin
-        hold_re[a] <= 36'(v_extended_re) - (36'(product_x_high[a]) <<< 8) - 36'(product_x_low[a]);
-        hold_im[a] <= 36'(v_extended_im) - (36'(product_y_high[a]) <<< 8) - 36'(product_y_low[a]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      if (start) begin
-        for (int u = 0; u < USERS; u++) begin
-          v_re[u][a] <= {in_h[24*(8*u+a) +: 12], 4'b0000};
-          v_im[u][a] <= {in_h[24*(8*u+a)+12 +: 12], 4'b0000};
-        end
-      end else if (op_combine.update_b) begin
-        v_re[op_combine.j][a] <= updated_re[a];
-        v_im[op_combine.j][a] <= updated_im[a];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      if (op_combine.scale) begin
-        q_re[op_combine.k][a] <= scaled_re[a];
-        q_im[op_combine.k][a] <= scaled_im[a];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Tree: column norms and R entries
-  // ==========================================================================
-
   function automatic logic signed [17:0] saturate_r(input logic signed [25:0] value);
     if (value > 26'sd131071) begin
       return 18'sd131071;
@@ -485,35 +321,109 @@ module qr_unit (
     return value[17:0];
   endfunction
 
-  logic signed [37:0] tree_sum;
-  logic               last_entry;
-  logic               norm_valid;
-  logic [34:0]        norm;
+  logic signed [34:0] pair [ANTENNAS];
 
-  assign tree_sum   = 38'(pair_sum[0]) + 38'(pair_sum[1]) + 38'(pair_sum[2]) + 38'(pair_sum[3]);
-  assign r_value    = saturate_r(26'(tree_sum >>> 12));
-  assign last_entry = op_tree.inner_re && (op_tree.entry == 4'(ENTRIES - 1));
+  // A column update subtracts floor(p / 2^12) from v, which equals
+  // floor((v * 2^12 + 4095 - p) / 2^12), so the sum is shifted only once.
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_combine
+    logic signed [15:0] column_old;
+    logic signed [36:0] update_sum;
+
+    assign pair[a] = 35'(product_x[a]) + 35'(product_y[a]);
+
+    always_comb begin
+      if (op_combine.kind == UPDATE_RE) begin
+        column_old = v_re[op_combine.j][a];
+      end else begin
+        column_old = v_im[op_combine.j][a];
+      end
+    end
+
+    assign update_sum   = 37'($signed({column_old, 12'hfff})) - 37'(product_x[a]) - 37'(product_y[a]);
+    assign updated[a]   = saturate_v(25'(update_sum >>> 12));
+    assign scaled_re[a] = saturate_q(product_x[a] >>> (6 * scale_shift));
+    assign scaled_im[a] = saturate_q(product_y[a] >>> (6 * scale_shift));
+  end
 
   always_ff @(posedge clk) begin
-    if (op_tree.inner_re) begin
-      r_re[op_tree.entry] <= r_value;
-    end
-    if (op_tree.inner_im) begin
-      r_im[op_tree.entry] <= r_value;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (start) begin
+        for (int u = 0; u < USERS; u++) begin
+          v_re[u][a] <= {in_h[24*(8*u+a) +: 12], 4'b0000};
+          v_im[u][a] <= {in_h[24*(8*u+a)+12 +: 12], 4'b0000};
+        end
+      end else begin
+        for (int u = 1; u < USERS; u++) begin
+          if (op_combine.kind == UPDATE_RE && op_combine.j == 2'(u)) begin
+            v_re[u][a] <= updated[a];
+          end
+          if (op_combine.kind == UPDATE_IM && op_combine.j == 2'(u)) begin
+            v_im[u][a] <= updated[a];
+          end
+        end
+      end
     end
   end
 
-  // A norm is a sum of squares, so its 35 low bits hold the whole value.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      for (int u = 0; u < USERS; u++) begin
+        if (op_combine.kind == SCALE && op_combine.k == 2'(u)) begin
+          q_re[u][a] <= scaled_re[a];
+          q_im[u][a] <= scaled_im[a];
+        end
+      end
+    end
+  end
+
+  logic signed [37:0] tree_sum;
+  logic               norm_valid;
+  logic [34:0]        norm;
+
+  always_comb begin
+    tree_sum = '0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      tree_sum = tree_sum + 38'(pair[a]);
+    end
+  end
+
+  assign r_value = saturate_r(26'(tree_sum >>> 12));
+
+  // The tree result is registered on its own and stored a cycle later, which
+  // keeps the storage enables off the path through the tree.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_write_kind <= IDLE;
+    end else begin
+      r_write_kind <= op_combine.kind;
+    end
+    r_write_entry <= entry_of(op_combine.k, op_combine.j);
+    r_result      <= r_value;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < ENTRIES; n++) begin
+      if (r_write_kind == INNER_RE && r_write_entry == 4'(n)) begin
+        r_re[n] <= r_result;
+      end
+      if (r_write_kind == INNER_IM && r_write_entry == 4'(n)) begin
+        r_im[n] <= r_result;
+      end
+    end
+  end
+
+  // A norm is a sum of squares, so its 35 low bits hold the whole value. It
+  // holds until the next norm, as the rsqrt unit reads it for two cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       norm_valid <= 1'b0;
     end else begin
-      norm_valid <= op_tree.norm;
+      norm_valid <= (op_combine.kind == NORM);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_tree.norm) begin
+    if (op_combine.kind == NORM) begin
       norm <= tree_sum[34:0];
     end
   end
@@ -530,28 +440,60 @@ module qr_unit (
   // Outputs
   // ==========================================================================
 
-  // The outputs are copied when the last entry is ready, because the next
-  // decomposition starts overwriting the working storage before its own done.
+  // The outputs are copied when the last entry is in the result register.
+  // The next decomposition may have started by then, but writes nothing that
+  // is copied.
+  logic copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      copy <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= last_entry;
+      copy <= (op_combine.kind == INNER_RE && op_combine.k == 2'd3);
+      done <= copy;
     end
   end
 
+  logic [13:0] held_q_re [USERS][ANTENNAS];
+  logic [13:0] held_q_im [USERS][ANTENNAS];
+  logic [17:0] held_r_re [ENTRIES];
+  logic [17:0] held_r_im [ENTRIES];
+
   always_ff @(posedge clk) begin
-    if (last_entry) begin
+    if (copy) begin
       for (int u = 0; u < USERS; u++) begin
         for (int a = 0; a < ANTENNAS; a++) begin
-          out_q[28*(8*u+a) +: 14]    <= q_re[u][a];
-          out_q[28*(8*u+a)+14 +: 14] <= q_im[u][a];
+          held_q_re[u][a] <= q_re[u][a];
+          held_q_im[u][a] <= q_im[u][a];
         end
       end
-      for (int n = 0; n < ENTRIES; n++) begin
-        out_r[36*n +: 18]    <= (n == ENTRIES - 1) ? r_value : r_re[n];
-        out_r[36*n+18 +: 18] <= (n == 0 || n == 4 || n == 7 || n == 9) ? 18'sd0 : r_im[n];
+      for (int n = 0; n < ENTRIES - 1; n++) begin
+        held_r_re[n] <= r_re[n];
       end
+      held_r_re[ENTRIES-1] <= r_result;
+      for (int n = 0; n < ENTRIES; n++) begin
+        if (n != 0 && n != 4 && n != 7 && n != 9) begin
+          held_r_im[n] <= r_im[n];
+        end
+      end
+    end
+  end
+
+  // Diagonal entries are real.
+  for (genvar u = 0; u < USERS; u++) begin : g_out_q
+    for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
+      assign out_q[28*(8*u+a) +: 14]    = held_q_re[u][a];
+      assign out_q[28*(8*u+a)+14 +: 14] = held_q_im[u][a];
+    end
+  end
+
+  for (genvar n = 0; n < ENTRIES; n++) begin : g_out_r
+    assign out_r[36*n +: 18] = held_r_re[n];
+    if (n == 0 || n == 4 || n == 7 || n == 9) begin : g_diagonal
+      assign out_r[36*n+18 +: 18] = '0;
+    end else begin : g_off_diagonal
+      assign out_r[36*n+18 +: 18] = held_r_im[n];
     end
   end
 

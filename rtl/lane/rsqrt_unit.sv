@@ -56,15 +56,13 @@ module rsqrt_unit
     lift = 3'(6 * int'(coarse_shift) - int'(leading_pair));
   end
 
-  logic [NORM_BITS-1:0] stage_norm;
-  logic [4:0]           stage_pair;
-  logic                 stage_zero;
-  logic [2:0]           stage_lift;
-  logic [1:0]           stage_shift;
+  logic [4:0] stage_pair;
+  logic       stage_zero;
+  logic [2:0] stage_lift;
+  logic [1:0] stage_shift;
 
   always_ff @(posedge clk) begin
     if (norm_valid) begin
-      stage_norm  <= norm;
       stage_pair  <= leading_pair;
       stage_zero  <= norm_zero;
       stage_lift  <= lift;
@@ -76,12 +74,12 @@ module rsqrt_unit
   // Stage 2: table index, lookup and lift
   // ==========================================================================
 
-  // The index is the eight bits below and including the leading pair, taken
-  // from the norm scaled up by 2^6 so that the smallest norms still fill it.
+  // The norm input must hold until the scale factor has been taken, because
+  // the index is cut from it here rather than from a second copy.
   logic [71:0] norm_scaled;
   logic [7:0]  table_index;
 
-  assign norm_scaled = 72'({stage_norm, 6'b000000});
+  assign norm_scaled = 72'({norm, 6'b000000});
   assign table_index = norm_scaled[2*stage_pair +: 8];
 
   // Not registered here: the result is taken into the multiplier operand
