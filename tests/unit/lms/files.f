@@ -1,0 +1,4 @@
+rtl/lib/clock_gate.sv
+tests/models/ICGx1_ASAP7_75t_R.v
+rtl/lane/lms_unit.sv
+tests/unit/lms/tb_lms_unit.sv
