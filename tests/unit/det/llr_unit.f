@@ -1,0 +1,2 @@
+rtl/lane/llr_unit.sv
+tests/unit/det/llr_unit_tb.sv

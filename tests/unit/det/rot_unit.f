@@ -1,0 +1,2 @@
+rtl/lane/rot_unit.sv
+tests/unit/det/rot_unit_tb.sv

@@ -1,0 +1,160 @@
+// ============================================================================
+// rot_unit_tb.sv : self-checking unit testbench of rot_unit
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rot_unit_tb;
+
+  localparam int RECORD_BITS = 16 + 176 + 896 + 192;
+  localparam int MAX_RECORDS = 4096;
+  localparam int ERROR_LIMIT = 10;
+
+  int latency;
+
+  // ==========================================================================
+  // Clock, reset and unit
+  // ==========================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         in_valid;
+  logic [191:0] in_y;
+  logic [895:0] in_q;
+  logic         out_valid;
+  logic [175:0] out_yt;
+
+  always #0.5 clk = ~clk;
+
+  rot_unit dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_y      (in_y),
+    .in_q      (in_q),
+    .out_valid (out_valid),
+    .out_yt    (out_yt)
+  );
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [RECORD_BITS-1:0] records [MAX_RECORDS];
+  logic [31:0]            record_count [1];
+  string                  cases;
+  int                     count;
+
+  initial begin
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/unit_det";
+    end
+    $readmemh({cases, "/rot_vectors.hex"}, records);
+    $readmemh({cases, "/rot_vectors.count"}, record_count);
+    count = record_count[0];
+    latency = dut.LATENCY;
+    if (count == 0 || count > MAX_RECORDS) begin
+      $fatal(1, "rot_unit_tb: no vectors read from %s", cases);
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  logic [175:0] expect_queue [$];
+  longint       due_queue [$];
+  longint       cycle;
+  int           sent;
+  bit           done_sending;
+
+  initial begin
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_y = '0;
+    in_q = '0;
+    sent = 0;
+    done_sending = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    #0;
+    for (int i = 0; i < count; i++) begin
+      logic [RECORD_BITS-1:0] record;
+      int gap;
+      record = records[i];
+      gap = int'(record[RECORD_BITS-1 -: 16]);
+      repeat (gap - 1) @(negedge clk);
+      in_valid = 1'b1;
+      in_y = record[0 +: 192];
+      in_q = record[192 +: 896];
+      expect_queue.push_back(record[1088 +: 176]);
+      due_queue.push_back(cycle + longint'(latency));
+      sent++;
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_y = 'x;
+    end
+    done_sending = 1'b1;
+  end
+
+  // ==========================================================================
+  // Checking
+  // ==========================================================================
+
+  int errors;
+  int received;
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    received = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n) begin
+      if (due_queue.size() > 0 && due_queue[0] == cycle && !out_valid) begin
+        errors++;
+        $error("rot_unit_tb: no output in cycle %0d for item %0d", cycle, received);
+        void'(due_queue.pop_front());
+        void'(expect_queue.pop_front());
+        received++;
+      end else if (out_valid) begin
+        if (due_queue.size() == 0 || due_queue[0] != cycle) begin
+          errors++;
+          $error("rot_unit_tb: unexpected output in cycle %0d", cycle);
+        end else begin
+          logic [175:0] expected;
+          expected = expect_queue.pop_front();
+          void'(due_queue.pop_front());
+          if (out_yt !== expected) begin
+            errors++;
+            if (errors <= ERROR_LIMIT) begin
+              for (int k = 0; k < 4; k++) begin
+                $display("  item %0d user %0d: got %0d %0d, expected %0d %0d", received, k,
+                         $signed(out_yt[44*k +: 22]), $signed(out_yt[44*k + 22 +: 22]),
+                         $signed(expected[44*k +: 22]), $signed(expected[44*k + 22 +: 22]));
+              end
+            end
+            $error("rot_unit_tb: item %0d differs", received);
+          end
+          received++;
+        end
+      end
+    end
+  end
+
+  initial begin
+    wait (done_sending);
+    repeat (latency + 8) @(posedge clk);
+    $display("rot_unit_tb: latency %0d, %0d items sent, %0d checked, %0d errors", latency, sent, received, errors);
+    if (errors == 0 && received == sent && sent == count) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "rot_unit_tb failed");
+    end
+    $finish;
+  end
+
+endmodule
