@@ -6,7 +6,10 @@ module kbest_det (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         scan_en,
+
   input  logic         in_valid,
+  input  logic         in_first,
   input  logic [175:0] in_yt,
   input  logic [359:0] in_r,
 
@@ -22,7 +25,7 @@ module kbest_det (
   localparam int R_BITS    = 18;
 
   // ==========================================================================
-  // Channel triangle
+  // Channel triangle banks
   // ==========================================================================
 
   // entry n of the packed triangle for row k, column j >= k
@@ -35,19 +38,76 @@ module kbest_det (
     return index + j - k;
   endfunction
 
-  logic [R_BITS-1:0] r_re [4][4];
-  logic [R_BITS-1:0] r_im [4][4];
+  // The detector reads R up to 18 cycles after a subcarrier's input, while
+  // the next pass may bring a new R 4 cycles after its last input. Two banks
+  // hold R, and every subcarrier carries the number of its bank through its
+  // passes. A bank keeps the real diagonal and the six couplings.
+  localparam int BANK_BITS = 4 * R_BITS + 6 * 2 * R_BITS;
+
+  // coupling c: (2,3) (1,2) (1,3) (0,1) (0,2) (0,3)
+  function automatic int coupling_row(input int c);
+    return (c < 1) ? 2 : (c < 3) ? 1 : 0;
+  endfunction
+
+  function automatic int coupling_column(input int c);
+    return (c < 1) ? 3 : (c < 2) ? 2 : (c < 3) ? 3 : c - 2;
+  endfunction
+
+  function automatic logic [BANK_BITS-1:0] bank_word(input logic [359:0] r);
+    logic [BANK_BITS-1:0] word;
+    for (int k = 0; k < 4; k++) begin
+      word[R_BITS*k +: R_BITS] = r[36*entry(k, k) +: R_BITS];
+    end
+    for (int c = 0; c < 6; c++) begin
+      word[4*R_BITS + 2*R_BITS*c +: 2*R_BITS] = r[36*entry(coupling_row(c), coupling_column(c)) +: 2*R_BITS];
+    end
+    return word;
+  endfunction
+
+  logic                 bank_now;
+  logic [BANK_BITS-1:0] bank [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_now <= 1'b0;
+    end else if (in_valid && in_first) begin
+      bank_now <= !bank_now;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                 bank_clk;
+    logic [BANK_BITS-1:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && in_first && (bank_now != 1'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      stored <= bank_word(in_r);
+    end
+
+    assign bank[b] = stored;
+  end
+
+  logic [R_BITS-1:0] r_re [2][4][4];
+  logic [R_BITS-1:0] r_im [2][4][4];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (j >= k) begin
-          r_re[k][j] = in_r[36*entry(k, j) +: R_BITS];
-          r_im[k][j] = in_r[36*entry(k, j) + 18 +: R_BITS];
-        end else begin
-          r_re[k][j] = '0;
-          r_im[k][j] = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          r_re[b][k][j] = '0;
+          r_im[b][k][j] = '0;
         end
+        r_re[b][k][k] = bank[b][R_BITS*k +: R_BITS];
+      end
+      for (int c = 0; c < 6; c++) begin
+        r_re[b][coupling_row(c)][coupling_column(c)] = bank[b][4*R_BITS + 2*R_BITS*c +: R_BITS];
+        r_im[b][coupling_row(c)][coupling_column(c)] = bank[b][4*R_BITS + 2*R_BITS*c + R_BITS +: R_BITS];
       end
     end
   end
@@ -94,6 +154,7 @@ module kbest_det (
   logic             start;
   logic [LATENCY:1] valid_delay;
   logic [175:0]     yt_hold;
+  logic             yt_bank;
 
   // start is decided a cycle ahead, in phase 2, so it leaves a register
   always_ff @(posedge clk) begin
@@ -112,9 +173,15 @@ module kbest_det (
 
   assign out_valid = valid_delay[LATENCY];
 
+  // bank of the subcarrier that arrives now
+  logic in_bank;
+
+  assign in_bank = bank_now ^ in_first;
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
       yt_hold <= in_yt;
+      yt_bank <= in_bank;
     end
   end
 
@@ -139,6 +206,7 @@ module kbest_det (
 
   // stage n holds the pass that sat in the survivor registers n cycles ago
   logic [4:0] stage_valid;
+  logic [4:0] stage_bank;
   logic       last_layer;
 
   assign last_layer = (phase == 2'd3);
@@ -152,6 +220,11 @@ module kbest_det (
     end
   end
 
+  always_ff @(posedge clk) begin
+    stage_bank[0]   <= start ? yt_bank : stage_bank[4];
+    stage_bank[4:1] <= stage_bank[3:0];
+  end
+
   // ==========================================================================
   // Layer constants
   // ==========================================================================
@@ -159,16 +232,36 @@ module kbest_det (
   // Each constant is selected from the held triangle one cycle and scaled
   // the next, two cycles ahead of its use.
 
+  // Each selection takes the bank of the pass that will use the constant.
+  // The first pass of a subcarrier may select its diagonal in the cycle of
+  // its input, before its bank is loaded, and then takes in_r directly.
+  logic              diagonal_bank;
+  logic              point_bank;
+  logic              cancel_bank;
+  logic [R_BITS-1:0] top_diagonal;
+
+  always_comb begin
+    if (layer_ahead(2'd2) == 2'd3) begin
+      diagonal_bank = in_valid ? in_bank : yt_bank;
+    end else begin
+      diagonal_bank = stage_bank[3];
+    end
+    point_bank  = stage_bank[4];
+    cancel_bank = stage_bank[2];
+  end
+
+  assign top_diagonal = (in_valid && in_first) ? in_r[36*entry(3, 3) +: R_BITS] : r_re[diagonal_bank][3][3];
+
   // thresholds: R_kk, in the survivor cycle
   logic [R_BITS-1:0] diagonal_entry;
   logic [83:0]       diagonal;
 
   always_ff @(posedge clk) begin
     case (layer_ahead(2'd2))
-      2'd3:    diagonal_entry <= r_re[3][3];
-      2'd2:    diagonal_entry <= r_re[2][2];
-      2'd1:    diagonal_entry <= r_re[1][1];
-      default: diagonal_entry <= r_re[0][0];
+      2'd3:    diagonal_entry <= top_diagonal;
+      2'd2:    diagonal_entry <= r_re[diagonal_bank][2][2];
+      2'd1:    diagonal_entry <= r_re[diagonal_bank][1][1];
+      default: diagonal_entry <= r_re[diagonal_bank][0][0];
     endcase
     diagonal <= diagonal_multiples(diagonal_entry);
   end
@@ -184,12 +277,12 @@ module kbest_det (
   always_ff @(posedge clk) begin
     case (layer_ahead(2'd1))
       2'd2: begin
-        first_entry  <= '{r_re[1][3], r_im[1][3]};
+        first_entry  <= '{r_re[point_bank][1][3], r_im[point_bank][1][3]};
         second_entry <= '{'0, '0};
       end
       2'd1: begin
-        first_entry  <= '{r_re[0][2], r_im[0][2]};
-        second_entry <= '{r_re[0][3], r_im[0][3]};
+        first_entry  <= '{r_re[point_bank][0][2], r_im[point_bank][0][2]};
+        second_entry <= '{r_re[point_bank][0][3], r_im[point_bank][0][3]};
       end
       default: begin
         first_entry  <= '{'0, '0};
@@ -209,9 +302,9 @@ module kbest_det (
 
   always_ff @(posedge clk) begin
     case (layer_ahead(2'd2))
-      2'd3:    cancel_entry <= '{r_re[2][3], r_im[2][3]};
-      2'd2:    cancel_entry <= '{r_re[1][2], r_im[1][2]};
-      2'd1:    cancel_entry <= '{r_re[0][1], r_im[0][1]};
+      2'd3:    cancel_entry <= '{r_re[cancel_bank][2][3], r_im[cancel_bank][2][3]};
+      2'd2:    cancel_entry <= '{r_re[cancel_bank][1][2], r_im[cancel_bank][1][2]};
+      2'd1:    cancel_entry <= '{r_re[cancel_bank][0][1], r_im[cancel_bank][0][1]};
       default: cancel_entry <= '{'0, '0};
     endcase
     cancel_re <= level_multiples(cancel_entry[0]);
@@ -329,6 +422,12 @@ module kbest_det (
       out_symbols <= survivor_symbols;
     end
   end
+
+  // A bank is loaded only when no subcarrier in flight still reads it.
+  bank_free : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    in_valid && in_first |-> !(|(stage_valid & ~(stage_bank ^ {5{!bank_now}}))) && !(pending && yt_bank != bank_now)
+  );
 
   // A subcarrier that arrives while another one still waits for its phase
   // overwrites the held yt; the spacing of four cycles rules that out.

@@ -230,10 +230,24 @@ module mdet_lane (
     .out_yt    (rotated)
   );
 
+  // The first rotated vector of a pass leaves the rotation one cycle after
+  // R is loaded, and the detector takes that R into its other bank.
+  logic kbest_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kbest_first <= 1'b0;
+    end else begin
+      kbest_first <= r_load;
+    end
+  end
+
   kbest_det u_kbest (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (rot_out_valid),
+    .in_first    (kbest_first),
     .in_yt       (rotated),
     .in_r        (r_hold),
     .out_valid   (kbest_out_valid),

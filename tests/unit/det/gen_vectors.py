@@ -25,7 +25,7 @@ GAP_BITS  = 16
 BLOCK_GAP = 40
 
 ROT_BITS   = GAP_BITS + 192 + 896 + 176
-KBEST_BITS = GAP_BITS + 176 + 360 + 96 + 64
+KBEST_BITS = GAP_BITS + 4 + 176 + 360 + 96 + 64
 LLR_BITS   = GAP_BITS + 96 + 64 + 4 + 96 + 16
 
 U = arith.to_unsigned
@@ -295,6 +295,12 @@ def beyond_22_bits(yt, r, survivors):
     return False
 
 
+def kbest_record(gap, first, yt, r, survivors):
+    metrics, symbols = pack_survivors(survivors)
+    return pack_fields([(gap, GAP_BITS), (first, 4), (pack_yt(yt), 176), (pack_r(r), 360),
+                        (metrics, 96), (symbols, 64)])
+
+
 def make_kbest(draw, lists):
     records = []
     all_survivors = []
@@ -305,11 +311,48 @@ def make_kbest(draw, lists):
             survivors = arith.kbest(yt, r, lists)
             all_survivors.append(survivors)
             wide += beyond_22_bits(yt, r, survivors)
-            metrics, symbols = pack_survivors(survivors)
-            records.append(pack_fields([(gap, GAP_BITS), (pack_yt(yt), 176), (pack_r(r), 360),
-                                        (metrics, 96), (symbols, 64)]))
+            records.append(kbest_record(gap, int(i == 0), yt, r, survivors))
     print(f"kbest_det: {wide} vectors cancel a survivor's point beyond 22 bits")
     return records, all_survivors
+
+
+# Passes as the lane runs them: 12 subcarriers 4 cycles apart, and the next
+# pass, with its own R, 4 cycles after the last one. The subcarriers of a
+# pass are still in flight when the next R arrives. Each stream starts on a
+# different phase of four.
+PASS_LENGTH = 12
+PASS_GAP    = 4
+
+
+def pass_streams(draw):
+    streams = []
+    for phase in range(4):
+        passes = []
+        for _ in range(3):
+            h = channel(draw)
+            q, r = arith.qr_decompose(h)
+            noise = draw.choice([10, 40, 120])
+            passes.append((r, [arith.rotate(q, received(draw, h, noise)) for _ in range(PASS_LENGTH)]))
+            h_next = [[(max(-2048, min(2047, re + draw.between(-60, 60))),
+                        max(-2048, min(2047, im + draw.between(-60, 60)))) for re, im in row] for row in h]
+            q, r = arith.qr_decompose(h_next)
+            passes.append((r, [arith.rotate(q, received(draw, h_next, noise)) for _ in range(PASS_LENGTH)]))
+        for _ in range(2):
+            r = random_r(draw, 18, lambda k: draw.between(0, 40000))
+            passes.append((r, [[(draw.signed(22), draw.signed(22)) for _ in range(4)]
+                               for _ in range(PASS_LENGTH)]))
+        streams.append((BLOCK_GAP + phase, passes))
+    return streams
+
+
+def make_kbest_passes(draw, lists):
+    records = []
+    for start_gap, passes in pass_streams(draw):
+        for n, (r, vectors) in enumerate(passes):
+            for i, yt in enumerate(vectors):
+                gap = start_gap if n == 0 and i == 0 else PASS_GAP
+                records.append(kbest_record(gap, int(i == 0), yt, r, arith.kbest(yt, r, lists)))
+    return records
 
 
 # ============================================================================
@@ -379,6 +422,7 @@ def main():
     lists = model.load_lists()
     rot = make_rot(Draw(args.seed))
     kbest, detected = make_kbest(Draw(args.seed + 1), lists)
+    kbest += make_kbest_passes(Draw(args.seed + 3), lists)
     llr = make_llr(Draw(args.seed + 2), detected)
 
     write_hex(os.path.join(args.out, "rot_vectors.hex"), ROT_BITS, rot, "rot_unit")

@@ -1,4 +1,6 @@
+tests/models/ICGx1_ASAP7_75t_R.v
 rtl/mdet_tables_pkg.sv
+rtl/lib/clock_gate.sv
 rtl/lane/kbest_branch.sv
 rtl/lane/kbest_select.sv
 rtl/lane/kbest_det.sv

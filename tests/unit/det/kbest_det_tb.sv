@@ -6,7 +6,7 @@
 
 module kbest_det_tb;
 
-  localparam int RECORD_BITS = 16 + 176 + 360 + 96 + 64;
+  localparam int RECORD_BITS = 16 + 4 + 176 + 360 + 96 + 64;
   localparam int MAX_RECORDS = 4096;
   localparam int ERROR_LIMIT = 10;
 
@@ -19,6 +19,7 @@ module kbest_det_tb;
   logic         clk = 1'b0;
   logic         rst_n;
   logic         in_valid;
+  logic         in_first;
   logic [175:0] in_yt;
   logic [359:0] in_r;
   logic         out_valid;
@@ -30,7 +31,9 @@ module kbest_det_tb;
   kbest_det dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (in_valid),
+    .in_first    (in_first),
     .in_yt       (in_yt),
     .in_r        (in_r),
     .out_valid   (out_valid),
@@ -73,6 +76,7 @@ module kbest_det_tb;
   initial begin
     rst_n = 1'b0;
     in_valid = 1'b0;
+    in_first = 1'b0;
     in_yt = '0;
     in_r = '0;
     sent = 0;
@@ -86,14 +90,20 @@ module kbest_det_tb;
       record = records[i];
       gap = int'(record[RECORD_BITS-1 -: 16]);
       repeat (gap - 1) @(negedge clk);
+      // R changes only with the first subcarrier of a pass and then holds,
+      // as the lane's R register does.
       in_valid = 1'b1;
+      in_first = record[696];
       in_yt = record[520 +: 176];
-      in_r = record[160 +: 360];
+      if (in_first) begin
+        in_r = record[160 +: 360];
+      end
       expect_queue.push_back(record[0 +: 160]);
       due_queue.push_back(cycle + longint'(latency));
       sent++;
       @(negedge clk);
       in_valid = 1'b0;
+      in_first = 1'b0;
       in_yt = 'x;
     end
     done_sending = 1'b1;
