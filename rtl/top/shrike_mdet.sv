@@ -3,7 +3,7 @@
 // ============================================================================
 
 module shrike_mdet #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -292,9 +292,9 @@ module shrike_mdet #(
   logic [3:0]       part_unloaded;
   logic [3:0]       part_chest_partial;
 
-  mdet_part #(
-    .LANES (LANES)
-  ) u_part0 (
+  // The partition is hardened once with its own LANES, so it takes no
+  // override here. Both defaults must be equal.
+  mdet_part u_part0 (
     .clk               (core_clk),
     .rst_n             (part_reset_n[0]),
     .scan_en           (scan_en),
@@ -328,9 +328,7 @@ module shrike_mdet #(
     .err_chest_partial (part_chest_partial[0])
   );
 
-  mdet_part #(
-    .LANES (LANES)
-  ) u_part1 (
+  mdet_part u_part1 (
     .clk               (core_clk),
     .rst_n             (part_reset_n[1]),
     .scan_en           (scan_en),
@@ -364,9 +362,7 @@ module shrike_mdet #(
     .err_chest_partial (part_chest_partial[1])
   );
 
-  mdet_part #(
-    .LANES (LANES)
-  ) u_part2 (
+  mdet_part u_part2 (
     .clk               (core_clk),
     .rst_n             (part_reset_n[2]),
     .scan_en           (scan_en),
@@ -400,9 +396,7 @@ module shrike_mdet #(
     .err_chest_partial (part_chest_partial[2])
   );
 
-  mdet_part #(
-    .LANES (LANES)
-  ) u_part3 (
+  mdet_part u_part3 (
     .clk               (core_clk),
     .rst_n             (part_reset_n[3]),
     .scan_en           (scan_en),
