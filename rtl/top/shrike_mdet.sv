@@ -479,6 +479,10 @@ module shrike_mdet #(
     .mbist_wdata (buffer_mbist_wdata)
   );
 
+  logic        egress_valid;
+  logic [95:0] egress_data;
+  logic        egress_last;
+
   llr_egress #(
     .LATENCY     (LATENCY),
     .INPUT_DELAY (2)
@@ -490,10 +494,16 @@ module shrike_mdet #(
     .read_issue   (read_issue),
     .read_addr    (read_addr),
     .read_word    (buffer_word),
-    .llr_valid    (llr_valid),
-    .llr_data     (llr_data),
-    .llr_last     (llr_last)
+    .llr_valid    (egress_valid),
+    .llr_data     (egress_data),
+    .llr_last     (egress_last)
   );
+
+  // The soft-bit port falls with rst_n, like the ready outputs, because the
+  // output registers leave their content only after the synchronizer.
+  assign llr_valid = egress_valid && core_reset_n;
+  assign llr_data  = egress_data & {96{core_reset_n}};
+  assign llr_last  = egress_last && core_reset_n;
 
   // ==========================================================================
   // Status for the ring
