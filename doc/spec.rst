@@ -282,25 +282,65 @@ channel memory holds 1,024 RBs in all.
 5. Latency
 ==========
 
-L is a constant of the design, 480 cycles. The following table derives it for
-the subcarrier that waits longest, the first one of an RB.
+L is a constant of the design, 480 cycles. The following table derives the
+largest time from acceptance to the soft bits' arrival at the delay buffer,
+for subcarrier *i* of an RB whose first subcarrier was accepted in cycle
+*a*\ :sub:`0`. The lane cycles are those of section 6.
 
 ===================================================  =========  =========
 contribution                                          LANES = 2  LANES = 1
 ===================================================  =========  =========
-opening window, acceptance to slot                    24         24
+opening window, first acceptance to slot S            24         24
 one moved target                                      48         96
-slot to partition pins                                2
-lane, rb_start to the last LLR of the RB              (section 6)
-partition output, collection and delay-buffer write   (section 7)
+slot to the lane's first cycle (S + 3)                3          3
+lane, first cycle to the LLRs of subcarrier 0         234        234
+four cycles per later subcarrier, less the one-cycle  3 *i*      3 *i*
+spacing of acceptances (*i* at most 11)
+partition output register and lane merge              2          1
+partition pins to the delay-buffer write, at most     12         12
+total for *i* = 11                                    356        403
 ===================================================  =========  =========
+
+The release at *a* + 480 therefore leaves at least 77 cycles of margin at one
+lane. The bench asserts the constant latency on every subcarrier, and the
+delay buffer asserts that every word is written before its release.
 
 6. Lane
 =======
 
 The lane runs a static schedule with an initiation interval of 96 cycles.
+Lane cycle 0 is the cycle in which the lane sees the start of an RB (S + 3).
 Every unit is used by the first and the second pass of an RB at phases 48
-cycles apart, so the RBs in flight never meet.
+cycles apart, so the RBs in flight never meet. The schedule is listed below,
+with *i* the subcarrier (0 to 11).
+
+=============================================  =====================
+step                                           lane cycle
+=============================================  =====================
+vectors written into buffer B                  1 to 12
+matrix from the channel memory                 2
+QR, first pass, start (51 cycles)              3
+copy of vector *i* from buffer B to buffer A   13 + 4 *i* (read), 15 + 4 *i* (write)
+rotation, first pass                           54 + 4 *i*
+R loaded, detection of the first pass          60, 61 + 4 *i*
+hard decision, LMS iteration                   86 + 4 *i*, 87 + 4 *i*
+updated matrix complete                        139
+QR, second pass, start, and write-back         147
+rotation, second pass                          198 + 4 *i*
+R loaded, detection of the second pass         204, 205 + 4 *i*
+LLR unit in, lane output                       230 + 4 *i*, 234 + 4 *i*
+=============================================  =====================
+
+Modulo 96 the QR starts at phases 3 and 51, and each rotation and detection
+pass takes 48 cycles. On buffer A, rotation reads fall on phase 0 modulo 4,
+LMS reads on phase 1 and copy writes on phase 3. The unit latencies are QR 51,
+rotation 7, detection 25 and LLR 3 cycles. The binding margin is the 8 cycles
+between the end of the LMS update and the second QR.
+
+Vectors are written only into buffer B during the lane's slot and copied
+into buffer A afterwards, so no read of buffer A falls into the write window
+and no prefetch register is needed. The detector keeps R in two banks, one
+for each pass in flight, and every subcarrier carries its bank bit.
 
 7. Top
 ======

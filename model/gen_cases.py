@@ -228,6 +228,11 @@ class SegmentBuilder:
     def starts(self):
         return [(b.index, b.start) for b in self.preview()]
 
+    def traffic_until(self, cycle, size=32):
+        """Adds symbols until an RB starts after `cycle`."""
+        while not self.rxv.items or self.preview()[-1].start <= cycle:
+            self.rxv.symbol(size)
+
     # ring events
     def configure(self, cycle, config, ring_reset=False):
         if ring_reset:
@@ -367,9 +372,20 @@ def pack_control(control):
 # Runs
 # ============================================================================
 
+def slot_spacing(lanes):
+    return model.FRAME_PERIOD // (model.PARTITIONS * lanes)
+
+
+def slot_period(lanes):
+    return model.PARTITIONS * slot_spacing(lanes)
+
+
+WORKLOAD_SYMBOLS = (32, 16, 16, 32)
+
+
 def build_workload(run):
     seg = run.segment()
-    for size in (32, 32, 16, 16, 32):
+    for size in WORKLOAD_SYMBOLS:
         seg.rxv.symbol(size)
     seg.chest.load_all(range(32))
 
@@ -382,23 +398,32 @@ def build_workload(run):
 def check_workload(run):
     segment = run.segments[0].segment
     accepts = segment.rxv_accepts
-    assert accepts == list(range(accepts[0], accepts[0] + len(accepts))), "workload is not at full rate"
-    assert len(accepts) == 128 * model.SUBCARRIERS
+    spacing = slot_spacing(run.lanes)
+
+    # every slot taken: one RB per slot, its subcarriers back to back
+    expected = [accepts[0] + spacing * (n // model.SUBCARRIERS) + n % model.SUBCARRIERS
+                for n in range(len(accepts))]
+    assert accepts == expected, "workload does not fill every slot"
+    starts = [b.start for b in segment.blocks]
+    assert starts == list(range(starts[0], starts[0] + spacing * len(starts), spacing))
+    assert len(accepts) == sum(WORKLOAD_SYMBOLS) * model.SUBCARRIERS
     assert not segment.errors
-    assert all(b.loaded for b in segment.blocks)
+    assert all(b.loaded and not b.mark and b.configs[0].lms_enable for b in segment.blocks)
     assert len(segment.estimates) == 42
 
 
 def build_gaps(run):
     seg = run.segment()
     seg.chest.load_all(range(16))
+    scale = slot_period(run.lanes) // slot_period(2)
     for size in (16, 16, 8):
         for index in range(size):
             if run.draw.chance(0.3):
                 seg.rxv.idle(run.draw.between(1, 8))
 
-            # at most 40 idle cycles inside an RB, below the 48 that a retarget adds
-            budget = run.draw.choice((0, 4, 10, 20, 40))
+            # Keep the idle cycles inside one RB below the slot period, which is
+            # what a retarget adds, so that no RB closes padded.
+            budget = scale * run.draw.choice((0, 4, 10, 20, 40))
             idle = [0] * (model.SUBCARRIERS - 1)
             while budget > 0:
                 step = min(budget, run.draw.between(1, 6))
@@ -410,19 +435,27 @@ def build_gaps(run):
 
 def check_gaps(run):
     blocks = run.segments[0].segment.blocks
+    period = slot_period(run.lanes)
     assert not run.segments[0].segment.errors
     assert not any(b.padded or b.mark for b in blocks)
-    retargeted = sum(b.retargeted for b in blocks)
-    assert 5 <= retargeted < len(blocks) - 5, f"{retargeted} retargets"
+    retargeted = [b for b in blocks if b.retargeted]
+    assert 5 <= len(retargeted) < len(blocks) - 5, f"{len(retargeted)} retargets"
+
+    # some RBs close in the second half of their moved slot period
+    late = sum(1 for b in retargeted if b.closed >= b.start - period // 2)
+    assert late >= 2, f"{late} RBs close late after a retarget"
 
 
 def build_rst_core(run):
     first = run.segment()
     first.configure(0, model.Config(llr_shift=13))
-    for _ in range(4):
-        first.rxv.symbol(32)
+    first.traffic_until(UPDATE_WINDOW + 200)
     first.chest.load_all(range(32))
-    reset = 1320
+
+    # Reset one cycle after the sixth subcarrier of an RB, once the configuration
+    # has reached the lanes, so that an RB is open and the seventh is presented.
+    reset = next(b.subcarriers[5].accept + 1 for b in first.preview()
+                 if b.subcarriers[5].accept >= UPDATE_WINDOW + 60)
     for rb in (5, 6, 7):
         first.chest.load(rb, reset - 9 + model.BEATS * (rb - 5))
     first.core_reset(reset)
@@ -430,16 +463,21 @@ def build_rst_core(run):
     # access in the first cycle after the reset
     second = run.segment()
     for _ in range(2):
-        second.rxv.symbol(16)
-    second.chest.load_all(range(16))
+        second.rxv.symbol(8)
+    second.chest.load_all(range(8))
 
 
 def check_rst_core(run):
     first = run.segments[0].segment
     reset = run.segments[0].stop
     assert first.rxv_accepts[-1] == reset - 1 and first.chest_accepts[-1] == reset - 1
+    assert len(first.rxv_accepts) % model.SUBCARRIERS == 6, "no RB open at the reset"
+    assert len(run.segments[0].files["rxv"]) == len(first.rxv_accepts) + 1
+    assert len(run.segments[0].files["chest"]) == len(first.chest_accepts) + 1
+    assert reset > UPDATE_WINDOW
     released = len(first.outputs)
     assert 0 < released < len(first.rxv_accepts)
+    assert any(b.start >= reset for b in run.segments[0].preview()), "no RB waits for its slot at the reset"
     second = run.segments[1].segment
     assert second.rxv_accepts[0] == 0 and second.chest_accepts[0] == 0
     assert all(b.loaded and b.kind == 0 and b.configs[0].llr_shift == 13 for b in second.blocks)
@@ -449,30 +487,37 @@ def check_rst_core(run):
 def build_rst_ring(run):
     seg = run.segment()
     seg.configure(0, model.Config(lms_shift=5, llr_shift=10))
-    seg.rxv.idle(1180)
-    for size in (32, 32, 32, 32, 16):
-        seg.rxv.symbol(size)
-    seg.chest.load_all(range(32), earliest=980)
-    seg.configure(1250, model.Config(lms_shift=5, llr_shift=14), ring_reset=True)
+    seg.rxv.idle(UPDATE_WINDOW - 20)
+    seg.rxv.symbol(16)
+    seg.chest.load_all(range(16), earliest=UPDATE_WINDOW - 220)
+
+    # ring reset and update after the third RB has started
+    event = seg.starts()[2][1] + 2
+    seg.configure(event, model.Config(lms_shift=5, llr_shift=14), ring_reset=True)
+    seg.traffic_until(event + UPDATE_WINDOW + 200, size=16)
 
 
 def check_rst_ring(run):
     segment = run.segments[0].segment
+    event = run.segments[0].ring_changes[-1][0]
     assert segment.blocks[0].start >= UPDATE_WINDOW and segment.blocks[0].kind == 2
+    before = [b for b in segment.blocks if b.start < event]
+    assert len(before) == 3 and all(b.kind == 2 and b.configs[1].llr_shift == 10 for b in before)
     check_update(segment)
 
 
 def build_ring_update(run):
     seg = run.segment()
-    for _ in range(4):
-        seg.rxv.symbol(32)
-    seg.chest.load_all(range(32))
+    seg.traffic_until(200 + UPDATE_WINDOW + 200, size=16)
+    seg.chest.load_all(range(16))
     seg.configure(200, model.Config(llr_shift=13))
     seg.read_status(1150)
 
 
 def check_ring_update(run):
-    check_update(run.segments[0].segment)
+    segment = run.segments[0].segment
+    assert [o[1] for o in segment.outputs].count(0) > 0
+    check_update(segment)
 
 
 def check_update(segment):
@@ -522,6 +567,10 @@ def check_protocol(run):
     segment = run.segments[0].segment
     names = [e[0] for e in segment.errors]
     assert names == ["rxv_gap_error", "rxv_last_error", "rxv_last_error"], names
+    short = segment.blocks[10]
+    assert short.retargeted and short.closed == short.start == segment.errors[0][1]
+    assert short.real_count() == 5 and segment.blocks[11].opened > short.closed
+    assert [b.real_count() for b in segment.blocks if b.has_last and b.padded] == [7, 1]
     marked = [(n, b.index) for n, b in enumerate(segment.blocks) if b.mark]
     assert marked == [(10, 2), (11, 3), (12, 4), (13, 5), (14, 6), (15, 7), (27, 3), (28, 0)], marked
     assert all(b.loaded for b in segment.blocks)
@@ -617,20 +666,53 @@ def build_odd_symbols(run):
         seg.rxv.symbol(size)
 
 
-def check_in_flight(run):
-    segment = run.segments[0].segment
+def count_reuse(run):
+    """RBs that start exactly 192 cycles after the previous RB of their index,
+    and those of them that no other rule holds back."""
+    period = slot_period(run.lanes)
     previous = {}
+    at_limit = 0
     waits = 0
-    for b in segment.blocks:
+    newest = None
+    for b in run.segments[0].segment.blocks:
         if b.index in previous and b.start == previous[b.index] + model.REUSE_DISTANCE:
-            waits += 1
+            at_limit += 1
+
+            # the slot one period earlier follows the previous RB's start
+            if b.start - period > newest:
+                waits += 1
         previous[b.index] = b.start
-    assert waits >= 5, f"{waits} RBs wait for their in-flight predecessor"
+        newest = b.start
+    return at_limit, waits
+
+
+def check_loaded(run):
+    segment = run.segments[0].segment
     assert not segment.errors and all(b.loaded for b in segment.blocks)
 
 
+def check_odd_symbols(run):
+    at_limit, waits = count_reuse(run)
+    assert at_limit >= 5, f"{at_limit} RBs start at the reuse limit"
+
+    # At one lane a symbol of five or more RBs already puts its successor's RB 0
+    # on the reuse limit through the slot order, so only two lanes show waits.
+    if run.lanes == 2:
+        assert waits >= 4, f"{waits} RBs wait for their in-flight predecessor"
+
+    # RB 0 after a symbol of an odd size skips the slots of the other partitions
+    blocks = run.segments[0].segment.blocks
+    spacing = slot_spacing(run.lanes)
+    skips = sum(1 for earlier, b in zip(blocks, blocks[1:])
+                if b.index == 0 and b.start - earlier.start > spacing)
+    assert skips >= 5, f"{skips} symbol changes skip a slot"
+    check_loaded(run)
+
+
 def check_small_symbols(run):
-    check_in_flight(run)
+    at_limit, waits = count_reuse(run)
+    assert waits >= 5, f"{waits} RBs wait for their in-flight predecessor"
+    check_loaded(run)
     blocks = run.segments[0].segment.blocks
     assert all(b.kind == 2 and b.configs[1].lms_enable == 0 for b in blocks)
 
@@ -665,7 +747,7 @@ RUNS = {
     "unloaded":      (build_unloaded,      check_unloaded,      107),
     "est_race":      (build_est_race,      check_est_race,      108),
     "small_symbols": (build_small_symbols, check_small_symbols, 109),
-    "odd_symbols":   (build_odd_symbols,   check_in_flight,     110),
+    "odd_symbols":   (build_odd_symbols,   check_odd_symbols,   110),
     "mbist":         (build_mbist,         check_mbist,         111),
 }
 
@@ -718,7 +800,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Writes the testbench vectors of every run.")
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2))
+    parser.add_argument("--lanes", type=int, default=1, choices=(1, 2))
     parser.add_argument("--runs", default=",".join(RUNS))
     parser.add_argument("--trace", help="folder for readable per-RB traces")
     args = parser.parse_args()
@@ -733,8 +815,7 @@ def main():
         for seg in run.segments:
             seg.finish(lists)
             assert seg.segment.storage_peak <= model.STORAGE_DEPTH, f"{name}: ingress storage overflow"
-        if args.lanes == 2:
-            check(run)
+        check(run)
         write_run(run, os.path.join(args.out, name))
         if args.trace:
             write_trace(run, args.trace)

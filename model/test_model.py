@@ -82,6 +82,13 @@ def test_opening_window():
     assert accepts[12] == 60 and ingress.blocks[1].start == 84
     assert 25 not in ingress.ready_cycles and 59 not in ingress.ready_cycles and 60 in ingress.ready_cycles
 
+    # one lane: RB 1 makes the slot at 48 when presented at t = 36, not at t = 37
+    ingress, accepts = model.play_rxv(items([0] + [1] * 11 + [25] + [1] * 11), 1)
+    assert accepts[12] == 36 and ingress.blocks[1].start == 48
+    ingress, accepts = model.play_rxv(items([0] + [1] * 11 + [26] + [1] * 11), 1)
+    assert accepts[12] == 120 and ingress.blocks[1].start == 144
+    assert 37 not in ingress.ready_cycles and 119 not in ingress.ready_cycles and 120 in ingress.ready_cycles
+
 
 def test_retarget():
     # twelfth subcarrier at t = 30: target 24 moves to 72 (lane 1)
@@ -99,12 +106,33 @@ def test_retarget():
     assert accepts[-1] == 72 and second.index == 1 and second.opened == 72 and second.mark
 
 
+def test_retarget_one_lane():
+    # the target moves by the slot period of 96
+    ingress, accepts = model.play_rxv(items([0] + [1] * 10 + [20]), 1)
+    block = ingress.blocks[0]
+    assert accepts[-1] == 30 and block.retargeted and block.start == 120 and block.lane == 0
+    assert not block.padded and not ingress.errors
+
+    # twelfth subcarrier at t = 119 still completes RB 0, at t = 120 it opens RB 1
+    ingress, accepts = model.play_rxv(items([0] + [1] * 10 + [109]), 1)
+    assert accepts[-1] == 119 and not ingress.blocks[0].padded and not ingress.errors
+    ingress, accepts = model.play_rxv(items([0] + [1] * 10 + [110]), 1)
+    first, second = ingress.blocks
+    assert first.padded and first.start == 120 and ingress.errors[0] == ("rxv_gap_error", 120)
+    assert accepts[-1] == 120 and second.index == 1 and second.opened == 120 and second.mark
+
+
 def test_in_flight_wait():
     # symbols of one RB: RB 0 again only 192 cycles after its first start
     ingress, accepts = model.play_rxv(back_to_back(24, lasts=(11, 23)), 2)
     assert [b.start for b in ingress.blocks] == [24, 216]
     assert accepts[12] == 192
     assert [b.seq_base for b in ingress.blocks] == [0, 12]
+
+    # one lane, symbols of two RBs: RB 0 skips the slot at 120, RB 1 follows it
+    ingress, accepts = model.play_rxv(back_to_back(48, lasts=(23, 47)), 1)
+    assert [b.start for b in ingress.blocks] == [24, 48, 216, 240]
+    assert accepts[24] == 192
 
 
 def test_in_order_targets():
