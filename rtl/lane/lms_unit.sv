@@ -20,22 +20,24 @@ module lms_unit (
   output logic         idle
 );
 
-  localparam int ANTENNAS   = 8;
-  localparam int USERS      = 4;
-  localparam int ROWS       = 2;
-  localparam int SLOTS      = ANTENNAS / ROWS;
-  localparam int ITERATIONS = 12;
-  localparam int ACC_BITS   = 20;
-  localparam int E_BITS     = 25;
-  localparam int G_BITS     = 28;
-  localparam int TREE_ROWS  = 17;
-  localparam int PARTIAL_ROWS = 3;
+  localparam int ANTENNAS     = 8;
+  localparam int USERS        = 4;
+  localparam int ROWS         = 2;
+  localparam int SLOTS        = ANTENNAS / ROWS;
+  localparam int ITERATIONS   = 12;
+  localparam int ACC_BITS     = 20;
+  localparam int E_BITS       = 25;
+  localparam int TRIPLE_BITS  = E_BITS + 2;
+  localparam int G_BITS       = E_BITS + 3;
+  localparam int STEP_BITS    = ACC_BITS + 1;
+  localparam int TREE_ROWS    = 4 * USERS;
 
   // The ring turns once per cycle until the last pair is written back. It
   // then stands three turns short of home, so the result is read through a
   // fixed slot permutation, and the next load puts every pair home again.
-  localparam int RING_CYCLES = SLOTS * ITERATIONS + SLOTS - 1;
-  localparam int RESULT_TURN = RING_CYCLES % SLOTS;
+  localparam int RING_CYCLES  = SLOTS * ITERATIONS + SLOTS - 1;
+  localparam int RESULT_TURN  = RING_CYCLES % SLOTS;
+  localparam int ROUND_FIRST  = RING_CYCLES - SLOTS;
 
   typedef logic [E_BITS-1:0] tree_row_t;
 
@@ -43,35 +45,22 @@ module lms_unit (
   // Arithmetic helpers
   // ==========================================================================
 
-  // Level 0..3 stands for -3, -1, +1, +3.
-  function automatic logic level_negative(input logic [1:0] level);
-    return !level[1];
+  // Level 0..3 stands for -3, -1, +1, +3, which is 2 t1 + t0 with t1 and t0
+  // of sign !level[1] and !level[0]. A row (v ^ n) stands for n ? -v - 1 : v,
+  // the missing carries are counted apart. Its sign bit is inverted and the
+  // -2^19 this costs is folded into one constant, so no row is sign-extended.
+  function automatic tree_row_t product_row(input logic signed [ACC_BITS-1:0] value,
+                                            input logic negative,
+                                            input int   weight);
+    logic [ACC_BITS-1:0] bits;
+    bits = value ^ {ACC_BITS{negative}};
+    bits[ACC_BITS-1] = !bits[ACC_BITS-1];
+    return E_BITS'(bits) << weight;
   endfunction
 
-  function automatic logic level_outer(input logic [1:0] level);
-    return level[1] == level[0];
-  endfunction
-
-  // c * v for c in {-1, +1}: the one's complement now, the +1 as a carry-in
-  function automatic tree_row_t single_row(input logic signed [ACC_BITS-1:0] value,
-                                           input logic negative);
-    return E_BITS'(value) ^ {E_BITS{negative}};
-  endfunction
-
-  // the extra 2 v of c in {-3, +3}
-  function automatic tree_row_t double_row(input logic signed [ACC_BITS-1:0] value,
-                                           input logic negative,
-                                           input logic outer);
-    return outer ? ((E_BITS'(value) <<< 1) ^ {E_BITS{negative}}) : '0;
-  endfunction
-
-  function automatic logic [1:0] carry_in(input logic negative, input logic outer);
-    return {negative && outer, negative && !outer};
-  endfunction
-
-  // Wallace reduction of TREE_ROWS rows to PARTIAL_ROWS rows
-  function automatic logic [PARTIAL_ROWS*E_BITS-1:0] reduce(input tree_row_t rows [TREE_ROWS]);
-    logic [PARTIAL_ROWS*E_BITS-1:0] result;
+  // Wallace reduction of the product rows and the sample row to three rows
+  function automatic logic [3*E_BITS-1:0] reduce(input tree_row_t rows [TREE_ROWS],
+                                                 input tree_row_t sample);
     tree_row_t current [TREE_ROWS];
     tree_row_t following [TREE_ROWS];
     int        count;
@@ -79,7 +68,11 @@ module lms_unit (
     current = rows;
     count   = TREE_ROWS;
     for (int level = 0; level < 8; level++) begin
-      if (count > PARTIAL_ROWS) begin
+      if (level == 2) begin
+        current[count] = sample;
+        count = count + 1;
+      end
+      if (count > 3) begin
         next = 0;
         for (int g = 0; g < TREE_ROWS; g++) begin
           following[g] = '0;
@@ -103,41 +96,33 @@ module lms_unit (
         count   = next;
       end
     end
-    for (int r = 0; r < PARTIAL_ROWS; r++) begin
-      result[E_BITS*r +: E_BITS] = current[r];
+    return {current[2], current[1], current[0]};
+  endfunction
+
+  // s_a a + s_b b with the two sign flags
+  function automatic logic signed [G_BITS-1:0] signed_sum(input logic signed [TRIPLE_BITS-1:0] a,
+                                                          input logic negative_a,
+                                                          input logic signed [TRIPLE_BITS-1:0] b,
+                                                          input logic negative_b);
+    return (G_BITS'(a) ^ {G_BITS{negative_a}}) + (G_BITS'(b) ^ {G_BITS{negative_b}})
+         + G_BITS'({negative_a && negative_b, negative_a != negative_b});
+  endfunction
+
+  function automatic logic signed [STEP_BITS-1:0] clamp_step(input logic signed [G_BITS-1:0] value);
+    logic negative;
+    negative = value[G_BITS-1];
+    if (value[G_BITS-1:STEP_BITS-1] != {(G_BITS-STEP_BITS+1){negative}}) begin
+      return {negative, {(STEP_BITS-1){!negative}}};
     end
-    return result;
+    return value[STEP_BITS-1:0];
   endfunction
-
-  // c * e for c in {-3, -1, +1, +3} as e and 2 e rows, carry-ins apart
-  function automatic logic [G_BITS-1:0] error_single(input logic signed [E_BITS-1:0] value,
-                                                     input logic negative);
-    return G_BITS'(value) ^ {G_BITS{negative}};
-  endfunction
-
-  function automatic logic [G_BITS-1:0] error_double(input logic signed [E_BITS-1:0] value,
-                                                     input logic negative,
-                                                     input logic outer);
-    return outer ? ((G_BITS'(value) <<< 1) ^ {G_BITS{negative}}) : '0;
-  endfunction
-
-  // A step beyond the 21-bit range saturates the sum whatever the
-  // accumulator holds, so it is clamped first to keep the adder short.
-  localparam int STEP_BITS = ACC_BITS + 1;
 
   function automatic logic signed [ACC_BITS-1:0] add_saturate(input logic signed [ACC_BITS-1:0] acc,
-                                                              input logic signed [G_BITS-1:0] step);
-    logic                          step_negative;
-    logic signed [STEP_BITS-1:0]   clamped;
-    logic signed [STEP_BITS:0]     total;
-    logic                          negative;
-    step_negative = step[G_BITS-1];
-    if (step[G_BITS-1:STEP_BITS-1] != {(G_BITS-STEP_BITS+1){step_negative}}) begin
-      clamped = {step_negative, {(STEP_BITS-1){!step_negative}}};
-    end else begin
-      clamped = step[STEP_BITS-1:0];
-    end
-    total    = (STEP_BITS+1)'(acc) + (STEP_BITS+1)'(clamped);
+                                                              input logic signed [STEP_BITS-1:0] step,
+                                                              input logic round);
+    logic signed [STEP_BITS:0] total;
+    logic                      negative;
+    total    = (STEP_BITS+1)'(acc) + (STEP_BITS+1)'(step) + (STEP_BITS+1)'({round, 7'd0});
     negative = total[STEP_BITS];
     if (total[STEP_BITS:ACC_BITS-1] != {(STEP_BITS-ACC_BITS+2){negative}}) begin
       return {negative, {(ACC_BITS-1){!negative}}};
@@ -145,24 +130,17 @@ module lms_unit (
     return total[ACC_BITS-1:0];
   endfunction
 
-  // sat12((acc + 128) >>> 8) only overflows for the largest positive values.
-  function automatic logic [11:0] round_entry(input logic signed [ACC_BITS-1:0] acc);
-    if (acc[ACC_BITS-1:8] == 12'h7ff) begin
-      return 12'h7ff;
-    end
-    return acc[ACC_BITS-1:8] + 12'(acc[7]);
-  endfunction
-
   // ==========================================================================
   // Decision and received vector
   // ==========================================================================
 
-  logic [USERS-1:0] neg_re;
-  logic [USERS-1:0] neg_im;
-  logic [USERS-1:0] outer_re;
-  logic [USERS-1:0] outer_im;
-  logic [191:0]     y_hold;
-  logic             input_clk;
+  // The decision is held once for each row of a pair, to keep the fan-out
+  // of its bits within one buffer level. The samples turn with the pairs,
+  // so stage 1 always takes slot 0, and the last slot needs no turn.
+  logic [15:0] x_hold [ROWS];
+  logic [47:0] y_ring [SLOTS-1];
+  logic [47:0] y_last;
+  logic        input_clk;
 
   clock_gate u_input_gate (
     .clk         (clk),
@@ -172,13 +150,10 @@ module lms_unit (
   );
 
   always_ff @(posedge input_clk) begin
-    y_hold <= in_y;
-    for (int u = 0; u < USERS; u++) begin
-      neg_re[u]   <= level_negative(in_x[4*u +: 2]);
-      neg_im[u]   <= level_negative(in_x[4*u+2 +: 2]);
-      outer_re[u] <= level_outer(in_x[4*u +: 2]);
-      outer_im[u] <= level_outer(in_x[4*u+2 +: 2]);
+    for (int j = 0; j < ROWS; j++) begin
+      x_hold[j] <= in_x;
     end
+    y_last <= in_y[48*(SLOTS-1) +: 48];
   end
 
   // ==========================================================================
@@ -195,7 +170,6 @@ module lms_unit (
   logic       valid_1;
   logic       valid_2;
   logic       valid_3;
-  logic       valid_4;
   logic [3:0] shift;
   logic       enable;
 
@@ -207,7 +181,6 @@ module lms_unit (
       valid_1    <= 1'b0;
       valid_2    <= 1'b0;
       valid_3    <= 1'b0;
-      valid_4    <= 1'b0;
     end else begin
       if (in_valid && !turning) begin
         turning    <= 1'b1;
@@ -224,11 +197,25 @@ module lms_unit (
       valid_1 <= in_valid || (valid_1 && pair_1 != 2'd3);
       valid_2 <= valid_1;
       valid_3 <= valid_2;
-      valid_4 <= valid_3;
     end
   end
 
   assign idle = !turning;
+
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid || valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    for (int s = 0; s < SLOTS - 1; s++) begin
+      y_ring[s] <= in_valid ? in_y[48*s +: 48] : (s == SLOTS - 2) ? y_last : y_ring[s + 1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -245,55 +232,56 @@ module lms_unit (
   logic signed [ACC_BITS-1:0] ring_im [SLOTS][ROWS][USERS];
 
   // ==========================================================================
-  // Stage 1: error e = (y << 11) - A x, reduced to three rows
+  // Stage 1: e as three rows
   // ==========================================================================
-
-  logic [PARTIAL_ROWS*E_BITS-1:0] error_re_cs [ROWS];
-  logic [PARTIAL_ROWS*E_BITS-1:0] error_im_cs [ROWS];
 
   // e_re = (y_re << 11) + sum of (-x_re) A_re + x_im A_im
   // e_im = (y_im << 11) + sum of (-x_im) A_re + (-x_re) A_im
-  // The carry-ins fit below the 11 zero bits of the shifted sample.
-  always_comb begin
-    logic [4:0] carry_re;
-    logic [4:0] carry_im;
+  // The sample row carries the folded sign constant -2^24 (bit 24), the
+  // inverted sign of y and, below its 11 zero bits, the count of the carries
+  // that the negated product rows left out.
+  logic [3*E_BITS-1:0] tree_re [ROWS];
+  logic [3*E_BITS-1:0] tree_im [ROWS];
 
-    carry_re = '0;
-    carry_im = '0;
+  always_comb begin
+    logic [4:0] carries_re;
+    logic [4:0] carries_im;
+    carries_re = 5'd12;
+    carries_im = 5'd0;
     for (int u = 0; u < USERS; u++) begin
-      carry_re = carry_re + 5'(carry_in(!neg_re[u], outer_re[u])) + 5'(carry_in(neg_im[u], outer_im[u]));
-      carry_im = carry_im + 5'(carry_in(!neg_im[u], outer_im[u])) + 5'(carry_in(!neg_re[u], outer_re[u]));
+      carries_re = carries_re + 5'(x_hold[0][4*u +: 2]) - 5'(x_hold[0][4*u+2 +: 2]);
+      carries_im = carries_im + 5'(x_hold[0][4*u +: 2]) + 5'(x_hold[0][4*u+2 +: 2]);
     end
 
     for (int j = 0; j < ROWS; j++) begin
-      tree_row_t rows_re [TREE_ROWS];
-      tree_row_t rows_im [TREE_ROWS];
-      logic [3:0] antenna;
-      antenna = {pair_1, 1'b0} + 4'(j);
-
-      rows_re[0] = {E_BITS'($signed(y_hold[24*antenna +: 12])) << 11} | E_BITS'(carry_re);
-      rows_im[0] = {E_BITS'($signed(y_hold[24*antenna+12 +: 12])) << 11} | E_BITS'(carry_im);
+      tree_row_t  rows_re [TREE_ROWS];
+      tree_row_t  rows_im [TREE_ROWS];
+      logic [11:0] y_re;
+      logic [11:0] y_im;
+      y_re = y_ring[0][24*j +: 12];
+      y_im = y_ring[0][24*j+12 +: 12];
       for (int u = 0; u < USERS; u++) begin
-        rows_re[1+4*u] = single_row(ring_re[0][j][u], !neg_re[u]);
-        rows_re[2+4*u] = double_row(ring_re[0][j][u], !neg_re[u], outer_re[u]);
-        rows_re[3+4*u] = single_row(ring_im[0][j][u], neg_im[u]);
-        rows_re[4+4*u] = double_row(ring_im[0][j][u], neg_im[u], outer_im[u]);
-        rows_im[1+4*u] = single_row(ring_re[0][j][u], !neg_im[u]);
-        rows_im[2+4*u] = double_row(ring_re[0][j][u], !neg_im[u], outer_im[u]);
-        rows_im[3+4*u] = single_row(ring_im[0][j][u], !neg_re[u]);
-        rows_im[4+4*u] = double_row(ring_im[0][j][u], !neg_re[u], outer_re[u]);
+        logic [1:0] level_re;
+        logic [1:0] level_im;
+        level_re = x_hold[j][4*u +: 2];
+        level_im = x_hold[j][4*u+2 +: 2];
+        rows_re[4*u]   = product_row(ring_re[0][j][u], level_re[0], 0);
+        rows_re[4*u+1] = product_row(ring_re[0][j][u], level_re[1], 1);
+        rows_re[4*u+2] = product_row(ring_im[0][j][u], !level_im[0], 0);
+        rows_re[4*u+3] = product_row(ring_im[0][j][u], !level_im[1], 1);
+        rows_im[4*u]   = product_row(ring_re[0][j][u], level_im[0], 0);
+        rows_im[4*u+1] = product_row(ring_re[0][j][u], level_im[1], 1);
+        rows_im[4*u+2] = product_row(ring_im[0][j][u], level_re[0], 0);
+        rows_im[4*u+3] = product_row(ring_im[0][j][u], level_re[1], 1);
       end
-      error_re_cs[j] = reduce(rows_re);
-      error_im_cs[j] = reduce(rows_im);
+      tree_re[j] = reduce(rows_re, {2'b10, !y_re[11], y_re[10:0], 6'd0, carries_re});
+      tree_im[j] = reduce(rows_im, {2'b10, !y_im[11], y_im[10:0], 6'd0, carries_im});
     end
   end
 
-  logic [PARTIAL_ROWS*E_BITS-1:0] error_re_1 [ROWS];
-  logic [PARTIAL_ROWS*E_BITS-1:0] error_im_1 [ROWS];
-  logic [USERS-1:0]    neg_re_1;
-  logic [USERS-1:0]    neg_im_1;
-  logic [USERS-1:0]    outer_re_1;
-  logic [USERS-1:0]    outer_im_1;
+  logic [3*E_BITS-1:0] tree_re_1 [ROWS];
+  logic [3*E_BITS-1:0] tree_im_1 [ROWS];
+  logic [15:0]         x_1;
   logic                stage_1_clk;
 
   clock_gate u_stage_1_gate (
@@ -304,37 +292,38 @@ module lms_unit (
   );
 
   always_ff @(posedge stage_1_clk) begin
-    error_re_1 <= error_re_cs;
-    error_im_1 <= error_im_cs;
-    neg_re_1   <= neg_re;
-    neg_im_1   <= neg_im;
-    outer_re_1 <= outer_re;
-    outer_im_1 <= outer_im;
+    tree_re_1 <= tree_re;
+    tree_im_1 <= tree_im;
+    x_1 <= x_hold[0];
   end
 
   // ==========================================================================
-  // Stage 2: e
+  // Stage 2: e and 3 e
   // ==========================================================================
 
-  logic signed [E_BITS-1:0] error_re [ROWS];
-  logic signed [E_BITS-1:0] error_im [ROWS];
+  logic signed [E_BITS-1:0]      error_re [ROWS];
+  logic signed [E_BITS-1:0]      error_im [ROWS];
+  logic signed [TRIPLE_BITS-1:0] triple_re [ROWS];
+  logic signed [TRIPLE_BITS-1:0] triple_im [ROWS];
 
   always_comb begin
     for (int j = 0; j < ROWS; j++) begin
-      error_re[j] = error_re_1[j][0 +: E_BITS] + error_re_1[j][E_BITS +: E_BITS]
-                  + error_re_1[j][2*E_BITS +: E_BITS];
-      error_im[j] = error_im_1[j][0 +: E_BITS] + error_im_1[j][E_BITS +: E_BITS]
-                  + error_im_1[j][2*E_BITS +: E_BITS];
+      error_re[j]  = tree_re_1[j][0 +: E_BITS] + tree_re_1[j][E_BITS +: E_BITS] + tree_re_1[j][2*E_BITS +: E_BITS];
+      error_im[j]  = tree_im_1[j][0 +: E_BITS] + tree_im_1[j][E_BITS +: E_BITS] + tree_im_1[j][2*E_BITS +: E_BITS];
+      triple_re[j] = TRIPLE_BITS'(error_re[j]) + (TRIPLE_BITS'(error_re[j]) <<< 1);
+      triple_im[j] = TRIPLE_BITS'(error_im[j]) + (TRIPLE_BITS'(error_im[j]) <<< 1);
     end
   end
 
-  logic signed [E_BITS-1:0] error_re_2 [ROWS];
-  logic signed [E_BITS-1:0] error_im_2 [ROWS];
-  logic [USERS-1:0]         neg_re_2;
-  logic [USERS-1:0]         neg_im_2;
-  logic [USERS-1:0]         outer_re_2;
-  logic [USERS-1:0]         outer_im_2;
-  logic                     stage_2_clk;
+  logic signed [E_BITS-1:0]      error_re_2 [ROWS];
+  logic signed [E_BITS-1:0]      error_im_2 [ROWS];
+  logic signed [TRIPLE_BITS-1:0] triple_re_2 [ROWS];
+  logic signed [TRIPLE_BITS-1:0] triple_im_2 [ROWS];
+  logic [USERS-1:0]              negative_re_2 [ROWS];
+  logic [USERS-1:0]              negative_im_2 [ROWS];
+  logic [USERS-1:0]              outer_re_2 [ROWS];
+  logic [USERS-1:0]              outer_im_2 [ROWS];
+  logic                          stage_2_clk;
 
   clock_gate u_stage_2_gate (
     .clk         (clk),
@@ -344,77 +333,94 @@ module lms_unit (
   );
 
   always_ff @(posedge stage_2_clk) begin
-    error_re_2 <= error_re;
-    error_im_2 <= error_im;
-    neg_re_2   <= neg_re_1;
-    neg_im_2   <= neg_im_1;
-    outer_re_2 <= outer_re_1;
-    outer_im_2 <= outer_im_1;
-  end
-
-  // ==========================================================================
-  // Stage 3: gradient e conj(x)
-  // ==========================================================================
-
-  logic signed [G_BITS-1:0] gradient_re [ROWS][USERS];
-  logic signed [G_BITS-1:0] gradient_im [ROWS][USERS];
-
-  // g_re = e_re x_re + e_im x_im, g_im = e_im x_re + e_re (-x_im)
-  always_comb begin
+    error_re_2  <= error_re;
+    error_im_2  <= error_im;
+    triple_re_2 <= triple_re;
+    triple_im_2 <= triple_im;
     for (int j = 0; j < ROWS; j++) begin
       for (int u = 0; u < USERS; u++) begin
-        gradient_re[j][u] = error_single(error_re_2[j], neg_re_2[u])
-                          + error_double(error_re_2[j], neg_re_2[u], outer_re_2[u])
-                          + error_single(error_im_2[j], neg_im_2[u])
-                          + error_double(error_im_2[j], neg_im_2[u], outer_im_2[u])
-                          + G_BITS'(carry_in(neg_re_2[u], outer_re_2[u]))
-                          + G_BITS'(carry_in(neg_im_2[u], outer_im_2[u]));
-        gradient_im[j][u] = error_single(error_im_2[j], neg_re_2[u])
-                          + error_double(error_im_2[j], neg_re_2[u], outer_re_2[u])
-                          + error_single(error_re_2[j], !neg_im_2[u])
-                          + error_double(error_re_2[j], !neg_im_2[u], outer_im_2[u])
-                          + G_BITS'(carry_in(neg_re_2[u], outer_re_2[u]))
-                          + G_BITS'(carry_in(!neg_im_2[u], outer_im_2[u]));
+        negative_re_2[j][u] <= !x_1[4*u+1];
+        negative_im_2[j][u] <= !x_1[4*u+3];
+        outer_re_2[j][u]    <= x_1[4*u+1] == x_1[4*u];
+        outer_im_2[j][u]    <= x_1[4*u+3] == x_1[4*u+2];
       end
     end
   end
 
-  logic signed [G_BITS-1:0] gradient_re_3 [ROWS][USERS];
-  logic signed [G_BITS-1:0] gradient_im_3 [ROWS][USERS];
-  logic                     stage_3_clk;
+  // ==========================================================================
+  // Stage 3: step (e conj(x)) >>> lms_shift
+  // ==========================================================================
+
+  // g_re = e_re x_re + e_im x_im, g_im = e_im x_re + e_re (-x_im), every
+  // product taken from e or 3 e of the pair
+  logic signed [STEP_BITS-1:0] step_re [ROWS][USERS];
+  logic signed [STEP_BITS-1:0] step_im [ROWS][USERS];
+
+  always_comb begin
+    for (int j = 0; j < ROWS; j++) begin
+      for (int u = 0; u < USERS; u++) begin
+        logic signed [TRIPLE_BITS-1:0] re_times_re;
+        logic signed [TRIPLE_BITS-1:0] im_times_im;
+        logic signed [TRIPLE_BITS-1:0] im_times_re;
+        logic signed [TRIPLE_BITS-1:0] re_times_im;
+        logic signed [G_BITS-1:0]      gradient_re;
+        logic signed [G_BITS-1:0]      gradient_im;
+        re_times_re = outer_re_2[j][u] ? triple_re_2[j] : TRIPLE_BITS'(error_re_2[j]);
+        im_times_re = outer_re_2[j][u] ? triple_im_2[j] : TRIPLE_BITS'(error_im_2[j]);
+        im_times_im = outer_im_2[j][u] ? triple_im_2[j] : TRIPLE_BITS'(error_im_2[j]);
+        re_times_im = outer_im_2[j][u] ? triple_re_2[j] : TRIPLE_BITS'(error_re_2[j]);
+        gradient_re = signed_sum(re_times_re, negative_re_2[j][u], im_times_im, negative_im_2[j][u]);
+        gradient_im = signed_sum(im_times_re, negative_re_2[j][u], re_times_im, !negative_im_2[j][u]);
+        step_re[j][u] = clamp_step(gradient_re >>> shift);
+        step_im[j][u] = clamp_step(gradient_im >>> shift);
+      end
+    end
+  end
+
+  logic signed [STEP_BITS-1:0] step_re_3 [ROWS][USERS];
+  logic signed [STEP_BITS-1:0] step_im_3 [ROWS][USERS];
+  logic                        stage_3_clk;
+
+  logic                        accept_3;
+
+  // The steps are cleared at the load, so the first turns of the ring, which
+  // stage 4 sees before the first steps arrive, leave the accumulator alone.
+  assign accept_3 = valid_3 && enable;
 
   clock_gate u_stage_3_gate (
     .clk         (clk),
-    .enable      (valid_3),
+    .enable      (valid_3 || load),
     .test_enable (scan_en),
     .gated_clk   (stage_3_clk)
   );
 
   always_ff @(posedge stage_3_clk) begin
-    gradient_re_3 <= gradient_re;
-    gradient_im_3 <= gradient_im;
+    for (int j = 0; j < ROWS; j++) begin
+      for (int u = 0; u < USERS; u++) begin
+        step_re_3[j][u] <= step_re[j][u] & {STEP_BITS{accept_3}};
+        step_im_3[j][u] <= step_im[j][u] & {STEP_BITS{accept_3}};
+      end
+    end
   end
 
   // ==========================================================================
-  // Stage 4: shift, accumulate, saturate and turn the ring
+  // Stage 4: accumulate, saturate and turn the ring
   // ==========================================================================
+
+  // The last iteration adds the rounding half as well, so the upper twelve
+  // bits of the ring are the rounded result. A disabled update still rounds.
+  logic round;
+
+  assign round = turn_count >= 6'(ROUND_FIRST);
 
   logic signed [ACC_BITS-1:0] updated_re [ROWS][USERS];
   logic signed [ACC_BITS-1:0] updated_im [ROWS][USERS];
-  logic                       update;
-
-  assign update = valid_4 && enable;
 
   always_comb begin
     for (int j = 0; j < ROWS; j++) begin
       for (int u = 0; u < USERS; u++) begin
-        if (update) begin
-          updated_re[j][u] = add_saturate(ring_re[1][j][u], gradient_re_3[j][u] >>> shift);
-          updated_im[j][u] = add_saturate(ring_im[1][j][u], gradient_im_3[j][u] >>> shift);
-        end else begin
-          updated_re[j][u] = ring_re[1][j][u];
-          updated_im[j][u] = ring_im[1][j][u];
-        end
+        updated_re[j][u] = add_saturate(ring_re[1][j][u], step_re_3[j][u], round);
+        updated_im[j][u] = add_saturate(ring_im[1][j][u], step_im_3[j][u], round);
       end
     end
   end
@@ -455,8 +461,8 @@ module lms_unit (
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < ROWS; j++) begin
         for (int u = 0; u < USERS; u++) begin
-          out_h[24*(8*u + ROWS*s + j) +: 12]    = round_entry(ring_re[(s + SLOTS - RESULT_TURN) % SLOTS][j][u]);
-          out_h[24*(8*u + ROWS*s + j)+12 +: 12] = round_entry(ring_im[(s + SLOTS - RESULT_TURN) % SLOTS][j][u]);
+          out_h[24*(8*u + ROWS*s + j) +: 12]    = ring_re[(s + SLOTS - RESULT_TURN) % SLOTS][j][u][ACC_BITS-1:8];
+          out_h[24*(8*u + ROWS*s + j)+12 +: 12] = ring_im[(s + SLOTS - RESULT_TURN) % SLOTS][j][u][ACC_BITS-1:8];
         end
       end
     end

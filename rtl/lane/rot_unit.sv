@@ -14,22 +14,22 @@ module rot_unit (
   output logic [175:0] out_yt
 );
 
-  localparam int LATENCY    = 7;
+  localparam int LATENCY   = 7;
 
-  localparam int USERS      = 4;
-  localparam int ANTENNAS   = 8;
-  localparam int DIGITS     = 4;
-  localparam int PP_BITS    = 17;
-  localparam int SUM_BITS   = 30;
-  localparam int MAX_ROWS   = 32;
-  localparam int PAIR_ROWS  = 2 * DIGITS + 1;
-  localparam int STAGE_ROWS = 2;
-  localparam int TREE_ROWS  = ANTENNAS * STAGE_ROWS + 1;
-  localparam int YT_BITS    = 22;
-  localparam int SHIFT      = 5;
+  localparam int USERS     = 4;
+  localparam int ANTENNAS  = 8;
+  localparam int PRODUCTS  = 2 * ANTENNAS;
+  localparam int DIGITS    = 4;
+  localparam int PP_BITS   = 16;
+  localparam int SUM_BITS  = 30;
+  localparam int ROWS      = PRODUCTS * DIGITS + ANTENNAS;
+  localparam int CUT_ROWS  = 15;
+  localparam int SUM_ROWS  = 2;
+  localparam int YT_BITS   = 22;
+  localparam int SHIFT     = 5;
 
-  typedef logic [SUM_BITS-1:0]               row_t;
-  typedef logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows_t;
+  typedef logic [SUM_BITS-1:0]           row_t;
+  typedef logic [ROWS-1:0][SUM_BITS-1:0] rows_t;
 
   // ==========================================================================
   // Arithmetic helpers
@@ -54,12 +54,60 @@ module rot_unit (
     return digits;
   endfunction
 
-  // Every partial product row is written with its sign bit inverted, which
-  // adds 2^16 at the row weight. The constant row takes those offsets back.
+  // Rows of one product, digit d at index d. The sign bit of every row is
+  // inverted, which adds 2^15 at the row weight, and the offset constant takes
+  // that back. The carry-in of a negated digit sits in the next row, below its
+  // first bit; the last one is returned in carry.
+  function automatic logic [DIGITS-1:0][SUM_BITS-1:0] product_rows(
+    input  logic [13:0]         factor,
+    input  logic [15:0]         factor3,
+    input  logic [6*DIGITS-1:0] digits,
+    input  logic                negate,
+    output logic                carry
+  );
+    logic [DIGITS-1:0][SUM_BITS-1:0] rows;
+    logic [DIGITS-1:0]               minus;
+    logic [PP_BITS-1:0]              magnitude;
+    logic [PP_BITS-1:0]              partial;
+    rows = '0;
+    for (int d = 0; d < DIGITS; d++) begin
+      minus[d] = negate ? digits[6*d + 5] : digits[6*d + 4];
+      magnitude = ({PP_BITS{digits[6*d]}}     & PP_BITS'($signed(factor)))
+                | ({PP_BITS{digits[6*d + 1]}} & PP_BITS'($signed({factor, 1'b0})))
+                | ({PP_BITS{digits[6*d + 2]}} & factor3)
+                | ({PP_BITS{digits[6*d + 3]}} & {factor, 2'b00});
+      partial = magnitude ^ {PP_BITS{minus[d]}};
+      rows[d][3*d +: PP_BITS] = {~partial[PP_BITS-1], partial[PP_BITS-2:0]};
+      if (d > 0) begin
+        rows[d][3*d - 3] = minus[d - 1];
+      end
+    end
+    carry = minus[DIGITS-1];
+    return rows;
+  endfunction
+
+  // bits that product_rows can set, in the row order of the products below
+  function automatic rows_t product_mask();
+    rows_t mask;
+    mask = '0;
+    for (int d = 0; d < DIGITS; d++) begin
+      for (int p = 0; p < PRODUCTS; p++) begin
+        mask[PRODUCTS*d + p][3*d +: PP_BITS] = '1;
+        if (d > 0) begin
+          mask[PRODUCTS*d + p][3*d - 3] = 1'b1;
+        end
+      end
+    end
+    for (int a = 0; a < ANTENNAS; a++) begin
+      mask[PRODUCTS*DIGITS + a][3*DIGITS - 3 +: 2] = 2'b11;
+    end
+    return mask;
+  endfunction
+
   function automatic row_t offset_row();
     row_t offset;
     offset = '0;
-    for (int p = 0; p < 2 * ANTENNAS; p++) begin
+    for (int p = 0; p < PRODUCTS; p++) begin
       for (int d = 0; d < DIGITS; d++) begin
         offset = offset - (row_t'(1) << (PP_BITS - 1 + 3 * d));
       end
@@ -67,37 +115,11 @@ module rot_unit (
     return offset;
   endfunction
 
-  // rows of factor x digits, negated when negate is set; the sign of the
-  // last digit has a row of its own
-  function automatic logic [DIGITS:0][SUM_BITS-1:0] product_rows(
-    input logic [13:0]         factor,
-    input logic [15:0]         factor3,
-    input logic [6*DIGITS-1:0] digits,
-    input logic                negate
-  );
-    logic [DIGITS:0][SUM_BITS-1:0] rows;
-    logic [DIGITS-1:0]             minus;
-    logic [PP_BITS-1:0]            magnitude;
-    logic [PP_BITS-1:0]            partial;
-    rows = '0;
-    for (int d = 0; d < DIGITS; d++) begin
-      minus[d] = negate ? digits[6*d + 5] : digits[6*d + 4];
-      magnitude = ({PP_BITS{digits[6*d]}}     & PP_BITS'($signed(factor)))
-                | ({PP_BITS{digits[6*d + 1]}} & PP_BITS'($signed({factor, 1'b0})))
-                | ({PP_BITS{digits[6*d + 2]}} & PP_BITS'($signed(factor3)))
-                | ({PP_BITS{digits[6*d + 3]}} & PP_BITS'($signed({factor, 2'b00})));
-      partial = magnitude ^ {PP_BITS{minus[d]}};
-      rows[d][3*d +: PP_BITS] = {~partial[PP_BITS-1], partial[PP_BITS-2:0]};
-      if (d > 0) begin
-        rows[d][3*d - 3] = minus[d - 1];
-      end
-    end
-    rows[DIGITS][3*DIGITS - 3] = minus[DIGITS - 1];
-    return rows;
-  endfunction
-
-  // carry-save reduction of count rows to target rows
-  function automatic rows_t compress(input rows_t rows, input int count, input int target);
+  // Carry-save reduction of count rows to target rows. With as_mask set the
+  // rows are masks of the bits that can be set, and the result is the mask of
+  // the reduced rows.
+  function automatic rows_t compress(input rows_t rows, input int count, input int target,
+                                     input bit as_mask);
     rows_t current;
     rows_t following;
     row_t  a;
@@ -107,16 +129,16 @@ module rot_unit (
     int    next;
     current = rows;
     size = count;
-    for (int level = 0; level < 10; level++) begin
+    for (int level = 0; level < 12; level++) begin
       if (size > target) begin
         following = '0;
         next = 0;
-        for (int g = 0; g < MAX_ROWS / 3; g++) begin
+        for (int g = 0; g < ROWS / 3; g++) begin
           if (3 * g + 2 < size && size - g > target) begin
             a = current[3*g];
             b = current[3*g + 1];
             c = current[3*g + 2];
-            following[next] = a ^ b ^ c;
+            following[next] = as_mask ? a | b | c : a ^ b ^ c;
             following[next + 1] = ((a & b) | (a & c) | (b & c)) << 1;
             next = next + 2;
           end else if (3 * g < size) begin
@@ -133,6 +155,100 @@ module rot_unit (
       end
     end
     return current;
+  endfunction
+
+  localparam rows_t CUT_MASK = compress(product_mask(), ROWS, CUT_ROWS, 1'b1);
+  localparam rows_t SUM_MASK = compress(CUT_MASK, CUT_ROWS, SUM_ROWS, 1'b1);
+
+  function automatic int mask_bits(input rows_t mask);
+    int count;
+    count = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int i = 0; i < SUM_BITS; i++) begin
+        count += int'(mask[r][i]);
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int CUT_BITS  = mask_bits(CUT_MASK);
+  localparam int PAIR_BITS = mask_bits(SUM_MASK);
+
+  // Only the bits that can be set are held in the pipeline registers.
+  function automatic logic [CUT_BITS-1:0] pack_cut(input rows_t rows);
+    logic [CUT_BITS-1:0] bits;
+    int                  n;
+    bits = '0;
+    n = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int i = 0; i < SUM_BITS; i++) begin
+        if (CUT_MASK[r][i]) begin
+          bits[n] = rows[r][i];
+          n++;
+        end
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic rows_t unpack_cut(input logic [CUT_BITS-1:0] bits);
+    rows_t rows;
+    int    n;
+    rows = '0;
+    n = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int i = 0; i < SUM_BITS; i++) begin
+        if (CUT_MASK[r][i]) begin
+          rows[r][i] = bits[n];
+          n++;
+        end
+      end
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [PAIR_BITS-1:0] pack_sum(input rows_t rows);
+    logic [PAIR_BITS-1:0] bits;
+    int                   n;
+    bits = '0;
+    n = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int i = 0; i < SUM_BITS; i++) begin
+        if (SUM_MASK[r][i]) begin
+          bits[n] = rows[r][i];
+          n++;
+        end
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic row_t total(input logic [PAIR_BITS-1:0] bits);
+    row_t sum;
+    row_t row;
+    int   n;
+    sum = offset_row();
+    n = 0;
+    for (int r = 0; r < SUM_ROWS; r++) begin
+      row = '0;
+      for (int i = 0; i < SUM_BITS; i++) begin
+        if (SUM_MASK[r][i]) begin
+          row[i] = bits[n];
+          n++;
+        end
+      end
+      sum = sum + row;
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [YT_BITS-1:0] saturate(input logic signed [SUM_BITS-SHIFT-1:0] value);
+    if (value > (2 ** (YT_BITS - 1) - 1)) begin
+      return {1'b0, {(YT_BITS-1){1'b1}}};
+    end else if (value < -(2 ** (YT_BITS - 1))) begin
+      return {1'b1, {(YT_BITS-1){1'b0}}};
+    end
+    return value[YT_BITS-1:0];
   endfunction
 
   // ==========================================================================
@@ -152,23 +268,19 @@ module rot_unit (
   assign out_valid = valid_delay[LATENCY];
 
   // ==========================================================================
-  // Received vector digits and user select
+  // Received vector and user select
   // ==========================================================================
 
-  logic [6*DIGITS-1:0] digits_re [ANTENNAS];
-  logic [6*DIGITS-1:0] digits_im [ANTENNAS];
-  logic [223:0]        q_user;
-  logic [13:0]         q_re [ANTENNAS];
-  logic [13:0]         q_im [ANTENNAS];
-  logic [15:0]         q3_re [ANTENNAS];
-  logic [15:0]         q3_im [ANTENNAS];
+  logic [191:0] y_hold;
+  logic [223:0] q_user;
+  logic [13:0]  q_re [ANTENNAS];
+  logic [13:0]  q_im [ANTENNAS];
+  logic [15:1]  q3_re [ANTENNAS];
+  logic [15:1]  q3_im [ANTENNAS];
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      for (int a = 0; a < ANTENNAS; a++) begin
-        digits_re[a] <= booth_digits(in_y[24*a +: 12]);
-        digits_im[a] <= booth_digits(in_y[24*a + 12 +: 12]);
-      end
+      y_hold <= in_y;
     end
   end
 
@@ -185,114 +297,95 @@ module rot_unit (
     end
   end
 
+  // bit 0 of the triple is bit 0 of the factor and is not held twice
   always_ff @(posedge clk) begin
     for (int a = 0; a < ANTENNAS; a++) begin
+      logic [15:0] triple_re;
+      logic [15:0] triple_im;
+      triple_re = 16'($signed(q_user[28*a +: 14])) * 16'sd3;
+      triple_im = 16'($signed(q_user[28*a + 14 +: 14])) * 16'sd3;
       q_re[a]  <= q_user[28*a +: 14];
       q_im[a]  <= q_user[28*a + 14 +: 14];
-      q3_re[a] <= 16'($signed(q_user[28*a +: 14])) * 16'sd3;
-      q3_im[a] <= 16'($signed(q_user[28*a + 14 +: 14])) * 16'sd3;
+      q3_re[a] <= triple_re[15:1];
+      q3_im[a] <= triple_im[15:1];
     end
   end
 
   // ==========================================================================
-  // Antenna products in carry-save form
+  // Products in carry-save form
   // ==========================================================================
 
-  rows_t                               pair_re [ANTENNAS];
-  rows_t                               pair_im [ANTENNAS];
-  logic [STAGE_ROWS-1:0][SUM_BITS-1:0] stage_re [ANTENNAS];
-  logic [STAGE_ROWS-1:0][SUM_BITS-1:0] stage_im [ANTENNAS];
+  rows_t               rows_re;
+  rows_t               rows_im;
+  logic [CUT_BITS-1:0] cut_re;
+  logic [CUT_BITS-1:0] cut_im;
 
-  // The last-digit signs of the two products of a pair share one row as a
+  // Rows are grouped by digit, so that the first reduction adds aligned rows.
+  // The last-digit carries of the two products of a pair share one row as a
   // two-bit sum.
   always_comb begin
+    rows_re = '0;
+    rows_im = '0;
     for (int a = 0; a < ANTENNAS; a++) begin
-      logic [DIGITS:0][SUM_BITS-1:0] first;
-      logic [DIGITS:0][SUM_BITS-1:0] second;
-      pair_re[a] = '0;
-      first  = product_rows(q_re[a], q3_re[a], digits_re[a], 1'b0);
-      second = product_rows(q_im[a], q3_im[a], digits_im[a], 1'b0);
-      pair_re[a][DIGITS-1:0]        = first[DIGITS-1:0];
-      pair_re[a][2*DIGITS-1:DIGITS] = second[DIGITS-1:0];
-      pair_re[a][2*DIGITS]          = first[DIGITS] + second[DIGITS];
-      pair_im[a] = '0;
-      first  = product_rows(q_re[a], q3_re[a], digits_im[a], 1'b0);
-      second = product_rows(q_im[a], q3_im[a], digits_re[a], 1'b1);
-      pair_im[a][DIGITS-1:0]        = first[DIGITS-1:0];
-      pair_im[a][2*DIGITS-1:DIGITS] = second[DIGITS-1:0];
-      pair_im[a][2*DIGITS]          = first[DIGITS] + second[DIGITS];
+      logic [6*DIGITS-1:0]             digits_re;
+      logic [6*DIGITS-1:0]             digits_im;
+      logic [15:0]                     triple_re;
+      logic [15:0]                     triple_im;
+      logic [DIGITS-1:0][SUM_BITS-1:0] first;
+      logic [DIGITS-1:0][SUM_BITS-1:0] second;
+      logic                            first_carry;
+      logic                            second_carry;
+      digits_re = booth_digits(y_hold[24*a +: 12]);
+      digits_im = booth_digits(y_hold[24*a + 12 +: 12]);
+      triple_re = {q3_re[a], q_re[a][0]};
+      triple_im = {q3_im[a], q_im[a][0]};
+
+      first  = product_rows(q_re[a], triple_re, digits_re, 1'b0, first_carry);
+      second = product_rows(q_im[a], triple_im, digits_im, 1'b0, second_carry);
+      for (int d = 0; d < DIGITS; d++) begin
+        rows_re[PRODUCTS*d + 2*a]     = first[d];
+        rows_re[PRODUCTS*d + 2*a + 1] = second[d];
+      end
+      rows_re[PRODUCTS*DIGITS + a] = row_t'(first_carry + second_carry) << (3*DIGITS - 3);
+
+      first  = product_rows(q_re[a], triple_re, digits_im, 1'b0, first_carry);
+      second = product_rows(q_im[a], triple_im, digits_re, 1'b1, second_carry);
+      for (int d = 0; d < DIGITS; d++) begin
+        rows_im[PRODUCTS*d + 2*a]     = first[d];
+        rows_im[PRODUCTS*d + 2*a + 1] = second[d];
+      end
+      rows_im[PRODUCTS*DIGITS + a] = row_t'(first_carry + second_carry) << (3*DIGITS - 3);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      rows_t reduced_re;
-      rows_t reduced_im;
-      reduced_re = compress(pair_re[a], PAIR_ROWS, STAGE_ROWS);
-      reduced_im = compress(pair_im[a], PAIR_ROWS, STAGE_ROWS);
-      stage_re[a] <= reduced_re[STAGE_ROWS-1:0];
-      stage_im[a] <= reduced_im[STAGE_ROWS-1:0];
-    end
+    cut_re <= pack_cut(compress(rows_re, ROWS, CUT_ROWS, 1'b0));
+    cut_im <= pack_cut(compress(rows_im, ROWS, CUT_ROWS, 1'b0));
   end
 
   // ==========================================================================
-  // Antenna sum down to four rows
+  // Reduction to two rows, sum, scale and saturate
   // ==========================================================================
 
-  rows_t                    tree_re;
-  rows_t                    tree_im;
-  logic [3:0][SUM_BITS-1:0] partial_re;
-  logic [3:0][SUM_BITS-1:0] partial_im;
-
-  always_comb begin
-    tree_re = '0;
-    tree_im = '0;
-    for (int a = 0; a < ANTENNAS; a++) begin
-      tree_re[STAGE_ROWS*a +: STAGE_ROWS] = stage_re[a];
-      tree_im[STAGE_ROWS*a +: STAGE_ROWS] = stage_im[a];
-    end
-    tree_re[TREE_ROWS-1] = offset_row();
-    tree_im[TREE_ROWS-1] = offset_row();
-  end
+  logic [PAIR_BITS-1:0] pair_re;
+  logic [PAIR_BITS-1:0] pair_im;
+  row_t                 sum_re;
+  row_t                 sum_im;
 
   always_ff @(posedge clk) begin
-    rows_t reduced_re;
-    rows_t reduced_im;
-    reduced_re = compress(tree_re, TREE_ROWS, 4);
-    reduced_im = compress(tree_im, TREE_ROWS, 4);
-    partial_re <= reduced_re[3:0];
-    partial_im <= reduced_im[3:0];
+    pair_re <= pack_sum(compress(unpack_cut(cut_re), CUT_ROWS, SUM_ROWS, 1'b0));
+    pair_im <= pack_sum(compress(unpack_cut(cut_im), CUT_ROWS, SUM_ROWS, 1'b0));
   end
 
-  // ==========================================================================
-  // Sum, scale and saturate
-  // ==========================================================================
-
-  logic signed [SUM_BITS-1:0] sum_re;
-  logic signed [SUM_BITS-1:0] sum_im;
-  logic [YT_BITS-1:0]         yt_re;
-  logic [YT_BITS-1:0]         yt_im;
-
-  function automatic logic [YT_BITS-1:0] scale(input logic signed [SUM_BITS-SHIFT-1:0] shifted);
-    if (shifted > (2 ** (YT_BITS - 1) - 1)) begin
-      return {1'b0, {(YT_BITS-1){1'b1}}};
-    end else if (shifted < -(2 ** (YT_BITS - 1))) begin
-      return {1'b1, {(YT_BITS-1){1'b0}}};
-    end
-    return shifted[YT_BITS-1:0];
-  endfunction
-
-  assign sum_re = partial_re[0] + partial_re[1] + partial_re[2] + partial_re[3];
-  assign sum_im = partial_im[0] + partial_im[1] + partial_im[2] + partial_im[3];
-  assign yt_re  = scale(sum_re[SUM_BITS-1:SHIFT]);
-  assign yt_im  = scale(sum_im[SUM_BITS-1:SHIFT]);
+  assign sum_re = total(pair_re);
+  assign sum_im = total(pair_im);
 
   // user k lands in its slot in cycle 3 + k after the input
   always_ff @(posedge clk) begin
     for (int k = 0; k < USERS; k++) begin
       if (valid_delay[3 + k]) begin
-        out_yt[44*k +: 22] <= yt_re;
-        out_yt[44*k + 22 +: 22] <= yt_im;
+        out_yt[44*k +: 22]      <= saturate(sum_re[SUM_BITS-1:SHIFT]);
+        out_yt[44*k + 22 +: 22] <= saturate(sum_im[SUM_BITS-1:SHIFT]);
       end
     end
   end

@@ -131,6 +131,23 @@ def pack_yt(yt):
     return word
 
 
+def boundary_vector(target):
+    """y whose real sum with q = (8191, 8191) on antennas 0..6 and (1, 64) on
+    antenna 7 is target; y with (-im, re) moves that sum to the imaginary part."""
+    total = round(target / 8191)
+    rest = target - 8191 * total
+    high = round(rest / 64)
+    values = []
+    for i in range(14):
+        share = max(-2047, min(2047, total))
+        values.append(share)
+        total -= share
+    assert total == 0
+    y = [(values[2 * a], values[2 * a + 1]) for a in range(7)]
+    y.append((rest - 64 * high, high))
+    return y
+
+
 def rot_blocks(draw):
     """Blocks of (q, [y ...]) with a shared q."""
     blocks = []
@@ -142,16 +159,25 @@ def rot_blocks(draw):
         blocks.append((q, [received(draw, h, 40) for _ in range(draw.between(1, 12))]))
 
     # full-range random q and y
-    for _ in range(12):
+    for _ in range(48):
         q = [[(draw.signed(14), draw.signed(14)) for _ in range(8)] for _ in range(4)]
         blocks.append((q, [[(draw.signed(12), draw.signed(12)) for _ in range(8)]
-                           for _ in range(draw.between(1, 8))]))
+                           for _ in range(draw.between(1, 12))]))
 
     # extremes, most of which saturate
     for _ in range(10):
         q = [[(draw.extreme(14), draw.extreme(14)) for _ in range(8)] for _ in range(4)]
         blocks.append((q, [[(draw.extreme(12), draw.extreme(12)) for _ in range(8)]
                            for _ in range(draw.between(1, 6))]))
+    # sums on either side of both saturation limits, in re and in im
+    q = [[(8191, 8191)] * 7 + [(1, 64)] for _ in range(4)]
+    limit = 1 << (arith.YT_BITS - 1 + arith.ROT_SHIFT)
+    vectors = []
+    for target in (limit - 32, limit - 1, limit, limit + 31, -limit, -limit - 1, -limit - 32, -limit - 33):
+        y = boundary_vector(target)
+        vectors += [y, [(-im, re) for re, im in y]]
+    blocks.append((q, vectors))
+
     for sign in (1, -1):
         q = [[(-8192, -8192 if sign > 0 else 8191) for _ in range(8)] for _ in range(4)]
         y = [[(-2048, -2048) for _ in range(8)], [(2047, 2047) for _ in range(8)],
