@@ -186,6 +186,7 @@ module mdet_lane (
   qr_unit u_qr (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .start  (qr_start),
     .in_h   (qr_second ? updated_matrix : matrix),
     .done   (qr_done),

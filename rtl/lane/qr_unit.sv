@@ -5,6 +5,7 @@
 module qr_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [767:0] in_h,
   output logic         done,
@@ -100,6 +101,30 @@ module qr_unit (
     endcase
   endfunction
 
+  // Forwarding follows from the schedule alone, because a start never comes
+  // while a column, user or entry of R is on its way to storage.
+  typedef struct packed {
+    logic column_re;
+    logic column_im;
+    logic user;
+    logic entry_im;
+  } forward_t;
+
+  function automatic forward_t forwarding(input logic [5:0] step);
+    operation_t op;
+    operation_t combined;
+    operation_t written;
+    forward_t   forward;
+    op       = scheduled(step);
+    combined = (step >= 6'd3) ? scheduled(step - 6'd2) : make_operation(IDLE, 0, 0);
+    written  = (step >= 6'd4) ? scheduled(step - 6'd3) : make_operation(IDLE, 0, 0);
+    forward.column_re = (combined.kind == UPDATE_RE && combined.j == op.j);
+    forward.column_im = (combined.kind == UPDATE_IM && combined.j == op.j);
+    forward.user      = (combined.kind == SCALE && combined.k == op.k);
+    forward.entry_im  = (written.kind == INNER_IM && entry_of(written.k, written.j) == entry_of(op.k, op.j));
+    return forward;
+  endfunction
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -107,32 +132,35 @@ module qr_unit (
   // An operation spends one cycle in fetch (operand registers), one in the
   // multipliers and one in combine, where its result is written.
   logic [5:0] step;
-  logic [5:0] step_next;
+  logic [5:0] step_continued;
+  logic       reset;
   operation_t op_fetch;
+  forward_t   fetch_forward;
   operation_t op_multiply;
   operation_t op_combine;
 
-  always_comb begin
-    if (start) begin
-      step_next = 6'd1;
-    end else if (step != '0 && step != 6'(LAST_STEP)) begin
-      step_next = step + 6'd1;
-    end else begin
-      step_next = '0;
-    end
+  // The start pulse only picks between two decoded operations, which keeps it
+  // off the schedule decoder.
+  assign step_continued = (step != '0 && step != 6'(LAST_STEP)) ? step + 6'd1 : '0;
+
+  // The reset is registered here first to keep the port off the step logic.
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step        <= '0;
-      op_fetch    <= make_operation(IDLE, 0, 0);
-      op_multiply <= make_operation(IDLE, 0, 0);
-      op_combine  <= make_operation(IDLE, 0, 0);
+    if (reset) begin
+      step          <= '0;
+      op_fetch      <= make_operation(IDLE, 0, 0);
+      fetch_forward <= '0;
+      op_multiply   <= make_operation(IDLE, 0, 0);
+      op_combine    <= make_operation(IDLE, 0, 0);
     end else begin
-      step        <= step_next;
-      op_fetch    <= scheduled(step_next);
-      op_multiply <= op_fetch;
-      op_combine  <= op_multiply;
+      step          <= start ? 6'd1 : step_continued;
+      op_fetch      <= start ? scheduled(6'd1) : scheduled(step_continued);
+      fetch_forward <= start ? forwarding(6'd1) : forwarding(step_continued);
+      op_multiply   <= op_fetch;
+      op_combine    <= op_multiply;
     end
   end
 
@@ -151,7 +179,7 @@ module qr_unit (
   logic signed [15:0] updated    [ANTENNAS];
   logic signed [13:0] scaled_re  [ANTENNAS];
   logic signed [13:0] scaled_im  [ANTENNAS];
-  logic signed [17:0] r_value;
+  logic signed [25:0] r_unsaturated;
   logic signed [17:0] r_result;
   kind_t              r_write_kind;
   logic [3:0]         r_write_entry;
@@ -189,7 +217,7 @@ module qr_unit (
       4'd6:    begin r_stored_re = r_re[6]; r_stored_im = r_im[6]; end
       default: begin r_stored_re = r_re[8]; r_stored_im = r_im[8]; end
     endcase
-    if (r_write_kind == INNER_IM && r_write_entry == fetch_entry) begin
+    if (fetch_forward.entry_im) begin
       r_stored_im = r_result;
     end
     case (op_fetch.kind)
@@ -219,15 +247,15 @@ module qr_unit (
     always_comb begin
       column_re = v_re[op_fetch.j][a];
       column_im = v_im[op_fetch.j][a];
-      if (op_combine.kind == UPDATE_RE && op_combine.j == op_fetch.j) begin
+      if (fetch_forward.column_re) begin
         column_re = updated[a];
       end
-      if (op_combine.kind == UPDATE_IM && op_combine.j == op_fetch.j) begin
+      if (fetch_forward.column_im) begin
         column_im = updated[a];
       end
       user_re = q_re[op_fetch.k][a];
       user_im = q_im[op_fetch.k][a];
-      if (op_combine.kind == SCALE && op_combine.k == op_fetch.k) begin
+      if (fetch_forward.user) begin
         user_re = scaled_re[a];
         user_im = scaled_im[a];
       end
@@ -345,35 +373,96 @@ module qr_unit (
     assign scaled_im[a] = saturate_q(product_y[a] >>> (6 * scale_shift));
   end
 
+  // Column stores
+  // A write select is registered for each column, and it also picks the
+  // combine result over the input, because a start never meets an update.
+  logic [USERS-1:1] column_write_re;
+  logic [USERS-1:1] column_write_im;
+
   always_ff @(posedge clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      if (start) begin
-        for (int u = 0; u < USERS; u++) begin
-          v_re[u][a] <= {in_h[24*(8*u+a) +: 12], 4'b0000};
-          v_im[u][a] <= {in_h[24*(8*u+a)+12 +: 12], 4'b0000};
-        end
-      end else begin
-        for (int u = 1; u < USERS; u++) begin
-          if (op_combine.kind == UPDATE_RE && op_combine.j == 2'(u)) begin
-            v_re[u][a] <= updated[a];
-          end
-          if (op_combine.kind == UPDATE_IM && op_combine.j == 2'(u)) begin
-            v_im[u][a] <= updated[a];
-          end
-        end
+    if (reset) begin
+      column_write_re <= '0;
+      column_write_im <= '0;
+    end else begin
+      for (int u = 1; u < USERS; u++) begin
+        column_write_re[u] <= (op_multiply.kind == UPDATE_RE && op_multiply.j == 2'(u));
+        column_write_im[u] <= (op_multiply.kind == UPDATE_IM && op_multiply.j == 2'(u));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      for (int u = 0; u < USERS; u++) begin
-        if (op_combine.kind == SCALE && op_combine.k == 2'(u)) begin
-          q_re[u][a] <= scaled_re[a];
-          q_im[u][a] <= scaled_im[a];
-        end
-      end
+  for (genvar u = 0; u < USERS; u++) begin : g_column
+    logic column_re_clk;
+    logic column_im_clk;
+    logic write_re;
+    logic write_im;
+
+    if (u == 0) begin : g_loaded
+      assign write_re = 1'b0;
+      assign write_im = 1'b0;
+    end else begin : g_updated
+      assign write_re = column_write_re[u];
+      assign write_im = column_write_im[u];
     end
+
+    clock_gate u_re_gate (
+      .clk         (clk),
+      .enable      (start || write_re),
+      .test_enable (scan_en),
+      .gated_clk   (column_re_clk)
+    );
+
+    clock_gate u_im_gate (
+      .clk         (clk),
+      .enable      (start || write_im),
+      .test_enable (scan_en),
+      .gated_clk   (column_im_clk)
+    );
+
+    for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
+      logic signed [15:0] loaded_re;
+      logic signed [15:0] loaded_im;
+
+      assign loaded_re = {in_h[24*(8*u+a) +: 12], 4'b0000};
+      assign loaded_im = {in_h[24*(8*u+a)+12 +: 12], 4'b0000};
+
+      logic signed [15:0] stored_re;
+      logic signed [15:0] stored_im;
+
+      always_ff @(posedge column_re_clk) begin
+        stored_re <= write_re ? updated[a] : loaded_re;
+      end
+
+      always_ff @(posedge column_im_clk) begin
+        stored_im <= write_im ? updated[a] : loaded_im;
+      end
+
+      assign v_re[u][a] = stored_re;
+      assign v_im[u][a] = stored_im;
+    end
+  end
+
+  // User stores
+  for (genvar u = 0; u < USERS; u++) begin : g_user
+    logic user_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (op_combine.kind == SCALE && op_combine.k == 2'(u)),
+      .test_enable (scan_en),
+      .gated_clk   (user_clk)
+    );
+
+    logic signed [13:0] stored_re [ANTENNAS];
+    logic signed [13:0] stored_im [ANTENNAS];
+
+    always_ff @(posedge user_clk) begin
+      stored_re <= scaled_re;
+      stored_im <= scaled_im;
+    end
+
+    assign q_re[u] = stored_re;
+    assign q_im[u] = stored_im;
   end
 
   logic signed [37:0] tree_sum;
@@ -387,45 +476,83 @@ module qr_unit (
     end
   end
 
-  assign r_value = saturate_r(26'(tree_sum >>> 12));
+  // The sum is saturated after its register, which keeps the tree path short.
+  assign r_result = saturate_r(r_unsaturated);
 
   // The tree result is registered on its own and stored a cycle later, which
   // keeps the storage enables off the path through the tree.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       r_write_kind <= IDLE;
     end else begin
       r_write_kind <= op_combine.kind;
     end
     r_write_entry <= entry_of(op_combine.k, op_combine.j);
-    r_result      <= r_value;
+    r_unsaturated <= 26'(tree_sum >>> 12);
   end
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < ENTRIES; n++) begin
-      if (r_write_kind == INNER_RE && r_write_entry == 4'(n)) begin
-        r_re[n] <= r_result;
+  // Entries of R
+  for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
+    logic entry_re_clk;
+
+    clock_gate u_re_gate (
+      .clk         (clk),
+      .enable      (r_write_kind == INNER_RE && r_write_entry == 4'(n)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_re_clk)
+    );
+
+    logic signed [17:0] stored_re;
+
+    always_ff @(posedge entry_re_clk) begin
+      stored_re <= r_result;
+    end
+
+    assign r_re[n] = stored_re;
+
+    if (n == 0 || n == 4 || n == 7 || n == 9) begin : g_diagonal
+      assign r_im[n] = '0;
+    end else begin : g_off_diagonal
+      logic entry_im_clk;
+
+      clock_gate u_im_gate (
+        .clk         (clk),
+        .enable      (r_write_kind == INNER_IM && r_write_entry == 4'(n)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_im_clk)
+      );
+
+      logic signed [17:0] stored_im;
+
+      always_ff @(posedge entry_im_clk) begin
+        stored_im <= r_result;
       end
-      if (r_write_kind == INNER_IM && r_write_entry == 4'(n)) begin
-        r_im[n] <= r_result;
-      end
+
+      assign r_im[n] = stored_im;
     end
   end
 
   // A norm is a sum of squares, so its 35 low bits hold the whole value. It
   // holds until the next norm, as the rsqrt unit reads it for two cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       norm_valid <= 1'b0;
     end else begin
       norm_valid <= (op_combine.kind == NORM);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_combine.kind == NORM) begin
-      norm <= tree_sum[34:0];
-    end
+  logic norm_clk;
+
+  clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (op_combine.kind == NORM),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm <= tree_sum[34:0];
   end
 
   rsqrt_unit u_rsqrt (
@@ -440,13 +567,15 @@ module qr_unit (
   // Outputs
   // ==========================================================================
 
-  // The outputs are copied when the last entry is in the result register.
-  // The next decomposition may have started by then, but writes nothing that
-  // is copied.
+  // Q is copied when the last entry of R is in the result register. The next
+  // decomposition may have started by then, but writes no user before it.
+  // R is read from its store, which the next decomposition leaves alone for
+  // seven cycles after done when it starts 48 cycles after this one.
   logic copy;
+  logic copy_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       copy <= 1'b0;
       done <= 1'b0;
     end else begin
@@ -455,32 +584,25 @@ module qr_unit (
     end
   end
 
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
   logic [13:0] held_q_re [USERS][ANTENNAS];
   logic [13:0] held_q_im [USERS][ANTENNAS];
-  logic [17:0] held_r_re [ENTRIES];
-  logic [17:0] held_r_im [ENTRIES];
 
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      for (int u = 0; u < USERS; u++) begin
-        for (int a = 0; a < ANTENNAS; a++) begin
-          held_q_re[u][a] <= q_re[u][a];
-          held_q_im[u][a] <= q_im[u][a];
-        end
-      end
-      for (int n = 0; n < ENTRIES - 1; n++) begin
-        held_r_re[n] <= r_re[n];
-      end
-      held_r_re[ENTRIES-1] <= r_result;
-      for (int n = 0; n < ENTRIES; n++) begin
-        if (n != 0 && n != 4 && n != 7 && n != 9) begin
-          held_r_im[n] <= r_im[n];
-        end
+  always_ff @(posedge copy_clk) begin
+    for (int u = 0; u < USERS; u++) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        held_q_re[u][a] <= q_re[u][a];
+        held_q_im[u][a] <= q_im[u][a];
       end
     end
   end
 
-  // Diagonal entries are real.
   for (genvar u = 0; u < USERS; u++) begin : g_out_q
     for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
       assign out_q[28*(8*u+a) +: 14]    = held_q_re[u][a];
@@ -489,12 +611,8 @@ module qr_unit (
   end
 
   for (genvar n = 0; n < ENTRIES; n++) begin : g_out_r
-    assign out_r[36*n +: 18] = held_r_re[n];
-    if (n == 0 || n == 4 || n == 7 || n == 9) begin : g_diagonal
-      assign out_r[36*n+18 +: 18] = '0;
-    end else begin : g_off_diagonal
-      assign out_r[36*n+18 +: 18] = held_r_im[n];
-    end
+    assign out_r[36*n +: 18]    = r_re[n];
+    assign out_r[36*n+18 +: 18] = r_im[n];
   end
 
 endmodule

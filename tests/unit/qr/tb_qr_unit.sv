@@ -4,7 +4,10 @@
 
 `timescale 1ns / 1ps
 
-module tb_qr_unit;
+module tb_qr_unit #(
+  // The lane takes R six cycles after done, so R must hold that long.
+  parameter int R_HOLD = 6
+);
 
   localparam int RECORD_BITS = 16 + 768 + 896 + 360;
   localparam int MAX_RECORDS = 4096;
@@ -25,13 +28,14 @@ module tb_qr_unit;
   always #0.5 clk = ~clk;
 
   qr_unit dut (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (start),
-    .in_h  (in_h),
-    .done  (done),
-    .out_q (out_q),
-    .out_r (out_r)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
+    .start   (start),
+    .in_h    (in_h),
+    .done    (done),
+    .out_q   (out_q),
+    .out_r   (out_r)
   );
 
   // ==========================================================================
@@ -73,20 +77,22 @@ module tb_qr_unit;
     end
   end
 
+  // Inputs change a fifth of a cycle after the edge, because Verilator fires
+  // the gated clocks after the bench's own updates at the edge.
   initial begin
     int gap;
     started = 0;
     repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #0.2 1'b1;
     @(posedge clk);
     for (int i = 0; i < count; i++) begin
       gap = int'(records[i][RECORD_BITS-1 -: 16]);
       repeat (gap - 1) @(posedge clk);
-      start <= 1'b1;
-      in_h  <= records[i][RECORD_BITS-17 -: 768];
+      start <= #0.2 1'b1;
+      in_h  <= #0.2 records[i][RECORD_BITS-17 -: 768];
       @(posedge clk);
-      start <= 1'b0;
-      in_h  <= {24{32'hdeadbeef}};
+      start <= #0.2 1'b0;
+      in_h  <= #0.2 {24{32'hdeadbeef}};
       started++;
     end
   end
@@ -100,6 +106,7 @@ module tb_qr_unit;
   logic [895:0] held_q;
   logic [359:0] held_r;
   logic         holding;
+  int           r_hold_left;
 
   function automatic string entry_name(input int bit_index, input bit is_q);
     int e;
@@ -138,6 +145,7 @@ module tb_qr_unit;
     checked = 0;
     errors  = 0;
     holding = 1'b0;
+    r_hold_left = 0;
   end
 
   always @(posedge clk) begin
@@ -158,13 +166,23 @@ module tb_qr_unit;
           end
           compare(checked);
           checked++;
-          held_q  <= out_q;
-          held_r  <= out_r;
-          holding <= 1'b1;
+          held_q      <= out_q;
+          held_r      <= out_r;
+          holding     <= 1'b1;
+          r_hold_left <= R_HOLD;
         end
-      end else if (holding && (out_q !== held_q || out_r !== held_r)) begin
-        errors++;
-        $display("MISMATCH outputs changed between done pulses in cycle %0d", cycle);
+      end else begin
+        if (holding && out_q !== held_q) begin
+          errors++;
+          $display("MISMATCH Q changed between done pulses in cycle %0d", cycle);
+        end
+        if (r_hold_left > 0) begin
+          r_hold_left <= r_hold_left - 1;
+          if (out_r !== held_r) begin
+            errors++;
+            $display("MISMATCH R changed %0d cycles after done in cycle %0d", R_HOLD + 1 - r_hold_left, cycle);
+          end
+        end
       end
       if (start_cycle.size() > 0 && cycle > start_cycle[0] + longint'(dut.LATENCY)) begin
         errors++;
