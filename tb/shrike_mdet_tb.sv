@@ -1,0 +1,805 @@
+// ============================================================================
+// shrike_mdet_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module shrike_mdet_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  LATENCY        = 480;
+  localparam int  RING_BITS      = 66;
+  localparam int  STATUS_BITS    = 22;
+
+  localparam int  MAX_SEGMENTS   = 8;
+  localparam int  MAX_ITEMS      = 8192;
+  localparam int  MAX_BEATS      = 2048;
+  localparam int  MAX_EVENTS     = 32;
+
+  localparam int  POWER_UP_RESET = 8;
+  localparam int  READY_TIMEOUT  = 256;
+  localparam int  MBIST_TIMEOUT  = 100000;
+  localparam int  RING_OP_CYCLES = 2000;
+  localparam int  STATUS_IDLE    = 4;
+  localparam int  MBIST_SETTLE   = 4;
+  localparam int  ERROR_LIMIT    = 8;
+
+  localparam real DRIVE_NS       = 0.1;
+  localparam real RING_DRIVE_NS  = 1.0;
+  localparam real RING_HALF_NS   = 5.0;
+  localparam real RING_START_NS  = 3.3;
+
+  // control event kinds
+  localparam int  EVENT_RESET      = 1;
+  localparam int  EVENT_RING_RESET = 2;
+  localparam int  EVENT_CONFIGURE  = 3;
+  localparam int  EVENT_STATUS     = 4;
+  localparam int  EVENT_END        = 5;
+  localparam int  EVENT_MBIST      = 6;
+
+  // expected data kinds
+  localparam int  EXPECT_OLD    = 0;
+  localparam int  EXPECT_EITHER = 1;
+  localparam int  EXPECT_NEW    = 2;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk         = 1'b0;
+  logic         rst_n       = 1'b0;
+
+  logic         rxv_valid   = 1'b0;
+  logic         rxv_ready;
+  logic [191:0] rxv_data    = '0;
+  logic         rxv_last    = 1'b0;
+
+  logic         chest_valid = 1'b0;
+  logic         chest_ready;
+  logic [127:0] chest_data  = '0;
+  logic [9:0]   chest_rb    = '0;
+  logic [2:0]   chest_beat  = '0;
+
+  logic         llr_valid;
+  logic [95:0]  llr_data;
+  logic         llr_last;
+
+  logic         ring_clk    = 1'b0;
+  logic         ring_rst_n  = 1'b0;
+  logic         ring_si     = 1'b0;
+  logic         ring_so;
+  logic         ring_shift  = 1'b0;
+  logic         ring_update = 1'b0;
+
+  logic         scan_clk    = 1'b0;
+  logic         scan_en     = 1'b0;
+  logic         scan_mode   = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  logic [15:0]  scan_out;
+  logic         mbist_mode  = 1'b0;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  shrike_mdet dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rxv_valid   (rxv_valid),
+    .rxv_ready   (rxv_ready),
+    .rxv_data    (rxv_data),
+    .rxv_last    (rxv_last),
+    .chest_valid (chest_valid),
+    .chest_ready (chest_ready),
+    .chest_data  (chest_data),
+    .chest_rb    (chest_rb),
+    .chest_beat  (chest_beat),
+    .llr_valid   (llr_valid),
+    .llr_data    (llr_data),
+    .llr_last    (llr_last),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_si     (ring_si),
+    .ring_so     (ring_so),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .scan_clk    (scan_clk),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .mbist_mode  (mbist_mode),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string  test_name;
+  real    period_ns   = 0.709;
+  int     errors      = 0;
+  int     error_limit = ERROR_LIMIT;
+  bit     finished    = 1'b0;
+  int     segment     = -1;
+  int     t           = -1;
+
+  // case files of the current segment
+  logic [208:0] rxv_records     [MAX_ITEMS];
+  logic [156:0] chest_records   [MAX_BEATS];
+  logic [220:0] expect_records  [MAX_ITEMS];
+  logic [23:0]  accept_records  [MAX_ITEMS];
+  logic [95:0]  control_records [MAX_EVENTS];
+  logic [31:0]  header          [1];
+
+  int rxv_count;
+  int chest_count;
+  int expect_count;
+  int accept_count;
+  int control_count;
+
+  // acceptance cycles of subcarriers not yet released
+  int pending_accepts [$];
+
+  // figures
+  int  latency_max      = -1;
+  int  throughput_count = 0;
+  int  throughput_first = -1;
+  int  throughput_last  = -1;
+  int  watchdog_cycles  = 0;
+
+  // ring operations, played in order by the ring process
+  int           ring_kind  [$];
+  logic [63:0]  ring_value [$];
+  bit           ring_busy  = 1'b0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  // $finish takes effect at the end of the time step, so later calls and
+  // checks in the same step must print nothing
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (latency_max >= 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (throughput_count > 0) begin
+      $display("FIGURE subcarriers_per_cycle %0.4f",
+               real'(throughput_count) / real'(throughput_last - throughput_first + 1));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d check(s) failed in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (finished) return;
+    errors++;
+    $display("ERROR run %s segment %0d cycle %0d: %s", test_name, segment, t, message);
+    if (errors >= error_limit) begin
+      finish_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Split the period into whole picoseconds so that 709 ps stays exact.
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = int'(period_ns * 1000.0);
+    end else begin
+      period_ps = 709;
+    end
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd offset so its edges drift against the core's.
+  initial begin : ring_clock
+    #(RING_START_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF_NS);
+      ring_clk = 1'b0;
+      #(RING_HALF_NS);
+    end
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  // Records are counted up to the first all-ones entry, which no record can be.
+  task automatic load_segment(input int k);
+    string folder;
+    folder = $sformatf("tests/cases/%s/seg%0d", test_name, k);
+
+    foreach (rxv_records[i]) rxv_records[i] = '1;
+    foreach (chest_records[i]) chest_records[i] = '1;
+    foreach (expect_records[i]) expect_records[i] = '1;
+    foreach (accept_records[i]) accept_records[i] = '1;
+    foreach (control_records[i]) control_records[i] = '1;
+
+    $readmemh({folder, "_rxv.hex"}, rxv_records);
+    $readmemh({folder, "_chest.hex"}, chest_records);
+    $readmemh({folder, "_expect.hex"}, expect_records);
+    $readmemh({folder, "_accept.hex"}, accept_records);
+    $readmemh({folder, "_control.hex"}, control_records);
+
+    rxv_count = 0;
+    while (rxv_count < MAX_ITEMS && rxv_records[rxv_count] != '1) rxv_count++;
+    chest_count = 0;
+    while (chest_count < MAX_BEATS && chest_records[chest_count] != '1) chest_count++;
+    expect_count = 0;
+    while (expect_count < MAX_ITEMS && expect_records[expect_count] != '1) expect_count++;
+    accept_count = 0;
+    while (accept_count < MAX_ITEMS && accept_records[accept_count] != '1) accept_count++;
+    control_count = 0;
+    while (control_count < MAX_EVENTS && control_records[control_count] != '1) control_count++;
+
+    $display("segment %0d: %0d vectors, %0d beats, %0d releases, %0d events",
+             k, rxv_count, chest_count, expect_count, control_count);
+  endtask
+
+  function automatic int event_cycle(input int n);
+    return int'(control_records[n][95:72]);
+  endfunction
+
+  function automatic int event_kind(input int n);
+    return int'(control_records[n][71:64]);
+  endfunction
+
+  // A gap of zero after an acceptance still leaves the next item to the next cycle.
+  function automatic int rise_after(input int accepted, input int gap);
+    return accepted + (gap > 0 ? gap : 1);
+  endfunction
+
+  // ==========================================================================
+  // Ring operations
+  // ==========================================================================
+
+  // Every operation starts and ends just after a ring clock edge.
+  task automatic ring_reset_pulse(input int cycles);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Bit 63 goes in first, so bit 0 ends next to ring_si. Right after a ring
+  // reset the first bit meets the first edge, which the shift register keeps.
+  task automatic ring_configure(input logic [63:0] value);
+    for (int b = 63; b >= 0; b--) begin
+      ring_shift = 1'b1;
+      ring_si    = value[b];
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
+    ring_shift  = 1'b0;
+    ring_si     = 1'b0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_update = 1'b0;
+  endtask
+
+  // ring_so shows the last bit before the first shift edge, so every edge is
+  // sampled before it shifts
+  task automatic ring_status(input logic [63:0] expected);
+    logic [RING_BITS-1:0] status;
+    repeat (STATUS_IDLE) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_shift = 1'b1;
+    ring_si    = 1'b0;
+    for (int b = RING_BITS - 1; b >= 0; b--) begin
+      @(posedge ring_clk);
+      status[b] = ring_so;
+    end
+    #(RING_DRIVE_NS);
+    ring_shift = 1'b0;
+
+    $display("segment %0d: ring status %h", segment, status);
+    if (status[STATUS_BITS-1:0] !== expected[STATUS_BITS-1:0]) begin
+      fail($sformatf("ring status %h, expected %h",
+                     status[STATUS_BITS-1:0], expected[STATUS_BITS-1:0]));
+    end
+    if (status[RING_BITS-1:STATUS_BITS] !== '0) begin
+      fail($sformatf("per-macro MBIST fail bits %h", status[RING_BITS-1:STATUS_BITS]));
+    end
+  endtask
+
+  initial begin : ring_process
+    int          kind;
+    logic [63:0] value;
+    forever begin
+      if (ring_kind.size() == 0) begin
+        wait (ring_kind.size() > 0);
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+      end
+      ring_busy = 1'b1;
+      kind  = ring_kind.pop_front();
+      value = ring_value.pop_front();
+      case (kind)
+        EVENT_RING_RESET : ring_reset_pulse(int'(value));
+        EVENT_CONFIGURE  : ring_configure(value);
+        EVENT_STATUS     : ring_status(value);
+        default          : fail($sformatf("ring operation of kind %0d", kind));
+      endcase
+      ring_busy = 1'b0;
+    end
+  end
+
+  task automatic wait_ring_idle();
+    int cycles;
+    cycles = 0;
+    while (ring_busy || ring_kind.size() > 0) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > RING_OP_CYCLES) begin
+        fail("ring operation did not finish");
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Cycle checks
+  // ==========================================================================
+
+  task automatic check_release(input int expect_index);
+    logic [220:0] record;
+    int           kind;
+    logic [95:0]  data_old;
+    logic [95:0]  data_new;
+    bit           match;
+    record   = expect_records[expect_index];
+    kind     = int'(record[196:193]);
+    data_old = record[191:96];
+    data_new = record[95:0];
+
+    if (llr_valid !== 1'b1) begin
+      fail("llr_valid low at an expected release");
+      return;
+    end
+    if (llr_last !== record[192]) begin
+      fail($sformatf("llr_last %b, expected %b", llr_last, record[192]));
+    end
+    case (kind)
+      EXPECT_OLD    : match = (llr_data === data_old);
+      EXPECT_EITHER : match = (llr_data === data_old) || (llr_data === data_new);
+      EXPECT_NEW    : match = (llr_data === data_new);
+      default       : begin
+        match = 1'b0;
+        fail($sformatf("expected release of kind %0d", kind));
+      end
+    endcase
+    if (!match) begin
+      fail($sformatf("llr_data %h, expected %h (kind %0d, other %h)",
+                     llr_data, kind == EXPECT_NEW ? data_new : data_old, kind,
+                     kind == EXPECT_NEW ? data_old : data_new));
+    end
+  endtask
+
+  // every release pairs with the oldest acceptance still pending
+  task automatic measure_latency();
+    int latency;
+    if (pending_accepts.size() == 0) begin
+      fail("release with no subcarrier pending");
+      return;
+    end
+    latency = t - pending_accepts.pop_front();
+    if (latency > latency_max) latency_max = latency;
+    if (latency != LATENCY) begin
+      fail($sformatf("latency %0d cycles, specified %0d", latency, LATENCY));
+    end
+  endtask
+
+  task automatic check_quiet_port(input string phase);
+    if (llr_valid !== 1'b0 || llr_last !== 1'b0) begin
+      fail($sformatf("soft-bit port active %s (valid %b, last %b)", phase, llr_valid, llr_last));
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+
+  // Core reset from cycle t for the given number of cycles; cycle t itself
+  // was launched before the reset and is checked by the caller.
+  task automatic core_reset_window(input int cycles);
+    for (int n = 1; n < cycles; n++) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+      t++;
+      @(negedge clk);
+      if (rxv_ready !== 1'b0 || chest_ready !== 1'b0) begin
+        fail($sformatf("ready high in reset (rxv %b, chest %b)", rxv_ready, chest_ready));
+      end
+      check_quiet_port("in core reset");
+    end
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (POWER_UP_RESET) @(posedge clk);
+    repeat (2) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(posedge clk);
+    #(DRIVE_NS);
+    if (rxv_ready !== 1'b0 || chest_ready !== 1'b0) begin
+      fail("ready high in the power-up reset");
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // MBIST overwrites the macros, so both resets follow it.
+  task automatic run_mbist(input int ring_cycles);
+    int cycles;
+    @(posedge clk);
+    #(DRIVE_NS);
+    mbist_mode = 1'b1;
+    cycles = 0;
+    while (1) begin
+      @(negedge clk);
+      cycles++;
+      check_quiet_port("during MBIST");
+      if (mbist_done === 1'b1) break;
+      if (cycles > MBIST_TIMEOUT) begin
+        fail("mbist_done not seen");
+        finish_run();
+      end
+    end
+    $display("segment %0d: MBIST done after %0d cycles, fail %b", segment, cycles, mbist_fail);
+    if (mbist_fail !== 1'b0) begin
+      fail("mbist_fail set");
+    end
+
+    @(posedge clk);
+    #(DRIVE_NS);
+    mbist_mode = 1'b0;
+    repeat (MBIST_SETTLE) begin
+      @(negedge clk);
+      check_quiet_port("after MBIST");
+    end
+
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    repeat (ring_cycles) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(posedge clk);
+    #(DRIVE_NS);
+    if (rxv_ready !== 1'b0 || chest_ready !== 1'b0) begin
+      fail("ready high in the reset after MBIST");
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Segment
+  // ==========================================================================
+
+  // Inputs change just after the rising edge and everything is sampled at the
+  // falling edge, so the bench never races the design's registers.
+
+  task automatic play_segment(input int k, output int closing_kind, output int closing_value);
+    int rxv_next;
+    int rxv_rise;
+    int chest_next;
+    int chest_rise;
+    int expect_next;
+    int accept_next;
+    int event_next;
+    int wait_cycles;
+    bit closing;
+    bit in_reset;
+
+    load_segment(k);
+    if (control_count == 0) begin
+      fail("segment has no closing event");
+      finish_run();
+    end
+
+    rxv_next    = 0;
+    chest_next  = 0;
+    expect_next = 0;
+    accept_next = 0;
+    event_next  = 0;
+    rxv_rise    = rxv_count > 0 ? int'(rxv_records[0][208:193]) : 0;
+    chest_rise  = chest_count > 0 ? int'(chest_records[0][156:141]) : 0;
+    closing     = 1'b0;
+    pending_accepts.delete();
+
+    // segment start: first cycle with rxv_ready high
+    wait_cycles = 0;
+    while (1) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+      if (rxv_ready === 1'b1) break;
+      @(negedge clk);
+      check_quiet_port("before the first ready");
+      if (chest_ready !== 1'b0) begin
+        fail("chest_ready high before the reset stages released");
+      end
+      wait_cycles++;
+      if (wait_cycles > READY_TIMEOUT) begin
+        fail("rxv_ready did not rise after reset");
+        finish_run();
+      end
+    end
+    t = 0;
+
+    while (!closing) begin
+
+      // control events of this cycle
+      in_reset = 1'b0;
+      while (event_next < control_count && event_cycle(event_next) <= t) begin
+        if (event_cycle(event_next) < t) begin
+          fail($sformatf("control event at cycle %0d out of order", event_cycle(event_next)));
+        end
+        case (event_kind(event_next))
+          EVENT_RESET : begin
+            rst_n    = 1'b0;
+            in_reset = 1'b1;
+            closing  = 1'b1;
+          end
+          EVENT_END, EVENT_MBIST : begin
+            closing = 1'b1;
+          end
+          EVENT_RING_RESET, EVENT_CONFIGURE, EVENT_STATUS : begin
+            ring_kind.push_back(event_kind(event_next));
+            ring_value.push_back(control_records[event_next][63:0]);
+          end
+          default : fail($sformatf("control event of kind %0d", event_kind(event_next)));
+        endcase
+        if (closing) begin
+          closing_kind  = event_kind(event_next);
+          closing_value = int'(control_records[event_next][63:0]);
+        end
+        event_next++;
+      end
+
+      // sources
+      if (!in_reset && rxv_next < rxv_count && t >= rxv_rise) begin
+        rxv_valid = 1'b1;
+        rxv_last  = rxv_records[rxv_next][192];
+        rxv_data  = rxv_records[rxv_next][191:0];
+      end else begin
+        rxv_valid = 1'b0;
+        rxv_last  = 1'b0;
+        rxv_data  = '0;
+      end
+      if (!in_reset && chest_next < chest_count && t >= chest_rise) begin
+        chest_valid = 1'b1;
+        chest_rb    = chest_records[chest_next][140:131];
+        chest_beat  = chest_records[chest_next][130:128];
+        chest_data  = chest_records[chest_next][127:0];
+      end else begin
+        chest_valid = 1'b0;
+        chest_rb    = '0;
+        chest_beat  = '0;
+        chest_data  = '0;
+      end
+
+      @(negedge clk);
+
+      // ready outputs
+      if (in_reset) begin
+        if (rxv_ready !== 1'b0 || chest_ready !== 1'b0) begin
+          fail($sformatf("ready still high in the reset cycle (rxv %b, chest %b)",
+                         rxv_ready, chest_ready));
+        end
+      end else if (chest_ready !== 1'b1) begin
+        fail("chest_ready low out of reset");
+      end
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("MBIST outputs active in functional mode (done %b, fail %b)",
+                       mbist_done, mbist_fail));
+      end
+
+      // received vectors
+      if (rxv_valid && rxv_ready) begin
+        if (accept_next >= accept_count) begin
+          fail("vector accepted beyond the expected acceptances");
+        end else if (int'(accept_records[accept_next]) != t) begin
+          fail($sformatf("vector %0d accepted at cycle %0d, expected %0d",
+                         rxv_next, t, accept_records[accept_next]));
+        end
+        accept_next++;
+        pending_accepts.push_back(t);
+        if (k == 0) begin
+          if (throughput_first < 0) throughput_first = t;
+          throughput_last = t;
+          throughput_count++;
+        end
+        rxv_next++;
+        if (rxv_next < rxv_count) begin
+          rxv_rise = rise_after(t, int'(rxv_records[rxv_next][208:193]));
+        end
+      end else if (rxv_valid && accept_next < accept_count && int'(accept_records[accept_next]) == t) begin
+        fail($sformatf("vector %0d not accepted at cycle %0d", rxv_next, t));
+        accept_next++;
+      end
+
+      // estimate beats
+      if (chest_valid && chest_ready) begin
+        chest_next++;
+        if (chest_next < chest_count) begin
+          chest_rise = rise_after(t, int'(chest_records[chest_next][156:141]));
+        end
+      end
+
+      // soft bits
+      if (in_reset) begin
+        // launched before the reset and not predicted; only its latency is held
+        if (llr_valid === 1'b1 && pending_accepts.size() > 0 && pending_accepts[0] + LATENCY == t) begin
+          measure_latency();
+        end else begin
+          check_quiet_port("in the reset cycle");
+        end
+      end else if (expect_next < expect_count && int'(expect_records[expect_next][220:197]) == t) begin
+        check_release(expect_next);
+        expect_next++;
+        if (llr_valid === 1'b1) measure_latency();
+      end else begin
+        if (llr_valid !== 1'b0 || llr_last !== 1'b0 || llr_data !== '0) begin
+          fail($sformatf("soft-bit port not idle (valid %b, last %b, data %h)",
+                         llr_valid, llr_last, llr_data));
+        end
+        if (llr_valid === 1'b1) measure_latency();
+        if (expect_next < expect_count && int'(expect_records[expect_next][220:197]) < t) begin
+          fail($sformatf("expected release at cycle %0d out of order",
+                         expect_records[expect_next][220:197]));
+          expect_next++;
+        end
+      end
+
+      if (!closing) begin
+        @(posedge clk);
+        #(DRIVE_NS);
+        t++;
+      end
+    end
+
+    // the sources stop at the closing event
+    rxv_valid   = 1'b0;
+    rxv_last    = 1'b0;
+    rxv_data    = '0;
+    chest_valid = 1'b0;
+    chest_rb    = '0;
+    chest_beat  = '0;
+    chest_data  = '0;
+
+    if (accept_next != accept_count) begin
+      fail($sformatf("%0d of %0d expected acceptances seen", accept_next, accept_count));
+    end
+    if (expect_next != expect_count) begin
+      fail($sformatf("%0d of %0d expected releases seen", expect_next, expect_count));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : main
+    int segments;
+    int closing_kind;
+    int closing_value;
+
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test given");
+      finish_run();
+    end
+
+    header[0] = '1;
+    $readmemh($sformatf("tests/cases/%s/run.hex", test_name), header);
+    if (header[0] === '1) begin
+      fail("run header missing");
+      finish_run();
+    end
+    segments = int'(header[0][31:24]);
+    $display("run %s: %0d segment(s), %0d lane(s), latency %0d, clock %0.3f ns",
+             test_name, segments, header[0][23:16], header[0][15:0], period_ns);
+    if (header[0][15:0] != 16'(LATENCY)) begin
+      fail($sformatf("case latency %0d differs from the specified %0d", header[0][15:0], LATENCY));
+    end
+    if (segments < 1 || segments > MAX_SEGMENTS) begin
+      fail($sformatf("%0d segments in the run header", segments));
+      finish_run();
+    end
+
+    // watchdog limit from every segment's closing event
+    begin
+      int limit;
+      limit = POWER_UP_RESET + 128;
+      for (int k = 0; k < segments; k++) begin
+        foreach (control_records[i]) control_records[i] = '1;
+        $readmemh($sformatf("tests/cases/%s/seg%0d_control.hex", test_name, k), control_records);
+        for (int n = 0; n < MAX_EVENTS; n++) begin
+          if (control_records[n] === '1) break;
+          limit += event_kind(n) == EVENT_MBIST ? MBIST_TIMEOUT : 0;
+          if (n + 1 == MAX_EVENTS || control_records[n + 1] === '1) limit += event_cycle(n);
+        end
+        limit += READY_TIMEOUT + RING_OP_CYCLES + 256;
+      end
+      watchdog_cycles = limit;
+    end
+
+    power_up();
+
+    for (int k = 0; k < segments; k++) begin
+      segment = k;
+      play_segment(k, closing_kind, closing_value);
+      case (closing_kind)
+        EVENT_RESET : begin
+          core_reset_window(closing_value > 0 ? closing_value : 1);
+        end
+        EVENT_MBIST : begin
+          wait_ring_idle();
+          run_mbist(closing_value > 0 ? closing_value : 1);
+        end
+        default : begin
+          if (k != segments - 1) begin
+            fail("segment ends without a reset and is not the last");
+          end
+        end
+      endcase
+      if (k != segments - 1 && closing_kind == EVENT_END) begin
+        finish_run();
+      end
+    end
+
+    wait_ring_idle();
+    if (latency_max < 0) begin
+      fail("no release seen, latency not measured");
+    end
+    if (throughput_count == 0) begin
+      fail("no acceptance in the first segment");
+    end
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  // The limit is the sum of the segments' closing cycles and every bounded wait.
+  initial begin : watchdog
+    wait (watchdog_cycles > 0);
+    repeat (watchdog_cycles) @(posedge clk);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+endmodule
