@@ -1,0 +1,43 @@
+# ============================================================================
+# tools.mk : command lines of synthesis, layout, simulation, equivalence
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+SYNTH_TOOL  ?= gatesyn
+PNR_TOOL    ?= laypnr
+SIM_TOOL    ?= poppy
+EQUIV_TOOL  ?= eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,BLACK_BOXES)
+synthesize = SYNTH_THREADS=$(NUM_CORES) $(SYNTH_TOOL) tools/synth.tcl $1 $2 $3 $4 $5
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,SCRIPT): a flow/ stage; LEVEL and RESULTS_DIR come from the environment
+layout = $(PNR_TOOL) -exit $1
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call simulate,FILE_LIST): compiles and runs a unit testbench at once
+simulate = $(SIM_TOOL) sim -f $1 --threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Versions, for the run records
+# ----------------------------------------------------------------------------
+tool_versions = { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1
+
+# ----------------------------------------------------------------------------
+# Presence of the tools, for continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
