@@ -1,0 +1,190 @@
+# ============================================================================
+# Makefile : synthesis, layout and checks of shrike-mdet
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+OPENROAD  ?= openroad
+BUILD     ?= build
+LEVELS    := mdet_part shrike_mdet
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PARTITION_VIEWS = $(BUILD)/mdet_part/views
+export NUM_CORES FLOW_HOME PARTITION_VIEWS
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content signatures
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs changes. Its
+# signature file holds the sha256 of every input and of the command, and is
+# rewritten, with a new date, only when that text changes.
+# $(call signature,FILE,INPUTS,COMMAND)
+define signature
+mkdir -p $(dir $1)
+{ sha256sum $2; printf '%s\n' '$(subst ','\'',$3)'; } > $1.new
+if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# RTL of a level, from its design description; RTL_LIST_<level> may name a file list instead
+rtl_files = $(if $(RTL_LIST_$1),$(shell cat $(RTL_LIST_$1)),$(shell $(PYTHON) -c \
+    'import json; print(" ".join(json.load(open("designs/$1.json"))["files"]))'))
+
+FLOW_COMMON  = flow/load.tcl flow/settings.tcl
+BLACK_BOXES_shrike_mdet = mdet_part
+VIEWS = $(BUILD)/mdet_part/views/mdet_part.lef \
+        $(foreach corner,ss tt ff,$(BUILD)/mdet_part/views/mdet_part_$(corner).lib)
+
+# Runs a step with its log in the results folder, and shows the log's end on failure.
+# $(call logged,LOG,COMMAND)
+logged = ($2) > $1 2>&1 || { tail -40 $1; echo "failed: see $1"; exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/%/synth.sig: FORCE
+	@$(call signature,$@,$(call rtl_files,$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk,$(call synthesize,$*,rtl.f,sdc,out,$(BLACK_BOXES_$*)))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sig
+	printf '%s\n' $(call rtl_files,$*) > $(@D)/rtl.f
+	$(call logged,$(@D)/synth.log,$(call synthesize,$*,$(@D)/rtl.f,constraints/$*.func.sdc,$(@D),$(BLACK_BOXES_$*)))
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage keeps a database for the next one and a DEF for sign-off and
+# pictures. The top's floorplan waits for the partition's views.
+$(BUILD)/shrike_mdet/1_floorplan.sig: $(VIEWS)
+
+$(BUILD)/%/1_floorplan.sig: $(BUILD)/%/synth.v FORCE
+	@$(call signature,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/1_floorplan.tcl $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/1_floorplan.tcl))
+
+$(BUILD)/%/2_scan_swap.sig: $(BUILD)/%/1_floorplan.odb FORCE
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/2_scan_swap.tcl flow/$*/settings.tcl tools/tools.mk,$(call layout,flow/2_scan_swap.tcl))
+
+$(BUILD)/%/3_pdn.sig: $(BUILD)/%/2_scan_swap.odb FORCE
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/3_pdn.tcl flow/$*/settings.tcl flow/$*/grid.tcl tools/tools.mk,$(call layout,flow/3_pdn.tcl))
+
+$(BUILD)/%/4_place.sig: $(BUILD)/%/3_pdn.odb FORCE
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/4_place.tcl flow/scan_stitch.tcl flow/$*/settings.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/4_place.tcl))
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.sig
+	$(call logged,$(@D)/1_floorplan.log,LEVEL=$* RESULTS_DIR=$(@D) NETLIST=$(@D)/synth.v $(call layout,flow/1_floorplan.tcl))
+
+$(BUILD)/%/2_scan_swap.odb: $(BUILD)/%/2_scan_swap.sig
+	$(call logged,$(@D)/2_scan_swap.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/2_scan_swap.tcl))
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.sig
+	$(call logged,$(@D)/3_pdn.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/3_pdn.tcl))
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.sig
+	$(call logged,$(@D)/4_place.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/4_place.tcl))
+
+$(BUILD)/%.def: $(BUILD)/%.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# LEF and one Liberty file for each corner, each corner in its own session.
+$(BUILD)/mdet_part/views.sig: $(BUILD)/mdet_part/4_place.odb FORCE
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/5_abstract.tcl constraints/mdet_part.func.sdc tools/tools.mk,$(call layout,flow/5_abstract.tcl))
+
+$(VIEWS) &: $(BUILD)/mdet_part/views.sig
+	for corner in SS TT FF; do \
+	    $(call logged,$(BUILD)/mdet_part/5_abstract_$$corner.log,CORNER=$$corner ABSTRACT_SOURCE=4_place LEVEL=mdet_part RESULTS_DIR=$(BUILD)/mdet_part $(call layout,flow/5_abstract.tcl)); \
+	done
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+$(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
+	$(call logged,$(@D)/picture.log,QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS_DIR=$(@D) $(OPENROAD) -no_splash -exit flow/picture.tcl)
+
+# ----------------------------------------------------------------------------
+# Main targets
+# ----------------------------------------------------------------------------
+.PHONY: all synth place views pictures bumps model unit check check-fault early front ci signoff clean rebuild
+
+all: place views
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.def)
+
+views: $(VIEWS)
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png)
+
+# Sign-off's feed points follow the top's grid; the file is committed.
+bumps: $(BUILD)/shrike_mdet/3_pdn.def
+	$(PYTHON) scripts/bump_map.py $< signoff/shrike_mdet.bumps.toml
+
+model:
+	$(PYTHON) model/gen_cases.py
+
+# Every unit testbench under tests/unit has a file list and ends with BENCH PASS.
+unit:
+	@failed=0; \
+	for list in tests/unit/*/*.f; do \
+	    log=$(BUILD)/unit/$$(basename $$(dirname $$list))_$$(basename $$list .f).log; \
+	    mkdir -p $(BUILD)/unit; \
+	    if $(call simulate,$$list) > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	        echo "PASS  $$list"; \
+	    else \
+	        echo "FAIL  $$list (see $$log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Floorplan and scan targets of each placed level.
+check: place
+	$(PYTHON) scripts/check_floorplan.py mdet_part --build $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py shrike_mdet --build $(BUILD)
+	$(PYTHON) scripts/bump_map.py --check $(BUILD)/shrike_mdet/3_pdn.def signoff/shrike_mdet.bumps.toml
+
+# The check must fail when a channel memory macro is mirrored the wrong way.
+check-fault: $(BUILD)/mdet_part/4_place.def
+	sed -E '0,/fakeram_256x128 \+ (FIXED|FIRM|PLACED) (\( [0-9-]+ [0-9-]+ \)) N ;/s//fakeram_256x128 + \1 \2 FS ;/' $< > $(BUILD)/mdet_part/fault.def
+	! $(PYTHON) scripts/check_floorplan.py mdet_part --build $(BUILD) --placed $(BUILD)/mdet_part/fault.def
+
+# Sign-off's early checks of constraints and taps on each placed DEF.
+early: place views
+	$(SIGNOFF) run signoff/mdet_part.toml --early $(BUILD)/mdet_part/4_place.def
+	$(SIGNOFF) run signoff/shrike_mdet.toml --early $(BUILD)/shrike_mdet/4_place.def
+
+# Sources, design descriptions and testbench at both levels.
+FRONT_CHECKS ?= lock,design,bench
+front:
+	$(SIGNOFF) run signoff/mdet_part.toml --only $(FRONT_CHECKS)
+	$(SIGNOFF) run signoff/shrike_mdet.toml --only $(FRONT_CHECKS)
+
+# Every step runs, so that one failure does not hide another.
+ci:
+	@status=0; \
+	for step in front place views early check check-fault; do \
+	    echo "ci: $$step"; \
+	    $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+signoff: all
+	$(SIGNOFF) run signoff/mdet_part.toml
+	$(SIGNOFF) run signoff/shrike_mdet.toml
+
+clean:
+	rm -rf $(foreach level,$(LEVELS) unit,$(BUILD)/$(level))
+
+rebuild: clean
+	$(MAKE) all

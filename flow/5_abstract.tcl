@@ -1,0 +1,18 @@
+# ============================================================================
+# 5_abstract.tcl : partition LEF and one corner's timing view
+# ============================================================================
+
+# The SDC leaves out its driving cell for the views, or every arc would carry
+# the slow buffer's delay (about 25 ps). Each corner gets a session of its own,
+# as with several loaded every view takes the slow clock-to-output.
+set partition_views 1
+set previous_stage $::env(ABSTRACT_SOURCE)
+source flow/load.tcl
+
+estimate_parasitics -placement
+
+file mkdir $results/views
+if {$CORNER eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+}
+write_timing_model -library_name ${level}_[string tolower $CORNER] $results/views/${level}_[string tolower $CORNER].lib

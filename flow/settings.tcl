@@ -1,0 +1,45 @@
+# ============================================================================
+# settings.tcl : flow settings shared by both levels
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+set PLATFORM_DIR          [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set TECH_LEF              $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF                [lsort [glob $PLATFORM_DIR/lef/asap7sc7p5t_28_*_1x_220121a.lef]]
+set MACRO_NAMES           {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
+set CORNER                [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set VT_LIST               {LVT RVT SLVT}
+set DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* SDFL*}
+set NUM_CORES             [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set PLACE_SITE            asap7sc7p5t
+set ROW_HEIGHT            0.270
+set SITE_WIDTH            0.054
+set TAP_CELL_NAME         TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE          25
+set MACRO_ROWS_HALO_X     2.0
+set MACRO_ROWS_HALO_Y     2.0
+set IO_PLACER_H           M4
+set IO_PLACER_V           M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# DFFHQNxN takes SDFHxN of the same flavour; both have QN only.
+set SCAN_FLOP_MAP         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set SCAN_ENABLE_PORT      scan_en
+
+# Two-flop synchronizers name their stages so: the second follows the first.
+set SCAN_SYNC_STAGES      {.meta .data_out}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set MIN_ROUTING_LAYER     M2
+set MIN_CLK_ROUTING_LAYER M4
+set PLACE_DENSITY         0.70

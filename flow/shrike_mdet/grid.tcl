@@ -1,0 +1,42 @@
+# ============================================================================
+# grid.tcl : top grid, bump straps down to the partitions
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M8 and M9 run in VDD and VSS pairs centred under every bump row and column,
+# so each bump lands on a strap of its own net. The pair's first strap starts
+# half the pair's width before the bump line.
+set pair_offset [expr {$BUMP_OFFSET - $BUMP_STRAP_WIDTH - $BUMP_STRAP_GAP / 2}]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.500
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $BUMP_STRAP_WIDTH -spacing $BUMP_STRAP_GAP -pitch $BUMP_PITCH -offset $pair_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $BUMP_STRAP_WIDTH -spacing $BUMP_STRAP_GAP -pitch $BUMP_PITCH -offset $pair_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays break the spacing of V6 and of the M8 to M9 cuts.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Only M7 passes over a partition; it meets the partition's M6 supply pins.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells mdet_part
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------------
+# Delay buffer
+# ----------------------------------------------------------------------------
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
+    -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,50 @@
+# ============================================================================
+# settings.tcl : flow settings of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The partition comes in as the abstract of its own placed run.
+set PARTITION_VIEWS   [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/mdet_part/views"}]
+set BLOCK_LEFS        [list $PARTITION_VIEWS/mdet_part.lef]
+set BLOCK_LIBS        [list $PARTITION_VIEWS/mdet_part_[string tolower $CORNER].lib]
+
+# ----------------------------------------------------------------------------
+# Constraints in the flow
+# ----------------------------------------------------------------------------
+# scan_mode stays at 0, so that the clock muxes pass clk and ring_clk alone.
+set FREE_TEST_PORTS   {mbist_mode}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set WEST_COLUMN       20.0
+set EAST_COLUMN       35.0
+set CHANNEL           12.0
+set SPINE             30.0
+set CORE_SPACE        0.0
+
+# Partition places by instance: column and row. North partitions are R0,
+# south ones MX, so every pin edge faces the spine.
+set PARTITION_SLOTS   {u_part0 {west north} u_part1 {east north} u_part2 {west south} u_part3 {east south}}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Bumps at 50 um over the whole die, alternating VDD and VSS in both directions.
+set BUMP_PITCH        50.0
+set BUMP_OFFSET       25.0
+set BUMP_STRAP_WIDTH  1.6
+set BUMP_STRAP_GAP    2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set SCAN_CHAINS       16
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set MAX_ROUTING_LAYER M7
+set SUPPLY_TOP_LAYER  M9

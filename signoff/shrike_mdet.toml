@@ -1,0 +1,106 @@
+# ============================================================================
+# shrike_mdet.toml : sign-off configuration of the top
+# ============================================================================
+
+include = ["signoff/shrike_mdet.limits.toml", "signoff/shrike_mdet.bumps.toml"]
+design  = "designs/shrike_mdet.json"
+
+[files]
+synth = "build/shrike_mdet/synth.v"
+def   = "build/shrike_mdet/final.def"
+gds   = "build/shrike_mdet/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/shrike_mdet.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shrike_mdet.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/shrike_mdet.mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Test pins outside scan shift
+# ----------------------------------------------------------------------------
+# Static for the tester in functional and MBIST mode, so the outside takes
+# only 50 ps of the core period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+
+[[timing.port]]
+name      = "mbist_*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.050]
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+# Hardened once and placed four times, with the views of its own run.
+[[macro]]
+name = "mdet_part"
+lef  = "build/mdet_part/views/mdet_part.lef"
+gds  = "build/mdet_part/final.gds"
+lib  = { slow = "build/mdet_part/views/mdet_part_ss.lib", typical = "build/mdet_part/views/mdet_part_tt.lib", fast = "build/mdet_part/views/mdet_part_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+# The kit ships only an empty stub of this macro.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches sixteen chains by location, each through one chain of a partition; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# In scan shift the reset synchronizers pass their pins straight through, and
+# the tester drives both resets as data on the test clock.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan shift bypasses the reset synchronizers; both resets are data of the test clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "both resets assert asynchronously and are released through two-flop synchronizers"
+
+# Configuration toggles, status handshake and the MBIST mode pin
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_ring.request", "u_cfg_ring.status_toggle", "u_cfg_ring.status_ack", "mbist_mode"]
+reason = "request and status toggles of the ring, and the MBIST mode pin, each pass a two-flop synchronizer"
+
+# Configuration and status words held while their toggle crosses
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_ring.held_lms_shift", "u_cfg_ring.held_llr_shift", "u_cfg_ring.held_lms_enable", "u_cfg_ring.status_held"]
+reason = "each word is held until the receiving domain takes it on a change of its synchronized toggle"
