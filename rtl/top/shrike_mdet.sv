@@ -81,6 +81,25 @@ module shrike_mdet #(
     .rst_out_n (core_reset_n)
   );
 
+  // Own synchronizers at the west and east pins gate the port outputs, so the
+  // outputs do not wait on a flop in the south channel.
+  logic west_port_reset_n;
+  logic east_port_reset_n;
+
+  reset_sync u_west_port_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (west_port_reset_n)
+  );
+
+  reset_sync u_east_port_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (east_port_reset_n)
+  );
+
   reset_sync u_ring_reset_sync (
     .clk       (ring_clock),
     .rst_in_n  (ring_rst_n),
@@ -128,7 +147,7 @@ module shrike_mdet #(
   ) u_rxv_ingress (
     .clk            (core_clk),
     .rst_n          (west_reset_n),
-    .ready_enable_n (core_reset_n),
+    .ready_enable_n (west_port_reset_n),
     .scan_en        (scan_en),
     .rxv_valid      (rxv_valid),
     .rxv_data       (rxv_data),
@@ -162,7 +181,7 @@ module shrike_mdet #(
   chest_ingress u_chest_ingress (
     .clk            (core_clk),
     .rst_n          (west_reset_n),
-    .ready_enable_n (core_reset_n),
+    .ready_enable_n (west_port_reset_n),
     .chest_valid    (chest_valid),
     .chest_data     (chest_data),
     .chest_rb       (chest_rb),
@@ -501,9 +520,9 @@ module shrike_mdet #(
 
   // The soft-bit port falls with rst_n, like the ready outputs, because the
   // output registers leave their content only after the synchronizer.
-  assign llr_valid = egress_valid && core_reset_n;
-  assign llr_data  = egress_data & {96{core_reset_n}};
-  assign llr_last  = egress_last && core_reset_n;
+  assign llr_valid = egress_valid && east_port_reset_n;
+  assign llr_data  = egress_data & {96{east_port_reset_n}};
+  assign llr_last  = egress_last && east_port_reset_n;
 
   // ==========================================================================
   // Status for the ring
