@@ -48,8 +48,9 @@ assertion or flow run that exercises it. Bench runs are those of
      - Both buffer copies are written in the slot while the rotation needs a
        vector every 4 cycles, and the LMS cannot be fed every 2 cycles.
      - medium
-     - Buffer reads are placed outside the slot with a prefetch register, and
-       the LMS trails the first detection.
+     - Vectors are written only into buffer B during the slot and copied into
+       buffer A outside it, so no read meets the slot's writes. The LMS
+       trails the first detection, one iteration per decision.
      - lane bench ``tests/unit/lane``; run workload
    * - DR-5
      - ``rxv_ready`` stays high for edges after ``rst_n`` falls, and a lost

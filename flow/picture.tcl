@@ -13,9 +13,11 @@ foreach name $MACRO_NAMES { read_lef $PLATFORM_DIR/lef/$name.lef }
 foreach lef $BLOCK_LEFS { read_lef $lef }
 read_def $results/4_place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $results/4_place.png
+# The display controls of the GUI are not read in batch mode, so each
+# setting goes with the image command.
+save_image -width 900 \
+    -display_option {Layers/* false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    $results/4_place.png

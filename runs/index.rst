@@ -1,0 +1,18 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed here, newest last. Slack is the
+setup WNS and TNS at SS; hold, overflow and DRC are given once the flow
+reaches the clock tree and routing.
+
+====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
+run   level          stage        WNS (ps)   TNS (ns)      hold (ps)    overfl  DRC       area um2   record
+====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
+r01   mdet_part      synthesis    (-275)     (-1,107)      not run      -       -         51,937     r01_trial_synthesis
+r02   mdet_part      placement    -64.7      -22.7         not run      -       -         31,632     r02_placement
+r02   shrike_mdet    placement    -74.3      -0.13         not run      -       -         206,858    r02_placement
+====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
+
+The r01 slack is synthesis's path report for two lanes, before any repair,
+in parentheses because it is not a layout figure.
