@@ -417,8 +417,32 @@ two rows with a horizontal spine between them, which holds the top's
 pipeline, ring and MBIST logic. A west column holds the input registers at the
 west pins, and an east column holds the delay-buffer macros and the output
 registers at the east pins. The two partitions of a row are 12 um apart. The
-north partitions are placed R0 and the south ones MX, so every partition's
-pin edge faces the spine.
+north partitions (``u_part0`` west, ``u_part1`` east) are placed R0 and the
+south ones (``u_part2``, ``u_part3``) MX, so every partition's pin edge faces
+the spine. Received vectors and estimates enter on the west edge, soft bits
+leave on the east edge, and the ring, test, clock and reset pins are on the
+south edge.
+
+The partition's core is sized for 63% utilization of its cells and macros,
+with every flip-flop counted as its scan twin, at an aspect ratio of 2 to 1.
+Inside it, the six 256x128 macros stand in pairs along the far edge, and the
+lane's two 64x256 macros stand at the lane's west edge next to the pin edge.
+Partitions route on M1 to M6 with their supply pins on M6. The top routes on
+M1 to M7 and only on M7 over a partition. M8 and M9 carry supply only.
+
+The sizes follow from the first placement of both levels (run r02), as
+listed in the following table.
+
+============================  ==================  =======================================
+item                          size                derivation
+============================  ==================  =======================================
+partition cells               122,332             synthesis at one lane
+partition core                313.9 x 156.9 um    63% of cells and macros, 2 to 1
+partition macro area          11,758 um2          six 256x128 and two 64x256 macros
+die                           694.8 x 346.1 um    west column 20, two partitions, channel
+                                                  12, east column 35; two rows and a
+                                                  spine of 30
+============================  ==================  =======================================
 
 12. Power grid
 ==============
