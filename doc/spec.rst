@@ -447,9 +447,48 @@ die                           694.8 x 346.1 um    west column 20, two partitions
 12. Power grid
 ==============
 
-Bumps stand at a 50 um pitch over the whole die and alternate VDD and VSS.
+Bumps stand at a 50 um pitch over the whole die and alternate VDD and VSS in
+both directions. The grid of each level is listed in the following table.
+
+=====  ==========================================  ==========================================
+layer  partition                                   top
+=====  ==========================================  ==========================================
+M1/M2  rails on every row, 18 nm                   rails on every row, 18 nm
+M5     straps 0.12 um, pitch 5.4 um, over the      straps 0.12 um, pitch 5.4 um, in the
+       macros too (their supply pins are on M4)    columns and the spine
+M6     straps 0.288 um, pitch 5.4 um: the          straps 0.288 um, pitch 5.4 um
+       partition's supply pins
+M7                                                 straps 0.544 um, pitch 10.8 um over the
+                                                   whole die, vias to the partitions' M6
+M8/M9                                              VDD/VSS pairs of 1.6 um straps under every
+                                                   bump row and column
+=====  ==========================================  ==========================================
+
 The static IR-drop limit of 3% per rail at 1.25 times the peak workload's
 power is shared as 1.0% for the partition and 2.0% for the top, so at the
 workload's own power the limits are 0.8% and 1.6%. Macro power for the IR
 analysis is 2.6 mW per 256x128, 2.2 mW per 64x256 and 1.6 mW per 256x64
 macro, and the results are estimates.
+
+13. Clocking
+============
+
+``clk`` and ``ring_clk`` each pass a clock multiplexer next to their pins,
+which puts ``scan_clk`` on the net in scan mode. The core clock feeds the
+top's registers and the four partitions' clock pins, which sit at the middle
+of each partition's pin edge, facing the spine. Clock gates are instantiated
+through the ``clock_gate`` wrapper for register banks that load rarely: the
+ingress storage entries, the QR unit's column, Q and R stores, the detector's
+two R banks and the lane's R register, and the estimate assembly. Every
+register that crosses between ``clk`` and ``ring_clk`` is a two-flop
+synchronizer or held data qualified by a synchronized toggle.
+
+14. MBIST
+=========
+
+Each macro has its own March C- engine: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), down(r0) with all-zeros and all-ones data. A
+256-word macro takes 2,565 cycles and a 64-word macro 645. All engines start
+together when ``mbist_mode`` rises, and ``mbist_done`` rises when the last one
+has finished. While MBIST runs, the functional accesses to the macros are
+blocked and the matrix valid bits are cleared.
