@@ -30,7 +30,10 @@ global_placement -density $PLACE_DENSITY -timing_driven -incremental
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+
+# Pin swaps and rebuilt cones are allowed: the datapaths are carry-save trees
+# of full adders whose inputs differ in delay. Registers keep their names.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -253,8 +253,10 @@ module kbest_det (
   assign top_diagonal = (in_valid && in_first) ? in_r[36*entry(3, 3) +: R_BITS] : r_re[diagonal_bank][3][3];
 
   // thresholds: R_kk, in the survivor cycle
+  // Every branch gets its own copy of the multiples, which splits a load of
+  // about 70 threshold adders per bit. Synthesis keeps the equal registers.
   logic [R_BITS-1:0] diagonal_entry;
-  logic [83:0]       diagonal;
+  logic [83:0]       diagonal [SURVIVORS];
 
   always_ff @(posedge clk) begin
     case (layer_ahead(2'd2))
@@ -263,7 +265,9 @@ module kbest_det (
       2'd1:    diagonal_entry <= r_re[diagonal_bank][1][1];
       default: diagonal_entry <= r_re[diagonal_bank][0][0];
     endcase
-    diagonal <= diagonal_multiples(diagonal_entry);
+    for (int s = 0; s < SURVIVORS; s++) begin
+      diagonal[s] <= diagonal_multiples(diagonal_entry);
+    end
   end
 
   // point of the next layer: R_k-1,k+1 and R_k-1,k+2, one cycle later
@@ -382,7 +386,7 @@ module kbest_det (
       .parent_symbols   (parent_symbols[s]),
       .parent_point     (parent_point[s]),
       .parent_cancel    (parent_cancel[s]),
-      .diagonal         (diagonal),
+      .diagonal         (diagonal[s]),
       .layer            (layer_now),
       .point_early      (slots1[0 +: 44]),
       .first_re         (first_re),

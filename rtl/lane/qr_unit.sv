@@ -359,11 +359,14 @@ module qr_unit (
 
     assign pair[a] = 35'(product_x[a]) + 35'(product_y[a]);
 
-    always_comb begin
-      if (op_combine.kind == UPDATE_RE) begin
-        column_old = v_re[op_combine.j][a];
+    // The old column is read in the multiply cycle, which keeps the column
+    // select off the update path. No update is followed at once by another
+    // of the same column and part, so the value read is still current.
+    always_ff @(posedge clk) begin
+      if (op_multiply.kind == UPDATE_RE) begin
+        column_old <= v_re[op_multiply.j][a];
       end else begin
-        column_old = v_im[op_combine.j][a];
+        column_old <= v_im[op_multiply.j][a];
       end
     end
 

@@ -22,9 +22,10 @@ module rot_unit (
   localparam int DIGITS    = 4;
   localparam int PP_BITS   = 16;
   localparam int SUM_BITS  = 30;
-  localparam int ROWS      = PRODUCTS * DIGITS + ANTENNAS;
+  localparam int ROWS      = PRODUCTS * DIGITS + ANTENNAS + 1;
+  localparam int OFFSET    = ROWS - 1;
   localparam int CUT_ROWS  = 15;
-  localparam int SUM_ROWS  = 2;
+  localparam int SUM_ROWS  = 3;
   localparam int YT_BITS   = 22;
   localparam int SHIFT     = 5;
 
@@ -101,6 +102,7 @@ module rot_unit (
     for (int a = 0; a < ANTENNAS; a++) begin
       mask[PRODUCTS*DIGITS + a][3*DIGITS - 3 +: 2] = 2'b11;
     end
+    mask[OFFSET] = offset_row();
     return mask;
   endfunction
 
@@ -133,7 +135,7 @@ module rot_unit (
       if (size > target) begin
         following = '0;
         next = 0;
-        for (int g = 0; g < ROWS / 3; g++) begin
+        for (int g = 0; g < (ROWS + 2) / 3; g++) begin
           if (3 * g + 2 < size && size - g > target) begin
             a = current[3*g];
             b = current[3*g + 1];
@@ -227,7 +229,7 @@ module rot_unit (
     row_t sum;
     row_t row;
     int   n;
-    sum = offset_row();
+    sum = '0;
     n = 0;
     for (int r = 0; r < SUM_ROWS; r++) begin
       row = '0;
@@ -271,16 +273,22 @@ module rot_unit (
   // Received vector and user select
   // ==========================================================================
 
-  logic [191:0] y_hold;
-  logic [223:0] q_user;
-  logic [13:0]  q_re [ANTENNAS];
-  logic [13:0]  q_im [ANTENNAS];
-  logic [15:1]  q3_re [ANTENNAS];
-  logic [15:1]  q3_im [ANTENNAS];
+  logic [6*DIGITS-1:0] digits_hold [2][2*ANTENNAS];
+  logic [223:0]        q_user;
+  logic [13:0]         q_re [ANTENNAS];
+  logic [13:0]         q_im [ANTENNAS];
+  logic [15:1]         q3_re [ANTENNAS];
+  logic [15:1]         q3_im [ANTENNAS];
 
+  // The received vector is held as its Booth digits, encoded on the way in,
+  // with one copy for each output part to halve the select loads.
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      y_hold <= in_y;
+      for (int part = 0; part < 2; part++) begin
+        for (int f = 0; f < 2 * ANTENNAS; f++) begin
+          digits_hold[part][f] <= booth_digits(in_y[12*f +: 12]);
+        end
+      end
     end
   end
 
@@ -322,40 +330,38 @@ module rot_unit (
 
   // Rows are grouped by digit, so that the first reduction adds aligned rows.
   // The last-digit carries of the two products of a pair share one row as a
-  // two-bit sum.
+  // two-bit sum. The offset constant is the last row.
   always_comb begin
     rows_re = '0;
     rows_im = '0;
     for (int a = 0; a < ANTENNAS; a++) begin
-      logic [6*DIGITS-1:0]             digits_re;
-      logic [6*DIGITS-1:0]             digits_im;
       logic [15:0]                     triple_re;
       logic [15:0]                     triple_im;
       logic [DIGITS-1:0][SUM_BITS-1:0] first;
       logic [DIGITS-1:0][SUM_BITS-1:0] second;
       logic                            first_carry;
       logic                            second_carry;
-      digits_re = booth_digits(y_hold[24*a +: 12]);
-      digits_im = booth_digits(y_hold[24*a + 12 +: 12]);
       triple_re = {q3_re[a], q_re[a][0]};
       triple_im = {q3_im[a], q_im[a][0]};
 
-      first  = product_rows(q_re[a], triple_re, digits_re, 1'b0, first_carry);
-      second = product_rows(q_im[a], triple_im, digits_im, 1'b0, second_carry);
+      first  = product_rows(q_re[a], triple_re, digits_hold[0][2*a], 1'b0, first_carry);
+      second = product_rows(q_im[a], triple_im, digits_hold[0][2*a + 1], 1'b0, second_carry);
       for (int d = 0; d < DIGITS; d++) begin
         rows_re[PRODUCTS*d + 2*a]     = first[d];
         rows_re[PRODUCTS*d + 2*a + 1] = second[d];
       end
       rows_re[PRODUCTS*DIGITS + a] = row_t'(first_carry + second_carry) << (3*DIGITS - 3);
 
-      first  = product_rows(q_re[a], triple_re, digits_im, 1'b0, first_carry);
-      second = product_rows(q_im[a], triple_im, digits_re, 1'b1, second_carry);
+      first  = product_rows(q_re[a], triple_re, digits_hold[1][2*a + 1], 1'b0, first_carry);
+      second = product_rows(q_im[a], triple_im, digits_hold[1][2*a], 1'b1, second_carry);
       for (int d = 0; d < DIGITS; d++) begin
         rows_im[PRODUCTS*d + 2*a]     = first[d];
         rows_im[PRODUCTS*d + 2*a + 1] = second[d];
       end
       rows_im[PRODUCTS*DIGITS + a] = row_t'(first_carry + second_carry) << (3*DIGITS - 3);
     end
+    rows_re[OFFSET] = offset_row();
+    rows_im[OFFSET] = offset_row();
   end
 
   always_ff @(posedge clk) begin
@@ -364,7 +370,7 @@ module rot_unit (
   end
 
   // ==========================================================================
-  // Reduction to two rows, sum, scale and saturate
+  // Reduction to three rows, sum, scale and saturate
   // ==========================================================================
 
   logic [PAIR_BITS-1:0] pair_re;
@@ -380,13 +386,25 @@ module rot_unit (
   assign sum_re = total(pair_re);
   assign sum_im = total(pair_im);
 
-  // user k lands in its slot in cycle 3 + k after the input
+  // User k lands in its slot in cycle 3 + k after the input. The slots hold
+  // the scaled sums, and the saturation follows the register, because the
+  // detector only loads the output into a register of its own.
+  logic [SUM_BITS-SHIFT-1:0] scaled_re [USERS];
+  logic [SUM_BITS-SHIFT-1:0] scaled_im [USERS];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < USERS; k++) begin
       if (valid_delay[3 + k]) begin
-        out_yt[44*k +: 22]      <= saturate(sum_re[SUM_BITS-1:SHIFT]);
-        out_yt[44*k + 22 +: 22] <= saturate(sum_im[SUM_BITS-1:SHIFT]);
+        scaled_re[k] <= sum_re[SUM_BITS-1:SHIFT];
+        scaled_im[k] <= sum_im[SUM_BITS-1:SHIFT];
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < USERS; k++) begin
+      out_yt[44*k +: 22]      = saturate(scaled_re[k]);
+      out_yt[44*k + 22 +: 22] = saturate(scaled_im[k]);
     end
   end
 
