@@ -146,7 +146,8 @@ The effect of each reset alone is given here.
    * - ``rst_n`` low
      - ``rxv_ready`` and ``chest_ready`` fall at once, before the next clock
        edge, and no port accepts a transfer until every reset stage has
-       released. All traffic in flight is discarded, no soft bits are released
+       released. ``llr_valid`` and ``llr_last`` fall at once too, and
+       ``llr_data`` is zero from the third clock edge of the reset. All traffic in flight is discarded, no soft bits are released
        for it, the matrix valid bits and sticky errors are cleared, the
        channel memory contents are kept. When the reset ends the core takes
        the ring's held configuration. The first subcarrier offered in the

@@ -252,7 +252,9 @@ symbol starts are suppressed too.
 Every real subcarrier accepted in cycle *a* leaves the soft-bit port in cycle
 *a* + L with ``llr_valid`` high, its LLRs on ``llr_data`` and ``llr_last``
 high if it carried ``rxv_last``. In every other cycle the three outputs are
-zero. The soft-bit port has no ready.
+zero, with one exception at a core reset: ``llr_valid`` and ``llr_last`` fall
+as soon as ``rst_n`` falls, and ``llr_data`` becomes zero at the third clock
+edge after it. The soft-bit port has no ready.
 
 4.6 Channel estimates
 ---------------------

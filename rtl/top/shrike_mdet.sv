@@ -518,10 +518,12 @@ module shrike_mdet #(
     .llr_last     (egress_last)
   );
 
-  // The soft-bit port falls with rst_n, like the ready outputs, because the
-  // output registers leave their content only after the synchronizer.
+  // llr_valid and llr_last fall with rst_n, like the ready outputs, because
+  // the output registers leave their content only after the synchronizer.
+  // llr_data is cleared by the registers' own reset a few cycles later, so
+  // the 96 data pins keep a register-only path to the port.
   assign llr_valid = egress_valid && east_port_reset_n;
-  assign llr_data  = egress_data & {96{east_port_reset_n}};
+  assign llr_data  = egress_data;
   assign llr_last  = egress_last && east_port_reset_n;
 
   // ==========================================================================
