@@ -54,9 +54,22 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 5,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=rst_core",
+      "+test=rst_ring",
+      "+test=ring_update",
+      "+test=protocol",
+      "+test=unloaded",
+      "+test=est_race",
+      "+test=small_symbols",
+      "+test=odd_symbols",
+      "+test=mbist",
+      "+test=odd_symbols +scan_clock_ns=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mdet_model.py",

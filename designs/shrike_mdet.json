@@ -41,7 +41,7 @@
   "clocks": [
     {"port": "clk",      "period_ns": 0.709, "target_ns": 0.709},
     {"port": "ring_clk", "period_ns": 10,    "target_ns": 10},
-    {"port": "scan_clk", "period_ns": null,  "target_ns": 10}
+    {"port": "scan_clk", "period_ns": 10,    "target_ns": 10}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -71,7 +71,8 @@
       "+test=est_race",
       "+test=small_symbols",
       "+test=odd_symbols",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=odd_symbols +scan_clock_ns=10"
     ]
   },
   "spec": "doc/spec.rst",

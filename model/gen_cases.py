@@ -2,6 +2,7 @@
 # gen_cases.py : writes the top-level testbench vectors
 # ----------------------------------------------------------------------------
 import argparse
+import copy
 import math
 import os
 import random
@@ -27,6 +28,15 @@ RESET_CYCLES         = 8
 RING_RESET_CYCLES    = 4
 DRAIN_MARGIN         = 16
 
+# March C- takes 10 operations per word, and a 256-word macro sets the length.
+# The engine adds a fixed 14 cycles from mbist_mode rising, measured once on
+# the RTL.
+MBIST_WORDS          = 256
+MBIST_OPERATIONS     = 10
+MBIST_OVERHEAD       = 14
+MBIST_CYCLES         = MBIST_OPERATIONS * MBIST_WORDS + MBIST_OVERHEAD
+MBIST_DONE_BIT       = 20
+
 CONTROL_RESET      = 1
 CONTROL_RING_RESET = 2
 CONTROL_CONFIGURE  = 3
@@ -38,6 +48,7 @@ RXV_BITS     = 16 + 1 + 192
 CHEST_BITS   = 16 + 10 + 3 + 128
 EXPECT_BITS  = 24 + 4 + 1 + 96 + 96
 ACCEPT_BITS  = 24
+READY_BITS   = 24 + 24
 CONTROL_BITS = 24 + 8 + 64
 HEADER_BITS  = 8 + 8 + 16
 
@@ -245,13 +256,13 @@ class SegmentBuilder:
         self.reads.append(cycle)
 
     # closing events
-    def core_reset(self, cycle):
+    def core_reset(self, cycle, cycles=RESET_CYCLES):
         self.stop = cycle
-        self.closing = (cycle, CONTROL_RESET, RESET_CYCLES)
+        self.closing = (cycle, CONTROL_RESET, cycles)
 
     def mbist(self, cycle):
         self.stop = cycle
-        self.closing = (cycle, CONTROL_MBIST, RING_RESET_CYCLES)
+        self.closing = (cycle, CONTROL_MBIST, RING_RESET_CYCLES | (MBIST_CYCLES << 16))
 
     def held_config(self, cycle):
         held = None
@@ -292,18 +303,42 @@ class SegmentBuilder:
             controls.append((max(last + DRAIN_MARGIN, ring_free), CONTROL_END, 0))
         else:
             assert ring_free < self.closing[0], f"{self.run.name}: ring still busy at the closing event"
-            controls.append(self.closing)
+            cycle, kind, value = self.closing
+            if kind == CONTROL_MBIST:
+                status = (self.held_config(cycle).ring_value() | segment.sticky(cycle)
+                          | (1 << MBIST_DONE_BIT))
+                value |= status << 40
+            controls.append((cycle, kind, value))
 
         self.segment = segment
+        self.ready = ready_intervals(self.rxv.items, self.run.lanes, controls[-1][0])
         self.files = {
             "rxv": [pack_rxv(item) for item in rxv_items],
             "chest": [pack_chest(beat) for beat in beats],
             "expect": [pack_expect(output) for output in segment.outputs],
             "accept": [hex_record(cycle, ACCEPT_BITS) for cycle in segment.rxv_accepts],
+            "ready": [hex_record((first << 24) | last, READY_BITS) for first, last in self.ready],
             "control": [pack_control(control) for control in controls],
         }
         self.end = controls[-1][0]
         return segment
+
+
+def ready_intervals(items, lanes, close):
+    """Intervals of rxv_ready from t = 0 up to and including the closing cycle.
+
+    An item that is never presented keeps the ingress running after the last
+    real one, so that the idle cycles up to the close are played too.
+    """
+    idle = model.RxvItem(1 << 30, False, model.ZERO_VECTOR)
+    ingress, _ = model.play_rxv(list(items) + [idle], lanes, stop=close + 1)
+    intervals = []
+    for cycle in ingress.ready_cycles:
+        if intervals and intervals[-1][1] == cycle - 1:
+            intervals[-1][1] = cycle
+        else:
+            intervals.append([cycle, cycle])
+    return [tuple(i) for i in intervals]
 
 
 def trim_source(records, accepts, stop):
@@ -454,22 +489,40 @@ def build_rst_core(run):
 
     # Reset one cycle after the sixth subcarrier of an RB, once the configuration
     # has reached the lanes, so that an RB is open and the seventh is presented.
+    # The estimates of RBs 4 to 7 are the last complete ones of their
+    # partitions, and the reset cuts a partial one of RB 3.
     reset = next(b.subcarriers[5].accept + 1 for b in first.preview()
                  if b.subcarriers[5].accept >= UPDATE_WINDOW + 60)
-    for rb in (5, 6, 7):
-        first.chest.load(rb, reset - 9 + model.BEATS * (rb - 5))
-    first.core_reset(reset)
+    for rb in (4, 5, 6, 7):
+        first.chest.load(rb, reset - 27 + model.BEATS * (rb - 4))
+    first.chest.load(3, reset - 3)
+    first.core_reset(reset, cycles=1)
 
-    # access in the first cycle after the reset
+    # Access in the first cycle after the reset. RBs 4 to 7 keep their matrices
+    # in memory but not their valid bits, so their first use finds no matrix.
     second = run.segment()
     for _ in range(2):
         second.rxv.symbol(8)
-    second.chest.load_all(range(8))
+    second.chest.load_all(range(4))
+    starts = {}
+    for index, start in second.starts():
+        starts.setdefault(index, []).append(start)
+    for rb in range(4, 8):
+        second.chest.load(rb, starts[rb][0] + 30)
+    last_unloaded = max(starts[rb][0] for rb in range(4, 8))
+    second.read_status(last_unloaded + STATUS_GUARD + 20)
+    second.traffic_until(last_unloaded + STATUS_GUARD + RING_OP_CYCLES, size=8)
+    second.core_reset(second.preview()[-1].subcarriers[3].accept + 1)
+
+    third = run.segment()
+    third.rxv.symbol(4)
+    third.chest.load_all(range(4))
 
 
 def check_rst_core(run):
     first = run.segments[0].segment
     reset = run.segments[0].stop
+    assert run.segments[0].closing[2] == 1
     assert first.rxv_accepts[-1] == reset - 1 and first.chest_accepts[-1] == reset - 1
     assert len(first.rxv_accepts) % model.SUBCARRIERS == 6, "no RB open at the reset"
     assert len(run.segments[0].files["rxv"]) == len(first.rxv_accepts) + 1
@@ -478,10 +531,20 @@ def check_rst_core(run):
     released = len(first.outputs)
     assert 0 < released < len(first.rxv_accepts)
     assert any(b.start >= reset for b in run.segments[0].preview()), "no RB waits for its slot at the reset"
+    assert [e.rb for e in first.estimates[-4:]] == [4, 5, 6, 7]
+
     second = run.segments[1].segment
     assert second.rxv_accepts[0] == 0 and second.chest_accepts[0] == 0
-    assert all(b.loaded and b.kind == 0 and b.configs[0].llr_shift == 13 for b in second.blocks)
-    assert not first.errors and not second.errors
+    assert all(b.kind == 0 and b.configs[0].llr_shift == 13 for b in second.blocks)
+    unloaded = [b.index for b in second.blocks if not b.loaded]
+    assert unloaded == [4, 5, 6, 7], unloaded
+    assert [e[0] for e in second.errors] == ["unloaded_error"] * 4
+    assert run.segments[1].read_values[0][1] >> model.STATUS_BIT["unloaded_error"] & 1
+    assert not first.errors
+
+    third = run.segments[2].segment
+    assert all(b.loaded for b in third.blocks) and not third.errors
+    assert third.outputs
 
 
 def build_rst_ring(run):
@@ -508,16 +571,22 @@ def check_rst_ring(run):
 
 def build_ring_update(run):
     seg = run.segment()
-    seg.traffic_until(200 + UPDATE_WINDOW + 200, size=16)
+
+    # The second update flips the toggle back to its reset value.
+    second = 200 + UPDATE_WINDOW + RING_OP_CYCLES
+    seg.traffic_until(second + UPDATE_WINDOW + 200, size=16)
     seg.chest.load_all(range(16))
     seg.configure(200, model.Config(llr_shift=13))
     seg.read_status(1150)
+    seg.configure(second, model.Config(llr_shift=11))
 
 
 def check_ring_update(run):
     segment = run.segments[0].segment
     assert [o[1] for o in segment.outputs].count(0) > 0
     check_update(segment)
+    late = [b for b in segment.blocks if b.kind == 2 and b.configs[1].llr_shift == 11]
+    assert len(late) >= 8, f"{len(late)} RBs after the second update"
 
 
 def check_update(segment):
@@ -530,7 +599,7 @@ def check_update(segment):
 
 def build_protocol(run):
     seg = run.segment()
-    seg.chest.load_all(range(8))
+    seg.chest.load_all(range(PROTOCOL_LONG))
 
     # symbol A
     seg.rxv.symbol(8)
@@ -559,21 +628,60 @@ def build_protocol(run):
     seg.rxv.symbol(8)
     seg.rxv.symbol(8)
 
+    # Symbol H: RB 0 closes short at its moved target, so every RB of the
+    # symbol is marked, three in a row in each partition. Symbol I reads them
+    # all again and shows any write-back that should have been dropped.
+    seg.rxv.rb(0, count=5)
+    seg.rxv.idle(240)
+    for index in range(1, PROTOCOL_LONG):
+        seg.rxv.rb(index, last=index == PROTOCOL_LONG - 1)
+    seg.channel.drift()
+    seg.rxv.symbol(PROTOCOL_LONG)
+
     last_error = max(b.closed for b in seg.preview() if b.padded)
     seg.read_status(last_error + STATUS_GUARD + 20)
+
+
+PROTOCOL_LONG = 12
 
 
 def check_protocol(run):
     segment = run.segments[0].segment
     names = [e[0] for e in segment.errors]
-    assert names == ["rxv_gap_error", "rxv_last_error", "rxv_last_error"], names
+    assert names == ["rxv_gap_error", "rxv_last_error", "rxv_last_error", "rxv_gap_error"], names
     short = segment.blocks[10]
     assert short.retargeted and short.closed == short.start == segment.errors[0][1]
     assert short.real_count() == 5 and segment.blocks[11].opened > short.closed
     assert [b.real_count() for b in segment.blocks if b.has_last and b.padded] == [7, 1]
     marked = [(n, b.index) for n, b in enumerate(segment.blocks) if b.mark]
-    assert marked == [(10, 2), (11, 3), (12, 4), (13, 5), (14, 6), (15, 7), (27, 3), (28, 0)], marked
+    long_first = 45
+    expected = [(10, 2), (11, 3), (12, 4), (13, 5), (14, 6), (15, 7), (27, 3), (28, 0)]
+    expected += [(long_first + index, index) for index in range(PROTOCOL_LONG)]
+    assert marked == expected, marked
     assert all(b.loaded for b in segment.blocks)
+    assert all(not b.mark for b in segment.blocks[long_first + PROTOCOL_LONG:])
+    check_dropped_write_backs(run, segment.blocks[long_first:long_first + PROTOCOL_LONG])
+
+
+def check_dropped_write_backs(run, marked):
+    """Every marked RB, written back against its mark, changes the soft bits
+    of the next RB of its index."""
+    lists = model.load_lists()
+    segment = run.segments[0].segment
+    for block in marked:
+        position = segment.blocks.index(block)
+        same = [copy.deepcopy(b) for b in segment.blocks if b.index == block.index]
+        estimates = [e for e in segment.estimates if e.rb == block.index]
+        kept = [b for b in same if b.start == block.start][0]
+        kept.mark = False
+        model.run_lanes(same, estimates, segment.plan, lists)
+        later = [b for b in same if b.start > block.start]
+        assert later, f"RB {block.index} is not used again after its write-back"
+        following = later[0]
+        original = [b for b in segment.blocks[position + 1:] if b.index == block.index][0]
+        changed = sum(1 for i, s in enumerate(original.subcarriers)
+                      if s.real and following.llrs_a[i] != original.llrs_a[i])
+        assert changed > 0, f"a write-back of RB {block.index} would not change its next use"
 
 
 def build_unloaded(run):
@@ -598,9 +706,28 @@ def check_unloaded(run):
     assert [e[0] for e in segment.errors] == ["unloaded_error", "unloaded_error"]
 
 
+# Beats of one estimate with idle cycles between them: (gap, beat, spare data).
+# Beat 1 comes twice, and the later copy after a long gap is the one kept.
+SCATTERED_BEATS = ((0, 3, False), (2, 0, False), (1, 4, False), (3, 1, True),
+                   (1, 5, False), (20, 1, False), (2, 2, False))
+SCATTER_LEAD = 160
+
+
 def build_est_race(run):
     seg = run.segment()
-    seg.chest.load_all(range(8))
+
+    # In every partition an estimate gathered over idle cycles
+    cycle = 0
+    for rb in range(model.PARTITIONS):
+        data = model.split_beats(seg.channel.estimate(rb))
+        spare = model.split_beats(seg.channel.estimate(rb))
+        for gap, beat, stale in SCATTERED_BEATS:
+            cycle += gap
+            seg.chest.put(cycle, rb, beat, spare[beat] if stale else data[beat])
+        cycle += 4
+    seg.chest.load_all(range(model.PARTITIONS, 8), earliest=cycle)
+    run.scatter_end = cycle
+    seg.rxv.idle(SCATTER_LEAD)
     for _ in range(4):
         seg.rxv.symbol(8)
     starts = {}
@@ -648,6 +775,11 @@ def check_est_race(run):
     assert [e[0] for e in segment.errors] == ["chest_partial_error"] * 3
     assert run.segments[0].read_values[0][1] >> model.STATUS_BIT["chest_partial_error"] & 1
     assert all(b.loaded for b in segment.blocks)
+    first_start = {}
+    for b in segment.blocks:
+        first_start.setdefault(b.index, b.start)
+    for rb in range(model.PARTITIONS):
+        assert completes[rb][0] < first_start[rb] and completes[rb][0] < run.scatter_end
 
 
 def build_small_symbols(run):
@@ -692,6 +824,7 @@ def check_loaded(run):
 
 
 def check_odd_symbols(run):
+    assert not run.segments[0].controls, "the test-clock run of this case needs it without ring events"
     at_limit, waits = count_reuse(run)
     assert at_limit >= 5, f"{at_limit} RBs start at the reuse limit"
 
@@ -791,7 +924,7 @@ def run_cycles(run):
     total = 0
     for seg in run.segments:
         total += seg.end
-        if seg.closing is not None:
+        if seg.closing is not None and seg.closing[1] == CONTROL_RESET:
             total += seg.closing[2]
     return total
 

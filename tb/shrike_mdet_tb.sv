@@ -18,6 +18,7 @@ module shrike_mdet_tb;
   localparam int  MAX_ITEMS      = 8192;
   localparam int  MAX_BEATS      = 2048;
   localparam int  MAX_EVENTS     = 32;
+  localparam int  MAX_INTERVALS  = 8192;
 
   localparam int  POWER_UP_RESET = 8;
   localparam int  READY_TIMEOUT  = 256;
@@ -25,6 +26,7 @@ module shrike_mdet_tb;
   localparam int  RING_OP_CYCLES = 2000;
   localparam int  STATUS_IDLE    = 4;
   localparam int  MBIST_SETTLE   = 4;
+  localparam int  MBIST_STATUS   = 8;
   localparam int  ERROR_LIMIT    = 8;
 
   localparam real DRIVE_NS       = 0.1;
@@ -83,6 +85,14 @@ module shrike_mdet_tb;
   logic         mbist_done;
   logic         mbist_fail;
 
+  // In the scan-clock run the test clock drives every clock net.
+  bit           scan_run    = 1'b0;
+  logic         bench_clk;
+  logic         ring_edge;
+
+  assign bench_clk = scan_run ? scan_clk : clk;
+  assign ring_edge = scan_run ? scan_clk : ring_clk;
+
   shrike_mdet dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -132,6 +142,7 @@ module shrike_mdet_tb;
   logic [220:0] expect_records  [MAX_ITEMS];
   logic [23:0]  accept_records  [MAX_ITEMS];
   logic [95:0]  control_records [MAX_EVENTS];
+  logic [47:0]  ready_records   [MAX_INTERVALS];
   logic [31:0]  header          [1];
 
   int rxv_count;
@@ -139,6 +150,14 @@ module shrike_mdet_tb;
   int expect_count;
   int accept_count;
   int control_count;
+  int ready_count;
+
+  // Pins of an idle source carry the inverse of its last transfer.
+  logic [191:0] rxv_idle_data   = '1;
+  logic         rxv_idle_last   = 1'b1;
+  logic [127:0] chest_idle_data = '1;
+  logic [9:0]   chest_idle_rb   = '1;
+  logic [2:0]   chest_idle_beat = '1;
 
   // acceptance cycles of subcarriers not yet released
   int pending_accepts [$];
@@ -194,27 +213,34 @@ module shrike_mdet_tb;
   // ==========================================================================
 
   // Split the period into whole picoseconds so that 709 ps stays exact.
+  // With +scan_clock_ns the core clock stays low and scan_clk toggles instead.
   initial begin : core_clock
-    int period_ps;
-    int high_ps;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      period_ps = int'(period_ns * 1000.0);
+    int  period_ps;
+    int  high_ps;
+    real scan_ns;
+    if ($value$plusargs("scan_clock_ns=%f", scan_ns)) begin
+      scan_run  = 1'b1;
+      scan_mode = 1'b1;
+      period_ns = scan_ns;
     end else begin
-      period_ps = 709;
+      void'($value$plusargs("period_ns=%f", period_ns));
     end
-    high_ps = period_ps / 2;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps   = period_ps / 2;
     forever begin
       #(real'(period_ps - high_ps) / 1000.0);
-      clk = 1'b1;
+      if (scan_run) scan_clk = 1'b1;
+      else          clk      = 1'b1;
       #(real'(high_ps) / 1000.0);
-      clk = 1'b0;
+      if (scan_run) scan_clk = 1'b0;
+      else          clk      = 1'b0;
     end
   end
 
   // The ring clock starts at an odd offset so its edges drift against the core's.
   initial begin : ring_clock
     #(RING_START_NS);
-    forever begin
+    while (!scan_run) begin
       ring_clk = 1'b1;
       #(RING_HALF_NS);
       ring_clk = 1'b0;
@@ -236,12 +262,14 @@ module shrike_mdet_tb;
     foreach (expect_records[i]) expect_records[i] = '1;
     foreach (accept_records[i]) accept_records[i] = '1;
     foreach (control_records[i]) control_records[i] = '1;
+    foreach (ready_records[i]) ready_records[i] = '1;
 
     $readmemh({folder, "_rxv.hex"}, rxv_records);
     $readmemh({folder, "_chest.hex"}, chest_records);
     $readmemh({folder, "_expect.hex"}, expect_records);
     $readmemh({folder, "_accept.hex"}, accept_records);
     $readmemh({folder, "_control.hex"}, control_records);
+    $readmemh({folder, "_ready.hex"}, ready_records);
 
     rxv_count = 0;
     while (rxv_count < MAX_ITEMS && rxv_records[rxv_count] != '1) rxv_count++;
@@ -253,6 +281,8 @@ module shrike_mdet_tb;
     while (accept_count < MAX_ITEMS && accept_records[accept_count] != '1) accept_count++;
     control_count = 0;
     while (control_count < MAX_EVENTS && control_records[control_count] != '1) control_count++;
+    ready_count = 0;
+    while (ready_count < MAX_INTERVALS && ready_records[ready_count] != '1) ready_count++;
 
     $display("segment %0d: %0d vectors, %0d beats, %0d releases, %0d events",
              k, rxv_count, chest_count, expect_count, control_count);
@@ -278,7 +308,7 @@ module shrike_mdet_tb;
   // Every operation starts and ends just after a ring clock edge.
   task automatic ring_reset_pulse(input int cycles);
     ring_rst_n = 1'b0;
-    repeat (cycles) @(posedge ring_clk);
+    repeat (cycles) @(posedge ring_edge);
     #(RING_DRIVE_NS);
     ring_rst_n = 1'b1;
   endtask
@@ -289,13 +319,13 @@ module shrike_mdet_tb;
     for (int b = 63; b >= 0; b--) begin
       ring_shift = 1'b1;
       ring_si    = value[b];
-      @(posedge ring_clk);
+      @(posedge ring_edge);
       #(RING_DRIVE_NS);
     end
     ring_shift  = 1'b0;
     ring_si     = 1'b0;
     ring_update = 1'b1;
-    @(posedge ring_clk);
+    @(posedge ring_edge);
     #(RING_DRIVE_NS);
     ring_update = 1'b0;
   endtask
@@ -304,12 +334,12 @@ module shrike_mdet_tb;
   // sampled before it shifts
   task automatic ring_status(input logic [63:0] expected);
     logic [RING_BITS-1:0] status;
-    repeat (STATUS_IDLE) @(posedge ring_clk);
+    repeat (STATUS_IDLE) @(posedge ring_edge);
     #(RING_DRIVE_NS);
     ring_shift = 1'b1;
     ring_si    = 1'b0;
     for (int b = RING_BITS - 1; b >= 0; b--) begin
-      @(posedge ring_clk);
+      @(posedge ring_edge);
       status[b] = ring_so;
     end
     #(RING_DRIVE_NS);
@@ -331,7 +361,7 @@ module shrike_mdet_tb;
     forever begin
       if (ring_kind.size() == 0) begin
         wait (ring_kind.size() > 0);
-        @(posedge ring_clk);
+        @(posedge ring_edge);
         #(RING_DRIVE_NS);
       end
       ring_busy = 1'b1;
@@ -351,7 +381,7 @@ module shrike_mdet_tb;
     int cycles;
     cycles = 0;
     while (ring_busy || ring_kind.size() > 0) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       cycles++;
       if (cycles > RING_OP_CYCLES) begin
         fail("ring operation did not finish");
@@ -426,16 +456,16 @@ module shrike_mdet_tb;
   // was launched before the reset and is checked by the caller.
   task automatic core_reset_window(input int cycles);
     for (int n = 1; n < cycles; n++) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       #(DRIVE_NS);
       t++;
-      @(negedge clk);
+      @(negedge bench_clk);
       if (rxv_ready !== 1'b0 || chest_ready !== 1'b0) begin
         fail($sformatf("ready high in reset (rxv %b, chest %b)", rxv_ready, chest_ready));
       end
       check_quiet_port("in core reset");
     end
-    @(posedge clk);
+    @(posedge bench_clk);
     #(DRIVE_NS);
     rst_n = 1'b1;
   endtask
@@ -443,12 +473,12 @@ module shrike_mdet_tb;
   task automatic power_up();
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (POWER_UP_RESET) @(posedge clk);
-    repeat (2) @(posedge ring_clk);
+    repeat (POWER_UP_RESET) @(posedge bench_clk);
+    repeat (2) @(posedge ring_edge);
     #(RING_DRIVE_NS);
     ring_rst_n = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    @(posedge clk);
+    repeat (2) @(posedge ring_edge);
+    @(posedge bench_clk);
     #(DRIVE_NS);
     if (rxv_ready !== 1'b0 || chest_ready !== 1'b0) begin
       fail("ready high in the power-up reset");
@@ -456,46 +486,74 @@ module shrike_mdet_tb;
     rst_n = 1'b1;
   endtask
 
-  // MBIST overwrites the macros, so both resets follow it.
-  task automatic run_mbist(input int ring_cycles);
-    int cycles;
-    @(posedge clk);
+  // MBIST overwrites the macros, so both resets follow it. The event value
+  // holds the ring cycles of the resets in [15:0], the expected cycle of
+  // mbist_done in [39:16] and the expected ring status bits in [61:40].
+  task automatic run_mbist(input logic [63:0] value);
+    int          cycles;
+    int          expected_cycles;
+    logic [63:0] expected_status;
+    expected_cycles = int'(value[39:16]);
+    expected_status = 64'(value[61:40]);
+    if (expected_cycles == 0) begin
+      fail("MBIST event without an expected length");
+    end
+
+    @(posedge bench_clk);
     #(DRIVE_NS);
     mbist_mode = 1'b1;
     cycles = 0;
     while (1) begin
-      @(negedge clk);
+      @(negedge bench_clk);
       cycles++;
       check_quiet_port("during MBIST");
+      if (mbist_fail !== 1'b0) begin
+        fail($sformatf("mbist_fail %b in MBIST cycle %0d", mbist_fail, cycles));
+      end
       if (mbist_done === 1'b1) break;
+      if (mbist_done !== 1'b0) begin
+        fail($sformatf("mbist_done %b in MBIST cycle %0d", mbist_done, cycles));
+      end
       if (cycles > MBIST_TIMEOUT) begin
         fail("mbist_done not seen");
         finish_run();
       end
     end
     $display("segment %0d: MBIST done after %0d cycles, fail %b", segment, cycles, mbist_fail);
-    if (mbist_fail !== 1'b0) begin
-      fail("mbist_fail set");
+    if (cycles != expected_cycles) begin
+      fail($sformatf("mbist_done after %0d cycles, expected %0d", cycles, expected_cycles));
     end
 
-    @(posedge clk);
+    // status with mbist_mode still high
+    ring_busy = 1'b1;
+    repeat (MBIST_STATUS) @(posedge ring_edge);
+    #(RING_DRIVE_NS);
+    ring_status(expected_status);
+    ring_busy = 1'b0;
+    @(negedge bench_clk);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+      fail($sformatf("MBIST result changed while mbist_mode is high (done %b, fail %b)",
+                     mbist_done, mbist_fail));
+    end
+
+    @(posedge bench_clk);
     #(DRIVE_NS);
     mbist_mode = 1'b0;
     repeat (MBIST_SETTLE) begin
-      @(negedge clk);
+      @(negedge bench_clk);
       check_quiet_port("after MBIST");
     end
 
-    @(posedge clk);
+    @(posedge bench_clk);
     #(DRIVE_NS);
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
-    @(posedge ring_clk);
-    repeat (ring_cycles) @(posedge ring_clk);
+    @(posedge ring_edge);
+    repeat (int'(value[15:0])) @(posedge ring_edge);
     #(RING_DRIVE_NS);
     ring_rst_n = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    @(posedge clk);
+    repeat (2) @(posedge ring_edge);
+    @(posedge bench_clk);
     #(DRIVE_NS);
     if (rxv_ready !== 1'b0 || chest_ready !== 1'b0) begin
       fail("ready high in the reset after MBIST");
@@ -510,7 +568,7 @@ module shrike_mdet_tb;
   // Inputs change just after the rising edge and everything is sampled at the
   // falling edge, so the bench never races the design's registers.
 
-  task automatic play_segment(input int k, output int closing_kind, output int closing_value);
+  task automatic play_segment(input int k, output int closing_kind, output logic [63:0] closing_value);
     int rxv_next;
     int rxv_rise;
     int chest_next;
@@ -518,6 +576,8 @@ module shrike_mdet_tb;
     int expect_next;
     int accept_next;
     int event_next;
+    int ready_next;
+    bit ready_expected;
     int wait_cycles;
     bit closing;
     bit in_reset;
@@ -527,12 +587,17 @@ module shrike_mdet_tb;
       fail("segment has no closing event");
       finish_run();
     end
+    if (ready_count == 0) begin
+      fail("segment has no ready intervals");
+      finish_run();
+    end
 
     rxv_next    = 0;
     chest_next  = 0;
     expect_next = 0;
     accept_next = 0;
     event_next  = 0;
+    ready_next  = 0;
     rxv_rise    = rxv_count > 0 ? int'(rxv_records[0][208:193]) : 0;
     chest_rise  = chest_count > 0 ? int'(chest_records[0][156:141]) : 0;
     closing     = 1'b0;
@@ -541,10 +606,10 @@ module shrike_mdet_tb;
     // segment start: first cycle with rxv_ready high
     wait_cycles = 0;
     while (1) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       #(DRIVE_NS);
       if (rxv_ready === 1'b1) break;
-      @(negedge clk);
+      @(negedge bench_clk);
       check_quiet_port("before the first ready");
       if (chest_ready !== 1'b0) begin
         fail("chest_ready high before the reset stages released");
@@ -582,7 +647,7 @@ module shrike_mdet_tb;
         endcase
         if (closing) begin
           closing_kind  = event_kind(event_next);
-          closing_value = int'(control_records[event_next][63:0]);
+          closing_value = control_records[event_next][63:0];
         end
         event_next++;
       end
@@ -594,8 +659,8 @@ module shrike_mdet_tb;
         rxv_data  = rxv_records[rxv_next][191:0];
       end else begin
         rxv_valid = 1'b0;
-        rxv_last  = 1'b0;
-        rxv_data  = '0;
+        rxv_last  = rxv_idle_last;
+        rxv_data  = rxv_idle_data;
       end
       if (!in_reset && chest_next < chest_count && t >= chest_rise) begin
         chest_valid = 1'b1;
@@ -604,12 +669,12 @@ module shrike_mdet_tb;
         chest_data  = chest_records[chest_next][127:0];
       end else begin
         chest_valid = 1'b0;
-        chest_rb    = '0;
-        chest_beat  = '0;
-        chest_data  = '0;
+        chest_rb    = chest_idle_rb;
+        chest_beat  = chest_idle_beat;
+        chest_data  = chest_idle_data;
       end
 
-      @(negedge clk);
+      @(negedge bench_clk);
 
       // ready outputs
       if (in_reset) begin
@@ -617,8 +682,15 @@ module shrike_mdet_tb;
           fail($sformatf("ready still high in the reset cycle (rxv %b, chest %b)",
                          rxv_ready, chest_ready));
         end
-      end else if (chest_ready !== 1'b1) begin
-        fail("chest_ready low out of reset");
+      end else begin
+        if (chest_ready !== 1'b1) begin
+          fail("chest_ready low out of reset");
+        end
+        while (ready_next < ready_count && int'(ready_records[ready_next][23:0]) < t) ready_next++;
+        ready_expected = ready_next < ready_count && int'(ready_records[ready_next][47:24]) <= t;
+        if (rxv_ready !== ready_expected) begin
+          fail($sformatf("rxv_ready %b, expected %b", rxv_ready, ready_expected));
+        end
       end
       if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
         fail($sformatf("MBIST outputs active in functional mode (done %b, fail %b)",
@@ -635,6 +707,8 @@ module shrike_mdet_tb;
         end
         accept_next++;
         pending_accepts.push_back(t);
+        rxv_idle_data = ~rxv_data;
+        rxv_idle_last = ~rxv_last;
         if (k == 0) begin
           if (throughput_first < 0) throughput_first = t;
           throughput_last = t;
@@ -651,6 +725,9 @@ module shrike_mdet_tb;
 
       // estimate beats
       if (chest_valid && chest_ready) begin
+        chest_idle_data = ~chest_data;
+        chest_idle_rb   = ~chest_rb;
+        chest_idle_beat = ~chest_beat;
         chest_next++;
         if (chest_next < chest_count) begin
           chest_rise = rise_after(t, int'(chest_records[chest_next][156:141]));
@@ -683,7 +760,7 @@ module shrike_mdet_tb;
       end
 
       if (!closing) begin
-        @(posedge clk);
+        @(posedge bench_clk);
         #(DRIVE_NS);
         t++;
       end
@@ -691,12 +768,12 @@ module shrike_mdet_tb;
 
     // the sources stop at the closing event
     rxv_valid   = 1'b0;
-    rxv_last    = 1'b0;
-    rxv_data    = '0;
+    rxv_last    = rxv_idle_last;
+    rxv_data    = rxv_idle_data;
     chest_valid = 1'b0;
-    chest_rb    = '0;
-    chest_beat  = '0;
-    chest_data  = '0;
+    chest_rb    = chest_idle_rb;
+    chest_beat  = chest_idle_beat;
+    chest_data  = chest_idle_data;
 
     if (accept_next != accept_count) begin
       fail($sformatf("%0d of %0d expected acceptances seen", accept_next, accept_count));
@@ -711,9 +788,9 @@ module shrike_mdet_tb;
   // ==========================================================================
 
   initial begin : main
-    int segments;
-    int closing_kind;
-    int closing_value;
+    int          segments;
+    int          closing_kind;
+    logic [63:0] closing_value;
 
     void'($value$plusargs("error_limit=%d", error_limit));
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -729,8 +806,9 @@ module shrike_mdet_tb;
       finish_run();
     end
     segments = int'(header[0][31:24]);
-    $display("run %s: %0d segment(s), %0d lane(s), latency %0d, clock %0.3f ns",
-             test_name, segments, header[0][23:16], header[0][15:0], period_ns);
+    $display("run %s: %0d segment(s), %0d lane(s), latency %0d, %s %0.3f ns",
+             test_name, segments, header[0][23:16], header[0][15:0],
+             scan_run ? "scan_clk" : "clk", period_ns);
     if (header[0][15:0] != 16'(LATENCY)) begin
       fail($sformatf("case latency %0d differs from the specified %0d", header[0][15:0], LATENCY));
     end
@@ -763,11 +841,11 @@ module shrike_mdet_tb;
       play_segment(k, closing_kind, closing_value);
       case (closing_kind)
         EVENT_RESET : begin
-          core_reset_window(closing_value > 0 ? closing_value : 1);
+          core_reset_window(closing_value > 0 ? int'(closing_value) : 1);
         end
         EVENT_MBIST : begin
           wait_ring_idle();
-          run_mbist(closing_value > 0 ? closing_value : 1);
+          run_mbist(closing_value);
         end
         default : begin
           if (k != segments - 1) begin
@@ -797,7 +875,7 @@ module shrike_mdet_tb;
   // The limit is the sum of the segments' closing cycles and every bounded wait.
   initial begin : watchdog
     wait (watchdog_cycles > 0);
-    repeat (watchdog_cycles) @(posedge clk);
+    repeat (watchdog_cycles) @(posedge bench_clk);
     fail("watchdog expired");
     finish_run();
   end
