@@ -12,6 +12,9 @@ run   level          stage        WNS (ps)   TNS (ns)      hold (ps)    overfl  
 r01   mdet_part      synthesis    (-275)     (-1,107)      not run      -       -         51,937     r01_trial_synthesis
 r02   mdet_part      placement    -64.7      -22.7         not run      -       -         31,632     r02_placement
 r02   shrike_mdet    placement    -74.3      -0.13         not run      -       -         206,858    r02_placement
+r02t  mdet_part      placement    -0.22      -0.00044      not run      -       -         32,192     r02_partition_timing
+ci    mdet_part      placement    -0.22      -0.00044      not run      -       -         32,192     CI of 54086fb
+ci    shrike_mdet    placement    +43.2      0             not run      -       -         211,164    CI of 54086fb
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,

@@ -17,23 +17,26 @@ The picture is the top after placement (`make pictures`, run of commit
 
 The design is **not signed off**. The RTL is complete at full size and
 passes the self-checking bench against the reference model. Both levels are
-placed on the designed floorplan. Clock trees, routing, GDS and the whole
-sign-off run are not done yet. Every open item is listed in
-`signoff/pending`.
+placed on the designed floorplan and meet the placement timing target.
+Clock trees, routing, GDS and the whole sign-off run are not part of the
+build yet. Every open item is listed in `signoff/pending`.
 
-The figures below come from the runs named in the last column (`runs/`).
+The figures below come from the CI run of commit `54086fb` (`make ci` on a
+clean clone, 37 minutes) unless the last column names another run in
+`runs/`.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS | 709 ps | WNS -64.7 ps (partition), -74.3 ps (top) after placement | open | `runs/r02_placement.rst` |
-| latency, equal for every subcarrier | at most 512 cycles | 480 in all eleven bench runs | met | bench, `make ci` |
+| core clock at SS, after placement | 709 ps, WNS no worse than -35 ps | partition -0.22 ps, top +43.2 ps | met at placement | `runs/r02_partition_timing.rst` |
+| latency, equal for every subcarrier | at most 512 cycles | 480 in all twelve bench runs | met | bench |
 | throughput | 1 subcarrier per cycle (two lanes) | 0.503 at one lane per partition | open | bench workload, `runs/r01_trial_synthesis.rst` |
-| SLVT share | at most 28% | 20.6% partition, 6.3% top (placed) | met so far | `runs/r02_placement.rst` |
-| partition utilization | 63% | 63.0% floorplan, 64.8% placed | met | `runs/r02_placement.rst` |
+| SLVT share | at most 28% | 16.5% partition, 12.0% top (placed) | met so far | `scripts/check_floorplan.py` |
+| partition utilization | 63% | 63.0% at the floorplan, 64.5% placed | met | `scripts/check_floorplan.py` |
 | channel between partitions | at most 12 um | 12 um | met | `scripts/check_floorplan.py` |
 | port budgets, uncertainties, derates | as specified | in the SDC, held by the early sign-off run | met | `make early` |
-| static IR drop | 3% per rail at 1.25 x peak | not measured, no routed grid | open | |
-| cells | partition estimate 72,000 | 122,332 at one lane | open | `runs/r01_trial_synthesis.rst` |
+| bench mutants | 26 of 30, 14 of 20 control | 22 of 30 and 14 of 20 (top), 22 and 19 (partition) | open | `runs/r04_mutants.rst` |
+| static IR drop | 3% per rail at 1.25 x peak | not measured, no routed grid in the build | open | |
+| cells | partition estimate 72,000 | 126,130 at one lane | open | `runs/r01_trial_synthesis.rst` |
 | sign-off | SIGNOFF PASS at every level | not run whole | open | |
 
 ## Building and testing
@@ -47,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, the flow at full size through placement at both levels, the early
+levels (the mutant bar is an open item, so those checks end OPEN), the flow at full size through placement at both levels, the early
 sign-off run on each placed DEF, and the floorplan and scan check (also on a
 deliberately broken floorplan, which must fail).
 
