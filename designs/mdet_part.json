@@ -46,6 +46,7 @@
       "rtl/top/cfg_ring.sv",
       "rtl/top/mbist_top.sv",
       "rtl/top/shrike_mdet.sv",
+      "tb/mdet_fault_pkg.sv",
       "tests/models/ICGx1_ASAP7_75t_R.v",
       "tests/models/fakeram_256x128.v",
       "tests/models/fakeram7_64x256.v",

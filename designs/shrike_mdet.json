@@ -50,6 +50,7 @@
   "bench": {
     "top": "shrike_mdet_tb",
     "files": [
+      "tb/mdet_fault_pkg.sv",
       "tests/models/ICGx1_ASAP7_75t_R.v",
       "tests/models/fakeram_256x128.v",
       "tests/models/fakeram7_64x256.v",

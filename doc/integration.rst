@@ -63,7 +63,7 @@ are high and ``scan_clk`` drives every clock net. MBIST runs when
 6. Physical
 ===========
 
-The block is a rectangle of about 695 x 346 um. Supply comes from a bump
+The block is a rectangle of about 702 x 349 um, which follows the partition's size until the RTL is frozen. Supply comes from a bump
 array at a 50 um pitch over the whole block, alternating VDD and VSS in both
 directions (``signoff/shrike_mdet.bumps.toml`` lists the bumps, written by
 ``scripts/bump_map.py``). The block uses M1 to M7 for signals and M8 and M9

@@ -37,12 +37,19 @@ MBIST_OVERHEAD       = 14
 MBIST_CYCLES         = MBIST_OPERATIONS * MBIST_WORDS + MBIST_OVERHEAD
 MBIST_DONE_BIT       = 20
 
+# After mbist_mode falls, mbist_done clears in the first of these cycles and
+# mbist_fail in the second, measured once on the RTL with faults in a
+# partition and in the delay buffer.
+MBIST_DONE_CLEAR     = 5
+MBIST_FAIL_CLEAR     = 9
+
 CONTROL_RESET      = 1
 CONTROL_RING_RESET = 2
 CONTROL_CONFIGURE  = 3
 CONTROL_STATUS     = 4
 CONTROL_END        = 5
 CONTROL_MBIST      = 6
+CONTROL_FAULT      = 7
 
 RXV_BITS     = 16 + 1 + 192
 CHEST_BITS   = 16 + 10 + 3 + 128
@@ -99,9 +106,20 @@ class Channel:
     ESTIMATE_SIGMA = 4.0
     NOISE_SIGMA    = 45.0
 
+    RAIL = 2047
+
     def __init__(self, draw):
         self.draw = draw
         self.true = {}
+        self.fixed = set()
+        self.railed = set()
+
+    def set_matrix(self, index, h, railed=False):
+        """An RB whose estimate is exactly h in every load, with no drift."""
+        self.true[index] = h
+        self.fixed.add(index)
+        if railed:
+            self.railed.add(index)
 
     def matrix(self, index):
         if index not in self.true:
@@ -112,18 +130,24 @@ class Channel:
 
     def drift(self):
         for index in sorted(self.true):
+            if index in self.fixed:
+                continue
             self.true[index] = [[(re + self.draw.normal() * self.DRIFT_SIGMA,
                                   im + self.draw.normal() * self.DRIFT_SIGMA)
                                  for re, im in row] for row in self.true[index]]
 
     def estimate(self, index):
         h = self.matrix(index)
+        if index in self.fixed:
+            return arith.pack_matrix(h)
         return arith.pack_matrix([[(arith.sat(round(re + self.draw.normal() * self.ESTIMATE_SIGMA), 12),
                                     arith.sat(round(im + self.draw.normal() * self.ESTIMATE_SIGMA), 12))
                                    for re, im in row] for row in h])
 
     def receive(self, index):
         h = self.matrix(index)
+        if index in self.railed:
+            return [(self.railed_sample(), self.railed_sample()) for _ in range(arith.ANTENNAS)]
         x = [(self.draw.choice(arith.LEVELS), self.draw.choice(arith.LEVELS)) for _ in range(arith.USERS)]
         y = []
         for a in range(arith.ANTENNAS):
@@ -132,6 +156,83 @@ class Channel:
             y.append((arith.sat(round(re + self.draw.normal() * self.NOISE_SIGMA), 12),
                       arith.sat(round(im + self.draw.normal() * self.NOISE_SIGMA), 12)))
         return y
+
+    # Half of the samples sit at a rail, the rest anywhere in range.
+    def railed_sample(self):
+        sign = self.draw.choice((-1, 1))
+        magnitude = self.RAIL if self.draw.chance(0.5) else self.draw.below(self.RAIL + 1)
+        return sign * magnitude
+
+
+# ============================================================================
+# Weak channels
+# ============================================================================
+
+class ArithProbe:
+    """Records the column norms and the final path metrics of every QR
+    decomposition and search that the model runs inside the block."""
+
+    def __enter__(self):
+        self.norms = []
+        self.metrics = []
+        self.saved = (arith.rsqrt_parts, arith.kbest)
+        rsqrt_parts, kbest = self.saved
+
+        def recorded_rsqrt(norm):
+            self.norms.append(norm)
+            return rsqrt_parts(norm)
+
+        def recorded_kbest(*args):
+            survivors = kbest(*args)
+            self.metrics.extend(metric for metric, _ in survivors)
+            return survivors
+
+        arith.rsqrt_parts = recorded_rsqrt
+        arith.kbest = recorded_kbest
+        return self
+
+    def __exit__(self, *exc):
+        arith.rsqrt_parts, arith.kbest = self.saved
+        return False
+
+
+def column_norms(h):
+    with ArithProbe() as probe:
+        arith.qr_decompose(h)
+    return probe.norms
+
+
+def random_matrix(draw, sigma):
+    return [[(arith.sat(round(draw.normal() * sigma), 12), arith.sat(round(draw.normal() * sigma), 12))
+             for _ in range(arith.USERS)] for _ in range(arith.ANTENNAS)]
+
+
+def zero_column_matrix(draw):
+    """User 1 is absent, so the first column has zero norm (specification
+    section 3.1), and user 4 repeats user 3 with a phase of +j."""
+    h = random_matrix(draw, Channel.CHANNEL_SIGMA)
+    for a in range(arith.ANTENNAS):
+        re, im = h[a][2]
+        h[a][0] = (0, 0)
+        h[a][3] = (-im, re)
+    return h
+
+
+# user 2 as a multiple of user 1, and the residual norm range wanted
+NEAR_ZERO_FACTORS = ((1, 0), (-1, 0), (0, 1), (0, -1), (2, 0), (1, 1))
+
+
+def near_zero_matrix(draw, low, high):
+    """User 2 repeats user 1 up to a small complex factor, so only rounding
+    is left of its working column after the projection on user 1."""
+    while True:
+        h = random_matrix(draw, Channel.CHANNEL_SIGMA)
+        c_re, c_im = draw.choice(NEAR_ZERO_FACTORS)
+        for a in range(arith.ANTENNAS):
+            re, im = h[a][0]
+            h[a][1] = (arith.sat(re * c_re - im * c_im, 12), arith.sat(re * c_im + im * c_re, 12))
+        if low <= column_norms(h)[1] < high:
+            return h
 
 
 # ============================================================================
@@ -231,6 +332,7 @@ class SegmentBuilder:
         self.reads = []
         self.stop = None
         self.closing = None
+        self.faults = []
 
     def preview(self):
         ingress, _ = model.play_rxv(self.rxv.items, self.run.lanes)
@@ -260,9 +362,10 @@ class SegmentBuilder:
         self.stop = cycle
         self.closing = (cycle, CONTROL_RESET, cycles)
 
-    def mbist(self, cycle):
+    def mbist(self, cycle, faults=()):
         self.stop = cycle
         self.closing = (cycle, CONTROL_MBIST, RING_RESET_CYCLES | (MBIST_CYCLES << 16))
+        self.faults = list(faults)
 
     def held_config(self, cycle):
         held = None
@@ -308,6 +411,7 @@ class SegmentBuilder:
                 status = (self.held_config(cycle).ring_value() | segment.sticky(cycle)
                           | (1 << MBIST_DONE_BIT))
                 value |= status << 40
+                controls += [(cycle, CONTROL_FAULT, fault.event_value()) for fault in self.faults]
             controls.append((cycle, kind, value))
 
         self.segment = segment
@@ -782,8 +886,21 @@ def check_est_race(run):
         assert completes[rb][0] < first_start[rb] and completes[rb][0] < run.scatter_end
 
 
+# RBs of small_symbols with weak channels. Without LMS every use of an RB
+# sees the same matrix.
+ZERO_COLUMN_RB   = 5
+NEAR_ZERO_RBS    = {6: (64, 128), 3: (1, 64)}
+OVERLOAD_RB      = 7
+OVERLOAD_SIGMA   = 24.0
+
+
 def build_small_symbols(run):
     seg = run.segment()
+    channel = seg.channel
+    channel.set_matrix(ZERO_COLUMN_RB, zero_column_matrix(run.draw))
+    for rb, (low, high) in NEAR_ZERO_RBS.items():
+        channel.set_matrix(rb, near_zero_matrix(run.draw, low, high))
+    channel.set_matrix(OVERLOAD_RB, random_matrix(run.draw, OVERLOAD_SIGMA), railed=True)
     seg.configure(0, model.Config(lms_enable=0))
     seg.rxv.idle(1180)
     seg.chest.load_all(range(8), earliest=1000)
@@ -848,6 +965,54 @@ def check_small_symbols(run):
     check_loaded(run)
     blocks = run.segments[0].segment.blocks
     assert all(b.kind == 2 and b.configs[1].lms_enable == 0 for b in blocks)
+    check_weak_channels(run)
+
+
+def check_weak_channels(run):
+    """Zero and near-zero column norms, and path metrics above 2^23 and at
+    the saturation value, occur in the run."""
+    segment = run.segments[0].segment
+    with ArithProbe() as probe:
+        model.run_lanes(copy.deepcopy(segment.blocks), segment.estimates, segment.plan, model.load_lists())
+    norms = probe.norms
+    top = (1 << arith.METRIC_BITS) - 1
+    assert norms.count(0) >= 2, "no zero column norm"
+    for low, high in NEAR_ZERO_RBS.values():
+        assert any(low <= n < high for n in norms), f"no column norm in [{low}, {high})"
+    above = sum(1 for m in probe.metrics if (1 << (arith.METRIC_BITS - 1)) <= m < top)
+    saturated = probe.metrics.count(top)
+    assert above >= 8 and saturated >= 8, f"{above} path metrics above 2^23, {saturated} saturated"
+
+
+class StuckCell:
+    """One stuck-at cell for the second MBIST pass, named by its macro's ring
+    flag: 10 p + k for macro k of partition p, 40 + m for delay-buffer macro m."""
+
+    def __init__(self, flag, word, bit, value):
+        words, bits = macro_shape(flag)
+        assert 0 <= word < words and 0 <= bit < bits
+        self.flag = flag
+        self.word = word
+        self.bit = bit
+        self.value = value
+
+    def event_value(self):
+        return (self.flag | (self.word << 8) | (self.bit << 16) | (self.value << 24)
+                | (MBIST_DONE_CLEAR << 40) | (MBIST_FAIL_CLEAR << 48))
+
+
+def macro_shape(flag):
+    if flag >= 40:
+        return 256, 64
+    if flag % 10 < 6:
+        return 256, 128
+    return 64, 256
+
+
+# A cell in every macro kind. Delay-buffer macro 2 and channel macros 3 and 5
+# have engines of their own, and a buffer macro shares a lane's pair.
+MBIST_FAULTS = (StuckCell(42, 0xa5, 37, 1), StuckCell(35, 0x3c, 101, 0),
+                StuckCell(3, 0xff, 0, 1), StuckCell(16, 0x2b, 200, 0))
 
 
 def build_mbist(run):
@@ -855,7 +1020,7 @@ def build_mbist(run):
     first.chest.load_all(range(4))
     first.rxv.symbol(4)
     last_output = max(s.accept for b in first.preview() for s in b.subcarriers if s.real) + model.LATENCY
-    first.mbist(last_output + 40)
+    first.mbist(last_output + 40, MBIST_FAULTS)
 
     second = run.segment()
     second.chest.load_all(range(8))
@@ -866,6 +1031,9 @@ def build_mbist(run):
 
 def check_mbist(run):
     first, second = (s.segment for s in run.segments)
+    flags = [fault.flag for fault in run.segments[0].faults]
+    assert len(set(flags)) == len(flags) <= 4
+    assert {macro_shape(flag) for flag in flags} == {(256, 64), (256, 128), (64, 256)}
     assert len(first.outputs) == 4 * model.SUBCARRIERS
     assert all(b.loaded for b in second.blocks) and not second.errors
 

@@ -6,6 +6,8 @@
 
 module shrike_mdet_tb;
 
+  import mdet_fault_pkg::*;
+
   // ==========================================================================
   // Constants
   // ==========================================================================
@@ -27,6 +29,8 @@ module shrike_mdet_tb;
   localparam int  STATUS_IDLE    = 4;
   localparam int  MBIST_SETTLE   = 4;
   localparam int  MBIST_STATUS   = 8;
+  localparam int  MBIST_CLEAR    = 16;
+  localparam int  MACRO_FLAGS    = 44;
   localparam int  ERROR_LIMIT    = 8;
 
   localparam real DRIVE_NS       = 0.1;
@@ -41,6 +45,7 @@ module shrike_mdet_tb;
   localparam int  EVENT_STATUS     = 4;
   localparam int  EVENT_END        = 5;
   localparam int  EVENT_MBIST      = 6;
+  localparam int  EVENT_FAULT      = 7;
 
   // expected data kinds
   localparam int  EXPECT_OLD    = 0;
@@ -168,6 +173,9 @@ module shrike_mdet_tb;
   int  throughput_first = -1;
   int  throughput_last  = -1;
   int  watchdog_cycles  = 0;
+
+  // stuck-at faults for a second MBIST pass of the segment
+  logic [63:0] fault_events [$];
 
   // ring operations, played in order by the ring process
   int           ring_kind  [$];
@@ -332,7 +340,8 @@ module shrike_mdet_tb;
 
   // ring_so shows the last bit before the first shift edge, so every edge is
   // sampled before it shifts
-  task automatic ring_status(input logic [63:0] expected);
+  task automatic ring_status(input logic [63:0] expected,
+                             input logic [MACRO_FLAGS-1:0] expected_flags = '0);
     logic [RING_BITS-1:0] status;
     repeat (STATUS_IDLE) @(posedge ring_edge);
     #(RING_DRIVE_NS);
@@ -350,8 +359,9 @@ module shrike_mdet_tb;
       fail($sformatf("ring status %h, expected %h",
                      status[STATUS_BITS-1:0], expected[STATUS_BITS-1:0]));
     end
-    if (status[RING_BITS-1:STATUS_BITS] !== '0) begin
-      fail($sformatf("per-macro MBIST fail bits %h", status[RING_BITS-1:STATUS_BITS]));
+    if (status[RING_BITS-1:STATUS_BITS] !== expected_flags) begin
+      fail($sformatf("per-macro MBIST fail bits %h, expected %h",
+                     status[RING_BITS-1:STATUS_BITS], expected_flags));
     end
   endtask
 
@@ -486,18 +496,32 @@ module shrike_mdet_tb;
     rst_n = 1'b1;
   endtask
 
-  // MBIST overwrites the macros, so both resets follow it. The event value
-  // holds the ring cycles of the resets in [15:0], the expected cycle of
-  // mbist_done in [39:16] and the expected ring status bits in [61:40].
-  task automatic run_mbist(input logic [63:0] value);
-    int          cycles;
-    int          expected_cycles;
-    logic [63:0] expected_status;
-    expected_cycles = int'(value[39:16]);
-    expected_status = 64'(value[61:40]);
-    if (expected_cycles == 0) begin
-      fail("MBIST event without an expected length");
+  // Ring flag f of a macro is partition f / 10 macro f % 10, or delay-buffer
+  // macro f - 40. The model matches the end of its own instance path.
+  function automatic string macro_instance(input int flag);
+    int partition;
+    int macro;
+    if (flag >= 40) begin
+      return $sformatf("dut.u_delay_buffer.u_sram%0d.u_macro", flag - 40);
     end
+    partition = flag / 10;
+    macro     = flag % 10;
+    if (macro < 6) begin
+      return $sformatf("dut.u_part%0d.u_chan_mem.g_macro[%0d].u_sram.u_macro", partition, macro);
+    end
+    return $sformatf("dut.u_part%0d.u_lane%0d.u_buffer.g_macro[%0d].u_sram.u_macro",
+                     partition, (macro - 6) / 2, (macro - 6) % 2);
+  endfunction
+
+  // One MBIST pass, counted from the first cycle with mbist_mode high. With
+  // expected flags, mbist_fail must rise before mbist_done and stay high.
+  task automatic mbist_pass(input int expected_cycles, input logic [63:0] expected_status,
+                            input logic [MACRO_FLAGS-1:0] expected_flags);
+    int cycles;
+    bit faulty;
+    bit fail_seen;
+    faulty    = expected_flags != '0;
+    fail_seen = 1'b0;
 
     @(posedge bench_clk);
     #(DRIVE_NS);
@@ -507,9 +531,13 @@ module shrike_mdet_tb;
       @(negedge bench_clk);
       cycles++;
       check_quiet_port("during MBIST");
-      if (mbist_fail !== 1'b0) begin
+      if (!faulty && mbist_fail !== 1'b0) begin
         fail($sformatf("mbist_fail %b in MBIST cycle %0d", mbist_fail, cycles));
       end
+      if (faulty && fail_seen && mbist_fail !== 1'b1) begin
+        fail($sformatf("mbist_fail %b after it rose, MBIST cycle %0d", mbist_fail, cycles));
+      end
+      if (mbist_fail === 1'b1) fail_seen = 1'b1;
       if (mbist_done === 1'b1) break;
       if (mbist_done !== 1'b0) begin
         fail($sformatf("mbist_done %b in MBIST cycle %0d", mbist_done, cycles));
@@ -523,15 +551,18 @@ module shrike_mdet_tb;
     if (cycles != expected_cycles) begin
       fail($sformatf("mbist_done after %0d cycles, expected %0d", cycles, expected_cycles));
     end
+    if (mbist_fail !== faulty) begin
+      fail($sformatf("mbist_fail %b at mbist_done, expected %b", mbist_fail, faulty));
+    end
 
     // status with mbist_mode still high
     ring_busy = 1'b1;
     repeat (MBIST_STATUS) @(posedge ring_edge);
     #(RING_DRIVE_NS);
-    ring_status(expected_status);
+    ring_status(expected_status | (64'(faulty) << 21), expected_flags);
     ring_busy = 1'b0;
     @(negedge bench_clk);
-    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+    if (mbist_done !== 1'b1 || mbist_fail !== faulty) begin
       fail($sformatf("MBIST result changed while mbist_mode is high (done %b, fail %b)",
                      mbist_done, mbist_fail));
     end
@@ -539,9 +570,78 @@ module shrike_mdet_tb;
     @(posedge bench_clk);
     #(DRIVE_NS);
     mbist_mode = 1'b0;
+  endtask
+
+  // Both results must clear in the cycles given by the fault events, counted
+  // from the first cycle with mbist_mode low, and stay low.
+  task automatic mbist_clear(input int done_clear, input int fail_clear);
+    int done_low;
+    int fail_low;
+    done_low = 0;
+    fail_low = 0;
+    for (int n = 1; n <= MBIST_CLEAR; n++) begin
+      @(negedge bench_clk);
+      check_quiet_port("after MBIST");
+      if (mbist_done === 1'b0 && done_low == 0) done_low = n;
+      if (mbist_fail === 1'b0 && fail_low == 0) fail_low = n;
+      if ((done_low != 0 && mbist_done !== 1'b0) || (fail_low != 0 && mbist_fail !== 1'b0)) begin
+        fail($sformatf("MBIST result rose again after mbist_mode fell (done %b, fail %b)",
+                       mbist_done, mbist_fail));
+      end
+    end
+    $display("segment %0d: after MBIST, done low from cycle %0d, fail low from cycle %0d",
+             segment, done_low, fail_low);
+    if (done_low != done_clear || fail_low != fail_clear) begin
+      fail($sformatf("MBIST results cleared in cycles %0d (done) and %0d (fail), expected %0d and %0d",
+                     done_low, fail_low, done_clear, fail_clear));
+    end
+  endtask
+
+  // MBIST overwrites the macros, so both resets follow it. The event value
+  // holds the ring cycles of the resets in [15:0], the expected cycle of
+  // mbist_done in [39:16] and the expected ring status bits in [61:40].
+  // Fault events of the segment add a second pass with stuck cells.
+  task automatic run_mbist(input logic [63:0] value);
+    int                     expected_cycles;
+    logic [63:0]            expected_status;
+    logic [MACRO_FLAGS-1:0] expected_flags;
+    expected_cycles = int'(value[39:16]);
+    expected_status = 64'(value[61:40]);
+    if (expected_cycles == 0) begin
+      fail("MBIST event without an expected length");
+    end
+
+    // fault-free pass
+    mbist_pass(expected_cycles, expected_status, '0);
     repeat (MBIST_SETTLE) begin
       @(negedge bench_clk);
       check_quiet_port("after MBIST");
+    end
+
+    // pass with stuck cells
+    if (fault_events.size() > 0) begin
+      clear_faults();
+      expected_flags = '0;
+      foreach (fault_events[n]) begin
+        int flag;
+        flag = int'(fault_events[n][5:0]);
+        if (flag >= MACRO_FLAGS) begin
+          fail($sformatf("fault event for macro flag %0d", flag));
+          continue;
+        end
+        expected_flags[flag] = 1'b1;
+        if (!add_fault(macro_instance(flag), int'(fault_events[n][15:8]),
+                       int'(fault_events[n][23:16]), fault_events[n][24])) begin
+          fail("more fault events than fault slots");
+        end
+        $display("segment %0d: cell %0d bit %0d of %s stuck at %0d", segment,
+                 fault_events[n][15:8], fault_events[n][23:16], macro_instance(flag),
+                 fault_events[n][24]);
+      end
+      armed = 1'b1;
+      mbist_pass(expected_cycles, expected_status, expected_flags);
+      mbist_clear(int'(fault_events[0][47:40]), int'(fault_events[0][55:48]));
+      clear_faults();
     end
 
     @(posedge bench_clk);
@@ -602,6 +702,7 @@ module shrike_mdet_tb;
     chest_rise  = chest_count > 0 ? int'(chest_records[0][156:141]) : 0;
     closing     = 1'b0;
     pending_accepts.delete();
+    fault_events.delete();
 
     // segment start: first cycle with rxv_ready high
     wait_cycles = 0;
@@ -642,6 +743,9 @@ module shrike_mdet_tb;
           EVENT_RING_RESET, EVENT_CONFIGURE, EVENT_STATUS : begin
             ring_kind.push_back(event_kind(event_next));
             ring_value.push_back(control_records[event_next][63:0]);
+          end
+          EVENT_FAULT : begin
+            fault_events.push_back(control_records[event_next][63:0]);
           end
           default : fail($sformatf("control event of kind %0d", event_kind(event_next)));
         endcase

@@ -13,13 +13,22 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // The bench can make one cell of this instance read as stuck (mdet_fault_pkg).
+  string instance_name;
+
+  initial instance_name = $sformatf("%m");
+
   // a write replaces the word; the read port returns the old word
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      if (mdet_fault_pkg::armed) begin
+        rd_out <= 64'(mdet_fault_pkg::faulty_read(instance_name, int'(addr_in), 256'(mem[addr_in])));
+      end else begin
+        rd_out <= mem[addr_in];
+      end
     end
   end
 

@@ -1,0 +1,69 @@
+// ============================================================================
+// mdet_fault_pkg.sv : stuck-at faults for the macro models
+// ============================================================================
+
+package mdet_fault_pkg;
+
+  localparam int SLOTS = 4;
+
+  // ==========================================================================
+  // Fault table
+  // ==========================================================================
+
+  // A slot names its macro by the end of the instance path (for example
+  // "dut.u_delay_buffer.u_sram2.u_macro"), so that the flattened netlists of
+  // the mutant check match as well as the RTL hierarchy.
+  bit    armed                  = 1'b0;
+  bit    fault_active   [SLOTS] = '{default: 1'b0};
+  string fault_instance [SLOTS];
+  int    fault_word     [SLOTS];
+  int    fault_bit      [SLOTS];
+  bit    fault_value    [SLOTS];
+
+  function automatic bit ends_with(input string text, input string suffix);
+    if (suffix.len() == 0 || text.len() < suffix.len()) return 1'b0;
+    return text.substr(text.len() - suffix.len(), text.len() - 1) == suffix;
+  endfunction
+
+  // ==========================================================================
+  // Read through a faulty cell
+  // ==========================================================================
+
+  function automatic logic [255:0] faulty_read(input string path, input int address,
+                                               input logic [255:0] word);
+    faulty_read = word;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (fault_active[s] && fault_word[s] == address && ends_with(path, fault_instance[s])) begin
+        faulty_read[fault_bit[s]] = fault_value[s];
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Bench controls
+  // ==========================================================================
+
+  function automatic void clear_faults();
+    armed = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      fault_active[s]   = 1'b0;
+      fault_instance[s] = "";
+    end
+  endfunction
+
+  function automatic bit add_fault(input string path, input int word, input int bit_index,
+                                   input bit value);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!fault_active[s]) begin
+        fault_active[s]   = 1'b1;
+        fault_instance[s] = path;
+        fault_word[s]     = word;
+        fault_bit[s]      = bit_index;
+        fault_value[s]    = value;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endpackage
