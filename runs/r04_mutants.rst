@@ -66,3 +66,31 @@ path metric bit 23 (partition #5)    needs metrics above 2^23
 A stuck-at switch in the macro models, with a run that expects
 ``mbist_fail`` and the matching ring bit, and RBs with a near-zero user
 column would reach the rest. Both are open.
+
+4. Faulty macros and weak channels
+==================================
+
+The macro models then got a stuck-at switch, read from a package of the
+bench, and the mbist run a second pass with one stuck cell in a delay-buffer
+macro, two channel macros and a lane buffer. It expects ``mbist_fail`` and
+exactly the matching ring flags. The small_symbols run got zero and
+near-zero user columns and weak channels with vectors at the rails. With the
+runs of commit ``cf3f14f`` both levels catch 25 of 30 mutants (bar 26), and
+the control bars stay met (14 and 19 of 20). The survivors left are listed
+here, with the reasons from reading the RTL.
+
+=======================================  ======================================
+survivor                                 reason
+=======================================  ======================================
+top #3 QR operand select                 equivalent, same operand
+top #7 LMS pair counter clear            equivalent, the counter wraps
+top #14 buffer A chip enable stuck       unused reads
+top #16 ring request compare             inside the asynchronous update window
+top #29 QR clock-gate clock inverted     half-cycle early update, not read
+partition #1 R saturation compare bit    equivalent against 131071
+partition #2 lane sequence step compare  not analysed
+partition #8 March abort read            unused read when MBIST is aborted
+partition #21 buffer chip enable stuck   unused reads
+partition #23 root path metric offset    equal offset on every path, visible
+                                         only next to a saturated metric
+=======================================  ======================================
