@@ -68,7 +68,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sig
 $(BUILD)/shrike_mdet/1_floorplan.sig: $(VIEWS)
 
 $(BUILD)/%/1_floorplan.sig: $(BUILD)/%/synth.v FORCE
-	@$(call signature,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/1_floorplan.tcl $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/1_floorplan.tcl))
+	@$(call signature,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/1_floorplan.tcl $(filter-out flow/$*/route.tcl,$(wildcard flow/$*/*.tcl)) constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/1_floorplan.tcl))
 
 $(BUILD)/%/2_scan_swap.sig: $(BUILD)/%/1_floorplan.odb FORCE
 	@$(call signature,$@,$< $(FLOW_COMMON) flow/2_scan_swap.tcl flow/$*/settings.tcl tools/tools.mk,$(call layout,flow/2_scan_swap.tcl))
@@ -95,15 +95,59 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+# These stages load the slow and fast corners together. The final stage
+# writes the sign-off DEF and netlist, and the GDS is merged from it.
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+ROUTE_COMMON = flow/settings.tcl flow/load_corners.tcl flow/report_stage.tcl $(LAYOUT_HOOKS)
+export LAYOUT_HOOKS
+
+$(BUILD)/%/5_cts.sig: $(BUILD)/%/4_place.odb FORCE
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/5_cts.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/5_cts.tcl))
+
+$(BUILD)/%/6_groute.sig: $(BUILD)/%/5_cts.odb FORCE
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/6_groute.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/6_groute.tcl))
+
+$(BUILD)/%/7_route.sig: $(BUILD)/%/6_groute.odb FORCE
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/7_route.tcl flow/$*/settings.tcl flow/$*/route.tcl tools/tools.mk,$(call layout,flow/7_route.tcl))
+
+$(BUILD)/%/final.sig: $(BUILD)/%/7_route.odb FORCE
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/8_final.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/8_final.tcl))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.sig
+	$(call logged,$(@D)/5_cts.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/5_cts.tcl))
+
+$(BUILD)/%/6_groute.odb: $(BUILD)/%/6_groute.sig
+	$(call logged,$(@D)/6_groute.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/6_groute.tcl))
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.sig
+	$(call logged,$(@D)/7_route.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/7_route.tcl))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sig
+	$(call logged,$(@D)/8_final.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/8_final.tcl))
+
+# Cells come from the platform's GDS, the partitions from their own merged
+# GDS. The SRAM macros have no layout and stay empty cells.
+$(BUILD)/shrike_mdet/final.gds: $(BUILD)/mdet_part/final.gds $(BUILD)/mdet_part/views/mdet_part.lef
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/merge_gds.py
+	$(call logged,$(@D)/final_gds.log,$(PYTHON) scripts/merge_gds.py --level $* --def $< --out $@ $(addprefix --lef ,$(filter %.lef,$^)) $(filter %.gds,$^))
+
+# ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 # LEF and one Liberty file for each corner, each corner in its own session.
-$(BUILD)/mdet_part/views.sig: $(BUILD)/mdet_part/4_place.odb FORCE
-	@$(call signature,$@,$< $(FLOW_COMMON) flow/5_abstract.tcl constraints/mdet_part.func.sdc tools/tools.mk,$(call layout,flow/5_abstract.tcl))
+# They come from the placed partition unless ABSTRACT_SOURCE names the final
+# one, as the routing targets do.
+ABSTRACT_SOURCE ?= 4_place
+
+$(BUILD)/mdet_part/views.sig: $(BUILD)/mdet_part/$(ABSTRACT_SOURCE).odb FORCE
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/9_abstract.tcl constraints/mdet_part.func.sdc tools/tools.mk,$(call layout,flow/9_abstract.tcl) $(ABSTRACT_SOURCE))
 
 $(VIEWS) &: $(BUILD)/mdet_part/views.sig
 	for corner in SS TT FF; do \
-	    $(call logged,$(BUILD)/mdet_part/5_abstract_$$corner.log,CORNER=$$corner ABSTRACT_SOURCE=4_place LEVEL=mdet_part RESULTS_DIR=$(BUILD)/mdet_part $(call layout,flow/5_abstract.tcl)); \
+	    $(call logged,$(BUILD)/mdet_part/9_abstract_$$corner.log,CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) LEVEL=mdet_part RESULTS_DIR=$(BUILD)/mdet_part $(call layout,flow/9_abstract.tcl)); \
 	done
 
 # ----------------------------------------------------------------------------
@@ -115,7 +159,7 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views pictures bumps model unit check check-fault early front ci signoff clean rebuild
+.PHONY: all synth place views route route-part pictures bumps model unit check check-fault early front ci signoff clean rebuild
 
 all: place views
 
@@ -126,6 +170,14 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.def)
 views: $(VIEWS)
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png)
+
+# Routing is not yet part of ci. The top is placed again on the views of the
+# routed partition.
+route-part:
+	$(MAKE) ABSTRACT_SOURCE=final $(BUILD)/mdet_part/final.gds views
+
+route: route-part
+	$(MAKE) ABSTRACT_SOURCE=final $(BUILD)/shrike_mdet/final.gds
 
 # Sign-off's feed points follow the top's grid; the file is committed.
 bumps: $(BUILD)/shrike_mdet/3_pdn.def

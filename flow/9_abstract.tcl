@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_abstract.tcl : partition LEF and one corner's timing view
+# 9_abstract.tcl : partition LEF and one corner's timing view
 # ============================================================================
 
 # The SDC leaves out its driving cell for the views, or every arc would carry
@@ -7,9 +7,17 @@
 # as with several loaded every view takes the slow clock-to-output.
 set partition_views 1
 set previous_stage $::env(ABSTRACT_SOURCE)
+set ::clock_tree_built [expr {$previous_stage ne "4_place"}]
 source flow/load.tcl
 
-estimate_parasitics -placement
+# A routed source brings its tree and the final stage's extracted wires; a
+# placed one is timed on estimates with ideal clocks.
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    read_spef $results/$previous_stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $results/views
 if {$CORNER eq "SS"} {

@@ -1,0 +1,111 @@
+# ============================================================================
+# 5_cts.tcl : clock tree, constraints again, setup and hold repair
+# ============================================================================
+
+set previous_stage 4_place
+source flow/load_corners.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macros off the tree
+# ----------------------------------------------------------------------------
+# Left on it, the SRAM clock pins get a macro tree of their own, clocked well
+# ahead of the registers, and hold repair pays for the gap.
+set detached {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CTS_DETACHED_MACROS} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ne $CTS_MACRO_CLOCK_PIN} continue
+        if {[set net [$iterm getNet]] eq "NULL"} continue
+        lappend detached [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "Clock tree: [llength $detached] macro clock pins detached"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Macros on the nearest leaf
+# ----------------------------------------------------------------------------
+# Leaves are the nets below the root that buffers and an even count of
+# inverters drive; nets behind a clock gate are passed over.
+proc register_leaves {root} {
+    set leaves {}
+    set front [list [list $root 0]]
+    while {[llength $front]} {
+        set front [lassign $front head]
+        lassign $head net inverted
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)x} $master -> kind]} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                        lappend front [list [$term getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                    }
+                }
+            } elseif {[$iterm getSigType] eq "CLOCK" && ![string match ICG* $master]} {
+                incr registers
+            }
+        }
+        if {$registers && !$inverted} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+foreach entry $detached {
+    lassign $entry iterm root_name
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf [register_leaves [$block findNet $root_name]] {
+        set driver [$leaf getFirstOutput]
+        lassign [[$driver getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no register leaf of $root_name for [$iterm getName]" }
+    $iterm connect $best
+    puts [format "Clock tree: %s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+              [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# Port delays now count from the registers' mean latency.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_clock_nets
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 5_cts
+report_cts -out_file $results/reports/5_cts_tree.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $results/5_cts.odb
+write_def $results/5_cts.def

@@ -1,0 +1,33 @@
+# ============================================================================
+# route.tcl : top clock tree and routing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree is balanced to the partitions' clock pins with the latency that
+# their views give, and to the top's own registers.
+set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_L
+set CTS_BUFFERS          {BUFx12_ASAP7_75t_L}
+set CTS_MAX_SKEW         25
+set CTS_WIRE_LAYER       M5
+
+set CTS_DETACHED_MACROS  {fakeram_256x64}
+set CTS_MACRO_CLOCK_PIN  clk
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set HOLD_MARGIN          5
+set SETUP_MARGIN         0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Over a partition only M7 is free; its abstract blocks M1 to M6.
+set ROUTING_ADJUSTMENT   0.25
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+set FILL_CELLS           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
