@@ -15,7 +15,11 @@ r02   shrike_mdet    placement    -74.3      -0.13         not run      -       
 r02t  mdet_part      placement    -0.22      -0.00044      not run      -       -         32,192     r02_partition_timing
 ci    mdet_part      placement    -0.22      -0.00044      not run      -       -         32,192     CI of 54086fb
 ci    shrike_mdet    placement    +43.2      0             not run      -       -         211,164    CI of 54086fb
+r03   mdet_part      final        +5.5       0             +8.6         0       0         33,647     r03_route
+r03   shrike_mdet    global rte   -209.6     -0.82         +2.8         1,957   4         -          r03_route
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
-in parentheses because it is not a layout figure.
+in parentheses because it is not a layout figure. The overflow of r03 counts
+tracks over the capacity less its 25% adjustment; no edge is short of real
+tracks. The r03 partition figures are the flow's own after extraction.

@@ -17,9 +17,11 @@ The picture is the top after placement (`make pictures`, run of commit
 
 The design is **not signed off**. The RTL is complete at full size and
 passes the self-checking bench against the reference model. Both levels are
-placed on the designed floorplan and meet the placement timing target.
-Clock trees, routing, GDS and the whole sign-off run are not part of the
-build yet. Every open item is listed in `signoff/pending`.
+placed on the designed floorplan and meet the placement timing target, and
+that is what CI builds. Outside CI, `make route-part` takes the partition
+through the clock tree and routing to a clean GDS, while the top's routing
+still fails (`runs/r03_route.rst`). No whole sign-off run has been made.
+Every open item is listed in `signoff/pending`.
 
 The figures below come from the CI run of commit `54086fb` (`make ci` on a
 clean clone, 37 minutes) unless the last column names another run in
@@ -35,7 +37,9 @@ clean clone, 37 minutes) unless the last column names another run in
 | channel between partitions | at most 12 um | 12 um | met | `scripts/check_floorplan.py` |
 | port budgets, uncertainties, derates | as specified | in the SDC, held by the early sign-off run | met | `make early` |
 | bench mutants | 26 of 30, 14 of 20 control | 22 of 30 and 14 of 20 (top), 22 and 19 (partition) | open | `runs/r04_mutants.rst` |
-| static IR drop | 3% per rail at 1.25 x peak | not measured, no routed grid in the build | open | |
+| partition after routing | setup and hold met, no router markers | setup +11.9 ps (SS), hold +7.6 ps (FF) in a partial sign-off run, 0 markers | met for the partition | `runs/r03_route.rst` |
+| top after routing | the same | -209.6 ps at global route, 4 router markers | open | `runs/r03_route.rst` |
+| static IR drop | 3% per rail at 1.25 x peak | not measured | open | |
 | cells | partition estimate 72,000 | 126,130 at one lane | open | `runs/r01_trial_synthesis.rst` |
 | sign-off | SIGNOFF PASS at every level | not run whole | open | |
 
@@ -56,7 +60,8 @@ deliberately broken floorplan, which must fail).
 
 Other targets: `make model` (reference model and bench vectors), `make unit`
 (unit testbenches), `make synth`, `make place`, `make views`,
-`make pictures`. Build outputs go to `build/`.
+`make pictures`, `make route-part` and `make route` (clock tree, routing,
+GDS; not yet in CI). Build outputs go to `build/`.
 
 ## Layout of the repository
 
