@@ -349,7 +349,7 @@ for each pass in flight, and every subcarrier carries its bank bit.
 
 The top's units, west to east, are the ingress with the admission frame, the
 estimate ingress, the broadcast pipeline (one registered copy of the vector
-and its tags for each pair of partitions), the LLR collection, the delay
+and its tags for each partition, placed at its pin edge), the LLR collection, the delay
 buffer of four 256x64 macros used as 256 words of 256 bits, and the egress
 with the output registers at the east pins.
 

@@ -14,9 +14,9 @@ module chest_ingress (
   output logic               chest_ready,
 
   output logic [3:0]         est_valid,
-  output logic [1:0][7:0]    est_addr,
-  output logic [1:0][2:0]    est_beat,
-  output logic [1:0][127:0]  est_data
+  output logic [3:0][7:0]    est_addr,
+  output logic [3:0][2:0]    est_beat,
+  output logic [3:0][127:0]  est_data
 );
 
   // ==========================================================================
@@ -55,7 +55,7 @@ module chest_ingress (
   assign chest_ready = ready_q && rst_n && ready_enable_n;
 
   // ==========================================================================
-  // Steering, one copy per partition pair
+  // Steering, one copy per partition
   // ==========================================================================
 
   always_ff @(posedge clk) begin
@@ -69,10 +69,10 @@ module chest_ingress (
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      est_addr[k] <= rb_q[9:2];
-      est_beat[k] <= beat_q;
-      est_data[k] <= data_q;
+    for (int p = 0; p < 4; p++) begin
+      est_addr[p] <= rb_q[9:2];
+      est_beat[p] <= beat_q;
+      est_data[p] <= data_q;
     end
   end
 

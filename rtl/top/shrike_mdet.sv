@@ -174,9 +174,9 @@ module shrike_mdet #(
   // ==========================================================================
 
   logic [3:0]        part_est_valid;
-  logic [1:0][7:0]   pair_est_addr;
-  logic [1:0][2:0]   pair_est_beat;
-  logic [1:0][127:0] pair_est_data;
+  logic [3:0][7:0]   part_est_addr;
+  logic [3:0][2:0]   part_est_beat;
+  logic [3:0][127:0] part_est_data;
 
   chest_ingress u_chest_ingress (
     .clk            (core_clk),
@@ -188,9 +188,9 @@ module shrike_mdet #(
     .chest_beat     (chest_beat),
     .chest_ready    (chest_ready),
     .est_valid      (part_est_valid),
-    .est_addr       (pair_est_addr),
-    .est_beat       (pair_est_beat),
-    .est_data       (pair_est_data)
+    .est_addr       (part_est_addr),
+    .est_beat       (part_est_beat),
+    .est_data       (part_est_data)
   );
 
   // ==========================================================================
@@ -255,17 +255,17 @@ module shrike_mdet #(
 
   logic [3:0]        part_rb_start;
   logic [3:0]        part_vec_valid;
-  logic [1:0]        pair_rb_lane;
-  logic [1:0][7:0]   pair_rb_addr;
-  logic [1:0]        pair_rb_mark;
-  logic [1:0][191:0] pair_vec_data;
-  logic [1:0][8:0]   pair_vec_seq;
-  logic [1:0]        pair_vec_real;
-  logic [1:0]        pair_vec_last;
-  logic [1:0][3:0]   pair_lms_shift;
-  logic [1:0][3:0]   pair_llr_shift;
-  logic [1:0]        pair_lms_enable;
-  logic [1:0]        pair_mbist_run;
+  logic [3:0]        part_rb_lane;
+  logic [3:0][7:0]   part_rb_addr;
+  logic [3:0]        part_rb_mark;
+  logic [3:0][191:0] part_vec_data;
+  logic [3:0][8:0]   part_vec_seq;
+  logic [3:0]        part_vec_real;
+  logic [3:0]        part_vec_last;
+  logic [3:0][3:0]   part_lms_shift;
+  logic [3:0][3:0]   part_llr_shift;
+  logic [3:0]        part_lms_enable;
+  logic [3:0]        part_mbist_run;
 
   rxv_bcast u_rxv_bcast (
     .clk             (core_clk),
@@ -286,17 +286,17 @@ module shrike_mdet #(
     .mbist_run       (mbist_run),
     .rb_start        (part_rb_start),
     .vec_valid       (part_vec_valid),
-    .rb_lane         (pair_rb_lane),
-    .rb_addr         (pair_rb_addr),
-    .rb_mark         (pair_rb_mark),
-    .vec_data        (pair_vec_data),
-    .vec_seq         (pair_vec_seq),
-    .vec_real        (pair_vec_real),
-    .vec_last        (pair_vec_last),
-    .pair_lms_shift  (pair_lms_shift),
-    .pair_llr_shift  (pair_llr_shift),
-    .pair_lms_enable (pair_lms_enable),
-    .pair_mbist_run  (pair_mbist_run)
+    .rb_lane         (part_rb_lane),
+    .rb_addr         (part_rb_addr),
+    .rb_mark         (part_rb_mark),
+    .vec_data        (part_vec_data),
+    .vec_seq         (part_vec_seq),
+    .vec_real        (part_vec_real),
+    .vec_last        (part_vec_last),
+    .part_lms_shift  (part_lms_shift),
+    .part_llr_shift  (part_llr_shift),
+    .part_lms_enable (part_lms_enable),
+    .part_mbist_run  (part_mbist_run)
   );
 
   // ==========================================================================
@@ -319,25 +319,25 @@ module shrike_mdet #(
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
     .scan_out          (),
-    .mbist_run         (pair_mbist_run[0]),
+    .mbist_run         (part_mbist_run[0]),
     .mbist_done        (part_mbist_done[0]),
     .mbist_fail        (part_mbist_fail[0]),
-    .cfg_lms_shift     (pair_lms_shift[0]),
-    .cfg_llr_shift     (pair_llr_shift[0]),
-    .cfg_lms_enable    (pair_lms_enable[0]),
+    .cfg_lms_shift     (part_lms_shift[0]),
+    .cfg_llr_shift     (part_llr_shift[0]),
+    .cfg_lms_enable    (part_lms_enable[0]),
     .rb_start          (part_rb_start[0]),
-    .rb_lane           (pair_rb_lane[0]),
-    .rb_addr           (pair_rb_addr[0]),
-    .rb_mark           (pair_rb_mark[0]),
+    .rb_lane           (part_rb_lane[0]),
+    .rb_addr           (part_rb_addr[0]),
+    .rb_mark           (part_rb_mark[0]),
     .vec_valid         (part_vec_valid[0]),
-    .vec_data          (pair_vec_data[0]),
-    .vec_seq           (pair_vec_seq[0]),
-    .vec_real          (pair_vec_real[0]),
-    .vec_last          (pair_vec_last[0]),
+    .vec_data          (part_vec_data[0]),
+    .vec_seq           (part_vec_seq[0]),
+    .vec_real          (part_vec_real[0]),
+    .vec_last          (part_vec_last[0]),
     .est_valid         (part_est_valid[0]),
-    .est_addr          (pair_est_addr[0]),
-    .est_beat          (pair_est_beat[0]),
-    .est_data          (pair_est_data[0]),
+    .est_addr          (part_est_addr[0]),
+    .est_beat          (part_est_beat[0]),
+    .est_data          (part_est_data[0]),
     .llr_valid         (part_llr_valid[0]),
     .llr_data          (part_llr_data[0]),
     .llr_seq           (part_llr_seq[0]),
@@ -353,25 +353,25 @@ module shrike_mdet #(
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
     .scan_out          (),
-    .mbist_run         (pair_mbist_run[0]),
+    .mbist_run         (part_mbist_run[1]),
     .mbist_done        (part_mbist_done[1]),
     .mbist_fail        (part_mbist_fail[1]),
-    .cfg_lms_shift     (pair_lms_shift[0]),
-    .cfg_llr_shift     (pair_llr_shift[0]),
-    .cfg_lms_enable    (pair_lms_enable[0]),
+    .cfg_lms_shift     (part_lms_shift[1]),
+    .cfg_llr_shift     (part_llr_shift[1]),
+    .cfg_lms_enable    (part_lms_enable[1]),
     .rb_start          (part_rb_start[1]),
-    .rb_lane           (pair_rb_lane[0]),
-    .rb_addr           (pair_rb_addr[0]),
-    .rb_mark           (pair_rb_mark[0]),
+    .rb_lane           (part_rb_lane[1]),
+    .rb_addr           (part_rb_addr[1]),
+    .rb_mark           (part_rb_mark[1]),
     .vec_valid         (part_vec_valid[1]),
-    .vec_data          (pair_vec_data[0]),
-    .vec_seq           (pair_vec_seq[0]),
-    .vec_real          (pair_vec_real[0]),
-    .vec_last          (pair_vec_last[0]),
+    .vec_data          (part_vec_data[1]),
+    .vec_seq           (part_vec_seq[1]),
+    .vec_real          (part_vec_real[1]),
+    .vec_last          (part_vec_last[1]),
     .est_valid         (part_est_valid[1]),
-    .est_addr          (pair_est_addr[0]),
-    .est_beat          (pair_est_beat[0]),
-    .est_data          (pair_est_data[0]),
+    .est_addr          (part_est_addr[1]),
+    .est_beat          (part_est_beat[1]),
+    .est_data          (part_est_data[1]),
     .llr_valid         (part_llr_valid[1]),
     .llr_data          (part_llr_data[1]),
     .llr_seq           (part_llr_seq[1]),
@@ -387,25 +387,25 @@ module shrike_mdet #(
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
     .scan_out          (),
-    .mbist_run         (pair_mbist_run[1]),
+    .mbist_run         (part_mbist_run[2]),
     .mbist_done        (part_mbist_done[2]),
     .mbist_fail        (part_mbist_fail[2]),
-    .cfg_lms_shift     (pair_lms_shift[1]),
-    .cfg_llr_shift     (pair_llr_shift[1]),
-    .cfg_lms_enable    (pair_lms_enable[1]),
+    .cfg_lms_shift     (part_lms_shift[2]),
+    .cfg_llr_shift     (part_llr_shift[2]),
+    .cfg_lms_enable    (part_lms_enable[2]),
     .rb_start          (part_rb_start[2]),
-    .rb_lane           (pair_rb_lane[1]),
-    .rb_addr           (pair_rb_addr[1]),
-    .rb_mark           (pair_rb_mark[1]),
+    .rb_lane           (part_rb_lane[2]),
+    .rb_addr           (part_rb_addr[2]),
+    .rb_mark           (part_rb_mark[2]),
     .vec_valid         (part_vec_valid[2]),
-    .vec_data          (pair_vec_data[1]),
-    .vec_seq           (pair_vec_seq[1]),
-    .vec_real          (pair_vec_real[1]),
-    .vec_last          (pair_vec_last[1]),
+    .vec_data          (part_vec_data[2]),
+    .vec_seq           (part_vec_seq[2]),
+    .vec_real          (part_vec_real[2]),
+    .vec_last          (part_vec_last[2]),
     .est_valid         (part_est_valid[2]),
-    .est_addr          (pair_est_addr[1]),
-    .est_beat          (pair_est_beat[1]),
-    .est_data          (pair_est_data[1]),
+    .est_addr          (part_est_addr[2]),
+    .est_beat          (part_est_beat[2]),
+    .est_data          (part_est_data[2]),
     .llr_valid         (part_llr_valid[2]),
     .llr_data          (part_llr_data[2]),
     .llr_seq           (part_llr_seq[2]),
@@ -421,25 +421,25 @@ module shrike_mdet #(
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
     .scan_out          (),
-    .mbist_run         (pair_mbist_run[1]),
+    .mbist_run         (part_mbist_run[3]),
     .mbist_done        (part_mbist_done[3]),
     .mbist_fail        (part_mbist_fail[3]),
-    .cfg_lms_shift     (pair_lms_shift[1]),
-    .cfg_llr_shift     (pair_llr_shift[1]),
-    .cfg_lms_enable    (pair_lms_enable[1]),
+    .cfg_lms_shift     (part_lms_shift[3]),
+    .cfg_llr_shift     (part_llr_shift[3]),
+    .cfg_lms_enable    (part_lms_enable[3]),
     .rb_start          (part_rb_start[3]),
-    .rb_lane           (pair_rb_lane[1]),
-    .rb_addr           (pair_rb_addr[1]),
-    .rb_mark           (pair_rb_mark[1]),
+    .rb_lane           (part_rb_lane[3]),
+    .rb_addr           (part_rb_addr[3]),
+    .rb_mark           (part_rb_mark[3]),
     .vec_valid         (part_vec_valid[3]),
-    .vec_data          (pair_vec_data[1]),
-    .vec_seq           (pair_vec_seq[1]),
-    .vec_real          (pair_vec_real[1]),
-    .vec_last          (pair_vec_last[1]),
+    .vec_data          (part_vec_data[3]),
+    .vec_seq           (part_vec_seq[3]),
+    .vec_real          (part_vec_real[3]),
+    .vec_last          (part_vec_last[3]),
     .est_valid         (part_est_valid[3]),
-    .est_addr          (pair_est_addr[1]),
-    .est_beat          (pair_est_beat[1]),
-    .est_data          (pair_est_data[1]),
+    .est_addr          (part_est_addr[3]),
+    .est_beat          (part_est_beat[3]),
+    .est_data          (part_est_data[3]),
     .llr_valid         (part_llr_valid[3]),
     .llr_data          (part_llr_data[3]),
     .llr_seq           (part_llr_seq[3]),

@@ -49,13 +49,13 @@ module tb_rxv_ingress #(
 
   logic [3:0]        rb_start;
   logic [3:0]        vec_valid;
-  logic [1:0]        rb_lane;
-  logic [1:0][7:0]   rb_addr;
-  logic [1:0]        rb_mark;
-  logic [1:0][191:0] vec_data;
-  logic [1:0][8:0]   vec_seq;
-  logic [1:0]        vec_real;
-  logic [1:0]        vec_last;
+  logic [3:0]        rb_lane;
+  logic [3:0][7:0]   rb_addr;
+  logic [3:0]        rb_mark;
+  logic [3:0][191:0] vec_data;
+  logic [3:0][8:0]   vec_seq;
+  logic [3:0]        vec_real;
+  logic [3:0]        vec_last;
 
   always #0.5 clk = ~clk;
 
@@ -125,10 +125,10 @@ module tb_rxv_ingress #(
     .vec_seq         (vec_seq),
     .vec_real        (vec_real),
     .vec_last        (vec_last),
-    .pair_lms_shift  (),
-    .pair_llr_shift  (),
-    .pair_lms_enable (),
-    .pair_mbist_run  ()
+    .part_lms_shift  (),
+    .part_llr_shift  (),
+    .part_lms_enable (),
+    .part_mbist_run  ()
   );
 
   // ==========================================================================
@@ -348,7 +348,7 @@ module tb_rxv_ingress #(
           pin_t e;
           int   k;
           e = expect_pins[t];
-          k = p / 2;
+          k = p;
           if (vec_seq[k] !== 9'(e.seq) || vec_real[k] !== e.real_flag || vec_last[k] !== e.last
               || vec_data[k] !== e.data) begin
             fail($sformatf("cycle %0d: partition %0d seq %0d real %b last %b data %h, expected %0d %b %b %h",
