@@ -1,3 +1,4 @@
+tb/mdet_fault_pkg.sv
 rtl/mdet_tables_pkg.sv
 rtl/lib/clock_gate.sv
 rtl/lib/sram_256x128.sv
