@@ -26,6 +26,7 @@ include tools/tools.mk
 # A stage runs again only when the content of its inputs changes. Its
 # signature file holds the sha256 of every input and of the command, and is
 # rewritten, with a new date, only when that text changes.
+# The command text stands for the tool settings in tools.mk.
 # $(call signature,FILE,INPUTS,COMMAND)
 define signature
 mkdir -p $(dir $1)
@@ -53,7 +54,7 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------------
 $(BUILD)/%/synth.sig: FORCE
-	@$(call signature,$@,$(call rtl_files,$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk,$(call synthesize,$*,rtl.f,sdc,out,$(BLACK_BOXES_$*)))
+	@$(call signature,$@,$(call rtl_files,$*) constraints/$*.func.sdc tools/synth.tcl,$(call synthesize,$*,rtl.f,sdc,out,$(BLACK_BOXES_$*)))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sig
 	printf '%s\n' $(call rtl_files,$*) > $(@D)/rtl.f
@@ -68,16 +69,16 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sig
 $(BUILD)/shrike_mdet/1_floorplan.sig: $(VIEWS)
 
 $(BUILD)/%/1_floorplan.sig: $(BUILD)/%/synth.v FORCE
-	@$(call signature,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/1_floorplan.tcl $(filter-out flow/$*/route.tcl,$(wildcard flow/$*/*.tcl)) constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/1_floorplan.tcl))
+	@$(call signature,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/1_floorplan.tcl $(filter-out flow/$*/route.tcl,$(wildcard flow/$*/*.tcl)) constraints/$*.func.sdc,$(call layout,flow/1_floorplan.tcl))
 
 $(BUILD)/%/2_scan_swap.sig: $(BUILD)/%/1_floorplan.odb FORCE
-	@$(call signature,$@,$< $(FLOW_COMMON) flow/2_scan_swap.tcl flow/$*/settings.tcl tools/tools.mk,$(call layout,flow/2_scan_swap.tcl))
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/2_scan_swap.tcl flow/$*/settings.tcl,$(call layout,flow/2_scan_swap.tcl))
 
 $(BUILD)/%/3_pdn.sig: $(BUILD)/%/2_scan_swap.odb FORCE
-	@$(call signature,$@,$< $(FLOW_COMMON) flow/3_pdn.tcl flow/$*/settings.tcl flow/$*/grid.tcl tools/tools.mk,$(call layout,flow/3_pdn.tcl))
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/3_pdn.tcl flow/$*/settings.tcl flow/$*/grid.tcl $(wildcard flow/$*/pins.tcl),$(call layout,flow/3_pdn.tcl))
 
 $(BUILD)/%/4_place.sig: $(BUILD)/%/3_pdn.odb FORCE
-	@$(call signature,$@,$< $(FLOW_COMMON) flow/4_place.tcl flow/scan_stitch.tcl flow/$*/settings.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/4_place.tcl))
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/4_place.tcl flow/scan_stitch.tcl flow/$*/settings.tcl constraints/$*.func.sdc,$(call layout,flow/4_place.tcl))
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.sig
 	$(call logged,$(@D)/1_floorplan.log,LEVEL=$* RESULTS_DIR=$(@D) NETLIST=$(@D)/synth.v $(call layout,flow/1_floorplan.tcl))
@@ -104,16 +105,19 @@ ROUTE_COMMON = flow/settings.tcl flow/load_corners.tcl flow/report_stage.tcl $(L
 export LAYOUT_HOOKS
 
 $(BUILD)/%/5_cts.sig: $(BUILD)/%/4_place.odb FORCE
-	@$(call signature,$@,$< $(ROUTE_COMMON) flow/5_cts.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/5_cts.tcl))
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/5_cts.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/5_cts.tcl))
 
 $(BUILD)/%/6_groute.sig: $(BUILD)/%/5_cts.odb FORCE
-	@$(call signature,$@,$< $(ROUTE_COMMON) flow/6_groute.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/6_groute.tcl))
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/6_groute.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/6_groute.tcl))
 
 $(BUILD)/%/7_route.sig: $(BUILD)/%/6_groute.odb FORCE
-	@$(call signature,$@,$< $(ROUTE_COMMON) flow/7_route.tcl flow/$*/settings.tcl flow/$*/route.tcl tools/tools.mk,$(call layout,flow/7_route.tcl))
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/7_route.tcl flow/$*/settings.tcl flow/$*/route.tcl,$(call layout,flow/7_route.tcl))
 
-$(BUILD)/%/final.sig: $(BUILD)/%/7_route.odb FORCE
-	@$(call signature,$@,$< $(ROUTE_COMMON) flow/8_final.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc tools/tools.mk,$(call layout,flow/8_final.tcl))
+$(BUILD)/%/7_eco.sig: $(BUILD)/%/7_route.odb FORCE
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/7_eco.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/7_eco.tcl))
+
+$(BUILD)/%/final.sig: $(BUILD)/%/7_eco.odb FORCE
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/8_final.tcl flow/check_layout.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/8_final.tcl))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.sig
 	$(call logged,$(@D)/5_cts.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/5_cts.tcl))
@@ -123,6 +127,9 @@ $(BUILD)/%/6_groute.odb: $(BUILD)/%/6_groute.sig
 
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.sig
 	$(call logged,$(@D)/7_route.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/7_route.tcl))
+
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.sig
+	$(call logged,$(@D)/7_eco.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/7_eco.tcl))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.sig
 	$(call logged,$(@D)/8_final.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/8_final.tcl))
@@ -137,13 +144,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/merge_gds.py
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# LEF and one Liberty file for each corner, each corner in its own session.
-# They come from the placed partition unless ABSTRACT_SOURCE names the final
-# one, as the routing targets do.
-ABSTRACT_SOURCE ?= 4_place
+# LEF and one Liberty file for each corner, each corner in its own session,
+# from the routed partition. ABSTRACT_SOURCE=4_place lets the top start from
+# the placed partition while trying out its floorplan.
+ABSTRACT_SOURCE ?= final
 
 $(BUILD)/mdet_part/views.sig: $(BUILD)/mdet_part/$(ABSTRACT_SOURCE).odb FORCE
-	@$(call signature,$@,$< $(FLOW_COMMON) flow/9_abstract.tcl constraints/mdet_part.func.sdc tools/tools.mk,$(call layout,flow/9_abstract.tcl) $(ABSTRACT_SOURCE))
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/9_abstract.tcl constraints/mdet_part.func.sdc,$(call layout,flow/9_abstract.tcl) $(ABSTRACT_SOURCE))
 
 $(VIEWS) &: $(BUILD)/mdet_part/views.sig
 	for corner in SS TT FF; do \
@@ -159,9 +166,9 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views route route-part pictures bumps model unit check check-fault early front ci signoff clean rebuild
+.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild
 
-all: place views
+all: gds views
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
@@ -171,13 +178,11 @@ views: $(VIEWS)
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png)
 
-# Routing is not yet part of ci. The top is placed again on the views of the
-# routed partition.
-route-part:
-	$(MAKE) ABSTRACT_SOURCE=final $(BUILD)/mdet_part/final.gds views
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
-route: route-part
-	$(MAKE) ABSTRACT_SOURCE=final $(BUILD)/shrike_mdet/final.gds
+route: gds
+
+route-part: $(BUILD)/mdet_part/final.gds views
 
 # Sign-off's feed points follow the top's grid; the file is committed.
 bumps: $(BUILD)/shrike_mdet/3_pdn.def
@@ -211,6 +216,12 @@ check-fault: $(BUILD)/mdet_part/4_place.def
 	sed -E '0,/fakeram_256x128 \+ (FIXED|FIRM|PLACED) (\( [0-9-]+ [0-9-]+ \)) N ;/s//fakeram_256x128 + \1 \2 FS ;/' $< > $(BUILD)/mdet_part/fault.def
 	! $(PYTHON) scripts/check_floorplan.py mdet_part --build $(BUILD) --placed $(BUILD)/mdet_part/fault.def
 
+# Routed layout of each level: counts of the final stage, the router's
+# markers and slack against the pending list, and the constraints' warnings.
+check-route: gds
+	$(PYTHON) scripts/check_route.py mdet_part --build $(BUILD) --unmatched '$(LAYOUT_UNMATCHED_SDC)'
+	$(PYTHON) scripts/check_route.py shrike_mdet --build $(BUILD) --unmatched '$(LAYOUT_UNMATCHED_SDC)'
+
 # Sign-off's early checks of constraints and taps on each placed DEF.
 early: place views
 	$(SIGNOFF) run signoff/mdet_part.toml --early $(BUILD)/mdet_part/4_place.def
@@ -225,7 +236,7 @@ front:
 # Every step runs, so that one failure does not hide another.
 ci:
 	@status=0; \
-	for step in front place views early check check-fault; do \
+	for step in front gds views early check check-fault check-route; do \
 	    echo "ci: $$step"; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \

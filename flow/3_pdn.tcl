@@ -21,6 +21,9 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Pins that must clear the straps of the grid
+if {[file exists flow/$level/pins.tcl]} { source flow/$level/pins.tcl }
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------

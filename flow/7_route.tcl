@@ -52,7 +52,9 @@ puts "Detailed route: $markers router violations, $antennas antenna violations, 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-# The database is written before any extraction, which drops the router's
-# patches.
+# The database is written before the extraction, which drops the router's
+# patches. The ECO stage times on these wires.
 write_db  $results/7_route.odb
 write_def $results/7_route.def
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $results/7_route.spef

@@ -2,7 +2,7 @@
 # 8_final.tcl : final database, DEF, netlist and extracted timing
 # ============================================================================
 
-set previous_stage 7_route
+set previous_stage 7_eco
 source flow/load_corners.tcl
 
 # ----------------------------------------------------------------------------
@@ -32,5 +32,6 @@ extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $results/final.spef.part
 foreach scene {ss ff} { read_spef -corner $scene $results/final.spef.part }
 report_stage 8_final
+source flow/check_layout.tcl
 
 foreach name $outputs { file rename -force $results/$name.part $results/$name }

@@ -41,10 +41,14 @@ if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 # The mode ports are freed as in the earlier stages. The SDC is read again
 # once the tree stands, so that the port budgets take its mean latency.
 proc read_constraints {} {
-    global level SCAN_ENABLE_PORT FREE_TEST_PORTS
+    global level SCAN_ENABLE_PORT SCAN_INPUT_PORTS FREE_TEST_PORTS
     read_sdc constraints/$level.func.sdc
     unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
     set_false_path -setup -from [get_ports $SCAN_ENABLE_PORT]
+    # With scan_en free, the scan inputs also reach the first flop of each chain
+    # in the functional mode, where neither their input delay nor a crossing
+    # bound on a chain head applies. Shift setup is timed at sign-off.
+    set_false_path -setup -from [get_ports $SCAN_INPUT_PORTS]
     foreach port $FREE_TEST_PORTS { unset_case_analysis [get_ports $port] }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]

@@ -1,0 +1,92 @@
+# ============================================================================
+# 7_eco.tcl : timing ECO on the routed database
+# ============================================================================
+
+set previous_stage 7_route
+source flow/load_corners.tcl
+
+set block [ord::get_db_block]
+foreach scene {ss ff} { read_spef -corner $scene $results/7_route.spef }
+
+# ----------------------------------------------------------------------------
+# Nothing to repair
+# ----------------------------------------------------------------------------
+# A routed database that meets both checks passes through unchanged, with
+# the router's own report.
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup >= 0 && $hold >= 0} {
+    file copy -force $results/7_route.odb $results/7_eco.odb
+    file copy -force $results/7_route.def $results/7_eco.def
+    file copy -force $results/reports/7_route_drc.rpt $results/reports/7_eco_drc.rpt
+    puts "ECO: nothing to repair"
+    return
+}
+report_stage 7_eco_before
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Only new and resized cells may move: the rest are locked while the
+# placement is legalized, and placed again after it.
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isCore]} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+    }
+    return $cells
+}
+
+remove_fillers
+set before [cell_snapshot]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $HOLD_MARGIN
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets of every new, resized or moved cell are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isCore]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [expr {[dict size [cell_snapshot]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Fill and route
+# ----------------------------------------------------------------------------
+filler_placement $FILL_CELLS
+global_connect
+detailed_route -output_drc $results/reports/7_eco_drc.rpt \
+               -bottom_routing_layer $MIN_ROUTING_LAYER \
+               -top_routing_layer $MAX_ROUTING_LAYER \
+               -verbose 1
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $results/7_eco.odb
+write_def $results/7_eco.def
