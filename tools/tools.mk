@@ -22,6 +22,9 @@ synthesize = SYNTH_THREADS=$(NUM_CORES) $(SYNTH_TOOL) tools/synth.tcl $1 $2 $3 $
 # $(call layout,SCRIPT): a flow/ stage; LEVEL and RESULTS_DIR come from the environment
 layout = $(PNR_TOOL) -exit $1
 
+# The layout tool's warning for a constraint that matches no object
+LAYOUT_UNMATCHED_SDC = WARNING STA-[0-9]+\].*(not found|does nothing)
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
