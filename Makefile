@@ -160,8 +160,8 @@ $(VIEWS) &: $(BUILD)/mdet_part/views.sig
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-$(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
-	$(call logged,$(@D)/picture.log,QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS_DIR=$(@D) $(OPENROAD) -no_splash -exit flow/picture.tcl)
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	$(call logged,$(@D)/picture.log,QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $(@D)) STAGE=$(basename $(@F)) RESULTS_DIR=$(@D) $(OPENROAD) -no_splash -exit flow/picture.tcl)
 
 # ----------------------------------------------------------------------------
 # Main targets
@@ -176,7 +176,7 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.def)
 
 views: $(VIEWS)
 
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png)
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png $(BUILD)/$(level)/final.png)
 
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 

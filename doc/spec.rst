@@ -24,12 +24,12 @@ subcarrier exactly L = 480 cycles after it was accepted.
 
 The block is built in two levels, listed in the following table.
 
-============  ================  ======  ============================
+============  ================  ======  ====================================
 level         module            copies  macros
-============  ================  ======  ============================
-partition     ``mdet_part``     4       6 x 256x128, 4 x 64x256
+============  ================  ======  ====================================
+partition     ``mdet_part``     4       6 x 256x128, 2 x 64x256 per lane
 top           ``shrike_mdet``   1       4 x 256x64
-============  ================  ======  ============================
+============  ================  ======  ====================================
 
 The sizing parameter ``LANES`` (1 or 2) sets the lanes per partition. At two
 lanes the block accepts one subcarrier per cycle, which covers three 400 MHz
@@ -356,15 +356,16 @@ with the output registers at the east pins.
 8. Memories
 ===========
 
-All 44 macros are listed here with their use.
+The macros are listed here with their use. The block has 44 at two lanes
+and 36 at one lane, the built size.
 
-=====================  =====  ======  ============================================
-macro                  count  word    contents
-=====================  =====  ======  ============================================
-``fakeram_256x128``    24     128     one 768-bit matrix per RB, six per partition
-``fakeram7_64x256``    16     256     received vectors and tags, two per lane
-``fakeram_256x64``     4      64      soft bits of two subcarriers per 256-bit word
-=====================  =====  ======  ============================================
+=====================  ==========  ==========  ======  =================================================
+macro                  LANES = 2   LANES = 1   word    contents
+=====================  ==========  ==========  ======  =================================================
+``fakeram_256x128``    24          24          128     one 768-bit matrix per RB, six per partition
+``fakeram7_64x256``    16          8           256     received vectors and tags, two per lane
+``fakeram_256x64``     4           4           64      soft bits of two subcarriers per 256-bit word
+=====================  ==========  ==========  ======  =================================================
 
 Every macro output is registered next to the macro and every input is driven
 from a register, because the clock-to-output time is about a third of the

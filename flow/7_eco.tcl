@@ -21,7 +21,7 @@ if {$setup >= 0 && $hold >= 0} {
     file copy -force $results/7_route.def $results/7_eco.def
     file copy -force $results/reports/7_route_drc.rpt $results/reports/7_eco_drc.rpt
     puts "ECO: nothing to repair"
-    return
+    exit
 }
 report_stage 7_eco_before
 

@@ -3,9 +3,12 @@
 # ============================================================================
 
 # Each count goes to reports/8_final_checks.rpt as "name value". The
-# constraints were read in this session, so the timing counts follow them.
+# functional constraints are read again, so that the test ports that the
+# flow frees are held as sign-off holds them.
 set block [ord::get_db_block]
 set counts [dict create]
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Timing

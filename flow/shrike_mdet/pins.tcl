@@ -8,7 +8,8 @@
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set pin_layer  [[ord::get_db_tech] findLayer $IO_PLACER_V]
-set clearance  [expr {2 * [$pin_layer getPitch]}]
+set pitch      [$pin_layer getPitch]
+set clearance  [expr {2 * $pitch}]
 
 # Strap spans at the south edge
 set taken {}
@@ -30,9 +31,10 @@ proc span_is_free {low high spans} {
     return 1
 }
 
-# South pins, and the spans that the others hold
+# South pins, apart from those on a strap
 set south {}
 foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
     foreach pin [$term getBPins] {
         set box [$pin getBBox]
         if {[$box yMin] != 0} continue
@@ -40,16 +42,23 @@ foreach term [$block getBTerms] {
     }
 }
 
+set strap_spans $taken
+set blocked {}
+foreach entry $south {
+    lassign $entry term low high height
+    if {[span_is_free $low $high $strap_spans]} {
+        lappend taken [list [expr {$low - $pitch}] [expr {$high + $pitch}]]
+    } else {
+        lappend blocked $entry
+    }
+}
+
 set track_grid [$block findTrackGrid $pin_layer]
 set tracks     [lsort -integer [$track_grid getGridX]]
 set moved 0
-foreach entry $south {
+foreach entry $blocked {
     lassign $entry term low high height
     set width [expr {$high - $low}]
-    if {[span_is_free $low $high $taken]} {
-        lappend taken [list [expr {$low - $clearance}] [expr {$high + $clearance}]]
-        continue
-    }
 
     # Nearest track whose pin span clears every strap and placed pin
     set centre [expr {($low + $high) / 2}]
@@ -67,7 +76,7 @@ foreach entry $south {
         -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]] \
         -force_to_die_boundary
     set new_low [expr {$best - $width / 2}]
-    lappend taken [list [expr {$new_low - $clearance}] [expr {$new_low + $width + $clearance}]]
+    lappend taken [list [expr {$new_low - $pitch}] [expr {$new_low + $width + $pitch}]]
     puts [format "Pin %s moved from %.3f to %.3f um" [$term getName] [expr {double($centre) / $dbu}] [expr {double($best) / $dbu}]]
     incr moved
 }

@@ -5,7 +5,8 @@ base-station baseband SoC: 8 receive antennas, 4 users, 16-QAM, with a
 slicing K-best search (K = 4), max-log soft bits, and an LMS channel update
 with redetection for every resource block. It is built in ASAP7 for 1.41 GHz
 at the SS corner, as four hardened partitions (`mdet_part`) and a top
-(`shrike_mdet`) with 44 SRAM macros. Every subcarrier's soft bits leave
+(`shrike_mdet`). At the built size of one lane per partition it holds 36
+SRAM macros (44 at two lanes). Every subcarrier's soft bits leave
 exactly 480 cycles after it was accepted.
 
 ![Placed top level: four partitions in two rows around the spine, delay-buffer macros in the east column](doc/images/shrike_mdet_placed.png)
