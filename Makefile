@@ -228,7 +228,7 @@ early: place views
 	$(SIGNOFF) run signoff/shrike_mdet.toml --early $(BUILD)/shrike_mdet/4_place.def
 
 # Sources, design descriptions and testbench at both levels.
-FRONT_CHECKS ?= lock,design,bench,mutants
+FRONT_CHECKS ?= lock,design,bench,coverage,mutants
 front:
 	$(SIGNOFF) run signoff/mdet_part.toml --only $(FRONT_CHECKS)
 	$(SIGNOFF) run signoff/shrike_mdet.toml --only $(FRONT_CHECKS)

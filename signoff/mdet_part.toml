@@ -5,6 +5,9 @@
 include = "signoff/mdet_part.limits.toml"
 design  = "designs/mdet_part.json"
 
+# Extraction and timing at this size take longer than the default time-outs.
+patience = 3
+
 [files]
 synth = "build/mdet_part/synth.v"
 def   = "build/mdet_part/final.def"

@@ -5,6 +5,9 @@
 include = ["signoff/shrike_mdet.limits.toml", "signoff/shrike_mdet.bumps.toml"]
 design  = "designs/shrike_mdet.json"
 
+# Extraction and timing at this size take longer than the default time-outs.
+patience = 3
+
 [files]
 synth = "build/shrike_mdet/synth.v"
 def   = "build/shrike_mdet/final.def"
