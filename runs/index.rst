@@ -17,6 +17,7 @@ ci    mdet_part      placement    -0.22      -0.00044      not run      -       
 ci    shrike_mdet    placement    +43.2      0             not run      -       -         211,164    CI of 54086fb
 r03   mdet_part      final        +5.5       0             +8.6         0       0         33,647     r03_route
 r03   shrike_mdet    global rte   -209.6     -0.82         +2.8         1,957   4         -          r03_route
+r05   both           coverage     -          -             -            -       -         -          r05_coverage
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
