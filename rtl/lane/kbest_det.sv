@@ -429,14 +429,14 @@ module kbest_det (
 
   // A bank is loaded only when no subcarrier in flight still reads it.
   bank_free : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid && in_first |-> !(|(stage_valid & ~(stage_bank ^ {5{!bank_now}}))) && !(pending && yt_bank != bank_now)
   );
 
   // A subcarrier that arrives while another one still waits for its phase
   // overwrites the held yt; the spacing of four cycles rules that out.
   input_spacing : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> !pending
   );
 

@@ -55,7 +55,7 @@ module llr_unit (
   // The first survivor that carries a bit value has the least metric with
   // that value only because the list arrives sorted.
   sorted_input : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> (in_metric[0 +: 24] <= in_metric[24 +: 24]) &&
                  (in_metric[24 +: 24] <= in_metric[48 +: 24]) &&
                  (in_metric[48 +: 24] <= in_metric[72 +: 24])

@@ -474,12 +474,12 @@ module lms_unit (
 
   // The ring only comes home if decisions arrive exactly four cycles apart.
   decision_spacing : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid && turning |-> turn_count[1:0] == 2'd3
   );
 
   no_load_while_turning : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     load |-> !turning
   );
 

@@ -179,7 +179,7 @@ module rxv_buffer (
   // ==========================================================================
 
   one_request_b : assert property (
-    @(posedge clk) disable iff (!rst_n || mbist_run)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
     !(write && copy_read)
   ) else $error("rxv_buffer: vector write and copy read in one cycle");
 

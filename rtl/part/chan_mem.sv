@@ -147,11 +147,11 @@ module chan_mem #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || mbist_run)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
                      push[l] |-> !entry_valid[write_pointer] || (pop && write_pointer == read_pointer))
       else $error("chan_mem: context overflow on lane %0d", l);
 
-    assert property (@(posedge clk) disable iff (!rst_n || mbist_run)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
                      pop |-> entry_valid[read_pointer])
       else $error("chan_mem: write-back without a context on lane %0d", l);
   end
@@ -214,11 +214,11 @@ module chan_mem #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || mbist_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
                    (|wb_valid) |-> !wb_pending || wb_write)
     else $error("chan_mem: write-back register overrun");
 
-  assert property (@(posedge clk) disable iff (!rst_n || mbist_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
                    $onehot0(wb_valid))
     else $error("chan_mem: write-backs of two lanes in one cycle");
 

@@ -125,7 +125,7 @@ module chest_stage (
 
   // The channel memory writes a held estimate within a few cycles, and six
   // beats separate two completions.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    complete |-> (!hold_full || hold_taken))
     else $error("chest_stage: estimate completed while the previous one waits");
 

@@ -100,7 +100,7 @@ module llr_merge #(
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(valid))
     else $error("llr_merge: lanes collide");
 
 endmodule
