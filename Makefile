@@ -166,7 +166,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild
+.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault
 
 all: gds views
 
@@ -251,3 +251,91 @@ clean:
 
 rebuild: clean
 	$(MAKE) all
+
+# ----------------------------------------------------------------------------
+# Netlist simulation and reset check
+# ----------------------------------------------------------------------------
+# Scan shift and MBIST run on copies of the final netlists, because the flow
+# rewrites them, with the kit's cell models read where they lie and the
+# project's macro models. One partition netlist serves all four copies at the
+# top. Chain lengths and inversion are traced from the same copies. The reset
+# check runs the top's RTL in four states.
+NETSIM          = $(BUILD)/netsim
+NETSIM_TIMEOUT ?= 600
+NETSIM_ARGS    ?=
+XCHECK_ARGS    ?=
+PART_NETLIST   ?= $(BUILD)/mdet_part/final.v
+TOP_NETLIST    ?= $(BUILD)/shrike_mdet/final.v
+CELL_DIR        = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS     = $(wildcard $(CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_DIR)/empty.v
+MACRO_MODELS    = $(addprefix tests/models/,fakeram_256x128.v fakeram7_64x256.v fakeram_256x64.v)
+NETSIM_BENCH    = tb/mdet_fault_pkg.sv $(MACRO_MODELS) tb/netlist/scan_check.sv
+
+# A run passes with exit status 0 and BENCH PASS inside the time limit.
+# $(call bench_passes,LOG,COMMAND)
+bench_passes = status=0; \
+    timeout $(NETSIM_TIMEOUT) /usr/bin/time -f 'time: %e s, peak %M kB' $2 > $1 2>&1 || status=$$?; \
+    grep -E '^(scan chain|scan [a-z_]+:|MBIST [a-z ]+:|xcheck: [0-9]|time:)' $1 || true; \
+    if [ $$status -eq 124 ]; then echo "FAIL  $1: time-out after $(NETSIM_TIMEOUT) s"; exit 1; fi; \
+    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $1; then echo "FAIL  $1 (exit $$status)"; exit 1; fi; \
+    echo "PASS  $1"
+
+# A failure test passes when the bench ends on BENCH FAIL with the message.
+# $(call bench_fails,LOG,MESSAGE,COMMAND)
+bench_fails = status=0; \
+    timeout $(NETSIM_TIMEOUT) $3 > $1 2>&1 || status=$$?; \
+    if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qx 'BENCH FAIL' $1 && grep -qE '$2' $1; then \
+        echo "PASS  $1: the bench failed as it must"; \
+    else \
+        echo "FAIL  $1: the bench did not fail (exit $$status)"; exit 1; \
+    fi
+
+# $(call netsim_copy,NETLIST,COPY)
+netsim_copy = test -f $1 || { echo "FAIL  netsim: no netlist $1"; exit 1; }; mkdir -p $(dir $2); cp $1 $2
+
+$(NETSIM)/cell_variants.v: scripts/cell_variants.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_variants.py --out $@ $(CELL_MODELS)
+
+netsim-part: $(NETSIM)/cell_variants.v
+	$(call netsim_copy,$(PART_NETLIST),$(NETSIM)/mdet_part/mdet_part.v)
+	$(PYTHON) scripts/scan_trace.py --netlist $(NETSIM)/mdet_part/mdet_part.v --top mdet_part --chains 4 \
+	    --out $(NETSIM)/mdet_part/chains.f
+	printf '%s\n' $(CELL_MODELS) $< $(NETSIM_BENCH) $(NETSIM)/mdet_part/mdet_part.v tb/netlist/part_netsim_tb.sv \
+	    > $(NETSIM)/mdet_part/files.f
+	@$(call bench_passes,$(NETSIM)/mdet_part/netsim.log,$(call simulate_netlist,$(NETSIM)/mdet_part/files.f,part_netsim_tb,$(NETSIM)/mdet_part/chains.f) $(NETSIM_ARGS))
+
+netsim-top: $(NETSIM)/cell_variants.v
+	$(call netsim_copy,$(PART_NETLIST),$(NETSIM)/shrike_mdet/mdet_part.v)
+	$(call netsim_copy,$(TOP_NETLIST),$(NETSIM)/shrike_mdet/shrike_mdet.v)
+	$(PYTHON) scripts/scan_trace.py --netlist $(NETSIM)/shrike_mdet/shrike_mdet.v --top shrike_mdet --chains 16 \
+	    --partition $(NETSIM)/shrike_mdet/mdet_part.v mdet_part 4 --out $(NETSIM)/shrike_mdet/chains.f
+	printf '%s\n' $(CELL_MODELS) $< $(NETSIM_BENCH) $(NETSIM)/shrike_mdet/mdet_part.v \
+	    $(NETSIM)/shrike_mdet/shrike_mdet.v tb/netlist/top_netsim_tb.sv > $(NETSIM)/shrike_mdet/files.f
+	@$(call bench_passes,$(NETSIM)/shrike_mdet/netsim.log,$(call simulate_netlist,$(NETSIM)/shrike_mdet/files.f,top_netsim_tb,$(NETSIM)/shrike_mdet/chains.f) $(NETSIM_ARGS))
+
+# Both levels run, so that one failure does not hide the other.
+netsim:
+	@status=0; \
+	for level in part top; do $(MAKE) --no-print-directory netsim-$$level || status=1; done; \
+	exit $$status
+
+# The partition bench must fail on a chain whose first scan input is tied
+# low in a copy of the netlist, and on a stuck cell in the clean MBIST pass.
+netsim-fault: netsim-part
+	sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $(NETSIM)/mdet_part/mdet_part.v > $(NETSIM)/mdet_part/broken.v
+	sed 's|$(NETSIM)/mdet_part/mdet_part.v|$(NETSIM)/mdet_part/broken.v|' $(NETSIM)/mdet_part/files.f \
+	    > $(NETSIM)/mdet_part/broken.f
+	@$(call bench_fails,$(NETSIM)/mdet_part/broken_chain.log,scan: chain [0-9]+ failed,$(call simulate_netlist,$(NETSIM)/mdet_part/broken.f,part_netsim_tb,$(NETSIM)/mdet_part/chains.f))
+	@$(call bench_fails,$(NETSIM)/mdet_part/stuck_cell.log,MBIST clean: FAIL,$(call simulate_netlist,$(NETSIM)/mdet_part/files.f,part_netsim_tb,$(NETSIM)/mdet_part/chains.f) +fault_in_clean_pass)
+
+xcheck:
+	mkdir -p $(NETSIM)/xcheck
+	printf '%s\n' tb/mdet_fault_pkg.sv tests/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) \
+	    $(call rtl_files,shrike_mdet) tb/netlist/top_xcheck_tb.sv > $(NETSIM)/xcheck/files.f
+	@$(call bench_passes,$(NETSIM)/xcheck/xcheck.log,$(call simulate_xcheck,$(NETSIM)/xcheck/files.f,top_xcheck_tb) $(XCHECK_ARGS))
+
+# The reset check must fail on an unknown forced onto mbist_done.
+xcheck-fault: xcheck
+	@$(call bench_fails,$(NETSIM)/xcheck/forced_x.log,control output unknown,$(call simulate_xcheck,$(NETSIM)/xcheck/files.f,top_xcheck_tb) +force_x=mbist_done)
+

@@ -18,6 +18,7 @@ ci    shrike_mdet    placement    +43.2      0             not run      -       
 r03   mdet_part      final        +5.5       0             +8.6         0       0         33,647     r03_route
 r03   shrike_mdet    global rte   -209.6     -0.82         +2.8         1,957   4         -          r03_route
 r05   both           coverage     -          -             -            -       -         -          r05_coverage
+r07   both           netlist sim  -          -             -            -       -         -          r07_netlist_simulation
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
