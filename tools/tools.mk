@@ -32,6 +32,18 @@ LAYOUT_UNMATCHED_SDC = WARNING STA-[0-9]+\].*(not found|does nothing)
 simulate = $(SIM_TOOL) sim -f $1 --threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
+# Netlist and reset simulation
+# ----------------------------------------------------------------------------
+NETSIM_THREADS ?= 4
+
+# $(call simulate_netlist,FILE_LIST,TOP,PLUSARG_FILE): final netlists with the
+# kit's cell models in four states, with zero delays
+simulate_netlist = $(SIM_TOOL) sim -f $1 -f $3 --top $2 -nospecify --threads $(NETSIM_THREADS)
+
+# $(call simulate_xcheck,FILE_LIST,TOP): four-state RTL run, assertions on
+simulate_xcheck = $(SIM_TOOL) sim -f $1 --top $2 --threads $(NETSIM_THREADS)
+
+# ----------------------------------------------------------------------------
 # Versions, for the run records
 # ----------------------------------------------------------------------------
 tool_versions = { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; } 2>&1
