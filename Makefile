@@ -166,7 +166,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault
+.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault flat-inputs flat-timing clock-skew flat-fault
 
 all: gds views
 
@@ -251,6 +251,80 @@ clean:
 
 rebuild: clean
 	$(MAKE) all
+
+# ----------------------------------------------------------------------------
+# Timing across the hierarchy
+# ----------------------------------------------------------------------------
+# The top's final netlist with the partition's in each of its instances, and
+# the parasitics of both levels, one corner a session: setup at SS and hold
+# at FF in every mode, and the core clock's latency in the functional mode.
+# The final files are copied first, since a flow run rewrites them.
+# FLAT_TOP=mdet_part times the partition alone, and FLAT_INPUTS names a
+# folder of prepared inputs, which is then not refreshed.
+FLAT          = $(BUILD)/flat
+FLAT_TOP     ?= shrike_mdet
+FLAT_LEVELS   = $(sort mdet_part $(FLAT_TOP))
+FLAT_MODES   ?= func shift mbist
+FLAT_INPUTS  ?= $(FLAT)/inputs
+FLAT_OUT     ?= $(FLAT)
+FLAT_THREADS ?= 4
+FLAT_COPY     = $(if $(filter $(FLAT)/inputs,$(FLAT_INPUTS)),flat-inputs)
+FLAT_ENV      = FLAT_INPUTS=$(FLAT_INPUTS) NUM_CORES=$(FLAT_THREADS)
+
+flat-inputs:
+	mkdir -p $(FLAT)/inputs
+	for level in $(FLAT_LEVELS); do \
+	    for kind in v spef; do cp -p $(BUILD)/$$level/final.$$kind $(FLAT)/inputs/$$level.final.$$kind; done; \
+	done
+
+# Every session runs; the target fails on negative slack or a missing result.
+flat-timing: $(FLAT_COPY)
+	@out=$(FLAT_OUT)/$(FLAT_TOP); mkdir -p $$out; status=0; \
+	for mode in $(FLAT_MODES); do for corner in SS FF; do \
+	    rm -f $$out/$$mode.$$corner.summary; \
+	    $(FLAT_ENV) FLAT_TOP=$(FLAT_TOP) FLAT_OUT=$$out MODE=$$mode CORNER=$$corner \
+	        $(call analyze,flow/flat_timing.tcl) > $$out/$$mode.$$corner.log 2>&1 || { status=1; tail -3 $$out/$$mode.$$corner.log; }; \
+	    test -s $$out/$$mode.$$corner.summary || { status=1; echo "flat timing: no result for $$mode $$corner"; }; \
+	done; done; \
+	{ printf '%-6s %-6s %-6s %-20s %10s %10s %10s %12s\n' mode corner check class endpoints violating 'WNS ps' 'TNS ps'; \
+	  for mode in $(FLAT_MODES); do cat $$out/$$mode.SS.summary $$out/$$mode.FF.summary 2>/dev/null || true; done; } | tee $$out/timing_summary.txt; \
+	exit $$status
+
+# Latency at the register and SRAM clock pins, for each level alone and flat.
+clock-skew: $(FLAT_COPY)
+	@status=0; \
+	for level in $(FLAT_LEVELS); do for corner in SS FF; do \
+	    out=$(FLAT_OUT)/$$level; mkdir -p $$out; rm -f $$out/skew.$$corner.summary; \
+	    $(FLAT_ENV) FLAT_TOP=$$level FLAT_OUT=$$out MODE=func CORNER=$$corner \
+	        $(call analyze,flow/clock_skew.tcl) > $$out/skew.$$corner.log 2>&1 || { status=1; tail -3 $$out/skew.$$corner.log; }; \
+	    test -s $$out/skew.$$corner.summary || { status=1; echo "clock skew: no result for $$level $$corner"; }; \
+	done; done; \
+	for level in $(FLAT_LEVELS); do cat $(FLAT_OUT)/$$level/skew.SS.summary $(FLAT_OUT)/$$level/skew.FF.summary 2>/dev/null || true; done \
+	    | tee $(FLAT_OUT)/skew_summary.txt; \
+	exit $$status
+
+# Both checks must fail on a bad copy of the partition netlist: flat hold at
+# FF, which passes on the flow's netlists, with eight delay cells between the
+# clock port and the root buffer of the tree, and the clock check with that
+# buffer cut from the port.
+FLAT_FAULT = $(FLAT)/fault
+
+flat-fault: $(FLAT_COPY)
+	mkdir -p $(FLAT_FAULT)/late $(FLAT_FAULT)/open
+	for dir in late open; do \
+	    for file in $(FLAT_LEVELS:%=%.final.spef) $(filter-out mdet_part.final.v,$(FLAT_LEVELS:%=%.final.v)); do \
+	        ln -sf $(abspath $(FLAT_INPUTS))/$$file $(FLAT_FAULT)/$$dir/$$file; \
+	    done; \
+	done
+	awk -v cells=8 '/\.A\(clk\)/ { sub(/\.A\(clk\)/, ".A(fault_late)") } \
+	    /^endmodule/ { net = "clk"; for (i = 1; i <= cells; i++) { out = (i == cells) ? "fault_late" : "fault_net" i; \
+	        print " wire " out ";"; print " HB4xp67_ASAP7_75t_R fault_delay" i " (.A(" net "), .Y(" out "));"; net = out } } \
+	    { print }' $(FLAT_INPUTS)/mdet_part.final.v > $(FLAT_FAULT)/late/mdet_part.final.v
+	sed -E 's/\.A\(clk\)/.A()/' $(FLAT_INPUTS)/mdet_part.final.v > $(FLAT_FAULT)/open/mdet_part.final.v
+	! $(MAKE) --no-print-directory flat-timing FLAT_INPUTS=$(FLAT_FAULT)/late FLAT_OUT=$(FLAT_FAULT)/late FLAT_MODES=func
+	grep -q '^result: FAIL' $(FLAT_FAULT)/late/$(FLAT_TOP)/func.FF.rpt
+	! $(MAKE) --no-print-directory clock-skew FLAT_INPUTS=$(FLAT_FAULT)/open FLAT_OUT=$(FLAT_FAULT)/open
+	grep -q 'clock pins without a clock' $(FLAT_FAULT)/open/$(FLAT_TOP)/skew.SS.rpt
 
 # ----------------------------------------------------------------------------
 # Netlist simulation and reset check
