@@ -26,6 +26,13 @@ layout = $(PNR_TOOL) -exit $1
 LAYOUT_UNMATCHED_SDC = WARNING STA-[0-9]+\].*(not found|does nothing)
 
 # ----------------------------------------------------------------------------
+# Timing across the hierarchy
+# ----------------------------------------------------------------------------
+# $(call analyze,SCRIPT): a timing script of flow/ on the final netlists of
+# both levels; level, mode, corner and folders come from the environment
+analyze = $(PNR_TOOL) -exit $1
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 # $(call simulate,FILE_LIST): compiles and runs a unit testbench at once
