@@ -39,6 +39,20 @@ analyze = $(PNR_TOOL) -exit $1
 simulate = $(SIM_TOOL) sim -f $1 --threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call equivalence,LEVEL,WORK_DIR,BLACK_BOXES): the level's final netlist
+# against its RTL. For the fault test, EQUIV_MUTATION=NAME=NEW_CELL swaps the
+# first cell of master NAME, or the instance NAME, and the check must fail.
+EQUIV_THREADS  ?= 4
+EQUIV_WALL_S   ?= 1800
+EQUIV_RSS_GB   ?= 16
+EQUIV_MUTATION ?=
+equivalence = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_RSS_GB=$(EQUIV_RSS_GB) \
+    EQUIV_MUTATION=$(EQUIV_MUTATION) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) PYTHON=$(PYTHON) \
+    tools/equiv/run.sh $1 $(BUILD)/$1/final.v $(BUILD)/$1/stages $2 $3
+
+# ----------------------------------------------------------------------------
 # Netlist and reset simulation
 # ----------------------------------------------------------------------------
 NETSIM_THREADS ?= 4
