@@ -166,7 +166,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault flat-inputs flat-timing clock-skew flat-fault
+.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final equiv
 
 all: gds views
 
@@ -236,15 +236,27 @@ front:
 # Every step runs, so that one failure does not hide another.
 ci:
 	@status=0; \
-	for step in front gds views early check check-fault check-route; do \
+	for step in front gds views early check check-fault check-route check-final equiv netsim xcheck; do \
 	    echo "ci: $$step"; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
 
+# Every level to GDS, the whole sign-off of each level, then the project's
+# own checks of what sign-off does not judge. Every step runs.
+SIGNOFF_CORES ?= 2
+OWN_CHECKS     = check-final equiv netsim xcheck flat-timing clock-skew
+
 signoff: all
-	$(SIGNOFF) run signoff/mdet_part.toml
-	$(SIGNOFF) run signoff/shrike_mdet.toml
+	@status=0; \
+	for config in signoff/mdet_part.toml signoff/shrike_mdet.toml; do \
+	    $(SIGNOFF) run $$config -D build=$(BUILD) -j $(SIGNOFF_CORES) --record || status=1; \
+	done; \
+	for step in $(OWN_CHECKS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS) unit,$(BUILD)/$(level))
@@ -413,3 +425,21 @@ xcheck:
 xcheck-fault: xcheck
 	@$(call bench_fails,$(NETSIM)/xcheck/forced_x.log,control output unknown,$(call simulate_xcheck,$(NETSIM)/xcheck/files.f,top_xcheck_tb) +force_x=mbist_done)
 
+# ----------------------------------------------------------------------------
+# Final-layout targets
+# ----------------------------------------------------------------------------
+# Utilization, channels and SLVT share of the final layouts.
+check-final:
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/check_final.py --build $(BUILD) | tee $(BUILD)/checks/final_targets.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The final netlist of each level against its RTL, with the partition a black
+# box at the top. It reads the current build and starts no flow stage. Both
+# levels run, and anything but a proof fails.
+equiv:
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call equivalence,$(level),$(BUILD)/equiv/$(level),$(BLACK_BOXES_$(level))) || status=1; ) \
+	exit $$status

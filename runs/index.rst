@@ -20,6 +20,7 @@ r03   shrike_mdet    global rte   -209.6     -0.82         +2.8         1,957   
 r05   both           coverage     -          -             -            -       -         -          r05_coverage
 r07   both           netlist sim  -          -             -            -       -         -          r07_netlist_simulation
 r08   shrike_mdet    flat, func   -182.1     -1.06         +6.2         -       -         -          r08_flat_timing
+r06   both           equivalence  -          -             -            -       -         -          r06_equivalence
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,

@@ -8,10 +8,14 @@ design  = "designs/mdet_part.json"
 # Extraction and timing at this size take longer than the default time-outs.
 patience = 3
 
+# Build folder of the layout under judgement: -D build=FOLDER for another.
+[vars]
+build = "build"
+
 [files]
-synth = "build/mdet_part/synth.v"
-def   = "build/mdet_part/final.def"
-gds   = "build/mdet_part/final.gds"
+synth = "$build/mdet_part/synth.v"
+def   = "$build/mdet_part/final.def"
+gds   = "$build/mdet_part/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

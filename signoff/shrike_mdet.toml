@@ -8,10 +8,14 @@ design  = "designs/shrike_mdet.json"
 # Extraction and timing at this size take longer than the default time-outs.
 patience = 3
 
+# Build folder of the layout under judgement: -D build=FOLDER for another.
+[vars]
+build = "build"
+
 [files]
-synth = "build/shrike_mdet/synth.v"
-def   = "build/shrike_mdet/final.def"
-gds   = "build/shrike_mdet/final.gds"
+synth = "$build/shrike_mdet/synth.v"
+def   = "$build/shrike_mdet/final.def"
+gds   = "$build/shrike_mdet/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -50,9 +54,9 @@ output_ns = [0.0, 0.050]
 # Hardened once and placed four times, with the views of its own run.
 [[macro]]
 name = "mdet_part"
-lef  = "build/mdet_part/views/mdet_part.lef"
-gds  = "build/mdet_part/final.gds"
-lib  = { slow = "build/mdet_part/views/mdet_part_ss.lib", typical = "build/mdet_part/views/mdet_part_tt.lib", fast = "build/mdet_part/views/mdet_part_ff.lib" }
+lef  = "$build/mdet_part/views/mdet_part.lef"
+gds  = "$build/mdet_part/final.gds"
+lib  = { slow = "$build/mdet_part/views/mdet_part_ss.lib", typical = "$build/mdet_part/views/mdet_part_tt.lib", fast = "$build/mdet_part/views/mdet_part_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Memories
