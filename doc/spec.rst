@@ -442,9 +442,10 @@ item                          size                derivation
 partition cells               126,130             synthesis at one lane
 partition core                315.3 x 157.4 um    63% of cells and macros, 2 to 1
 partition macro area          11,758 um2          six 256x128 and two 64x256 macros
-die                           701.9 x 349.4 um    west column 20, two partitions, channel
+die                           701.9 x 350.2 um    west column 20, two partitions, channel
                                                   12, east column 35; two rows and a
-                                                  spine of 30
+                                                  spine of 31, which gives the seventh
+                                                  bump row 25 um inside the north edge
 ============================  ==================  =======================================
 
 12. Power grid
@@ -463,9 +464,18 @@ M6     straps 0.288 um, pitch 5.4 um: the          straps 0.288 um, pitch 5.4 um
        partition's supply pins
 M7                                                 straps 0.544 um, pitch 10.8 um over the
                                                    whole die, vias to the partitions' M6
-M8/M9                                              VDD/VSS pairs of 1.6 um straps under every
-                                                   bump row and column
+M8                                                 a group of four 2 um VDD straps and one of
+                                                   four VSS straps, 3 um pitch, along every
+                                                   bump row
+M9                                                 a 10 um VDD strap and a 10 um VSS strap
+                                                   under every bump column
 =====  ==========================================  ==========================================
+
+Each bump is taken as a 16 um pad whose vias land only on the strap of its
+own net, so it feeds that strap over the pad's width. M8 allows straps of
+2 um at most, which is why it carries groups. The M9 straps, about 0.4 ohm
+a square, take 40% of the layer, because narrow ones drop too much between
+bumps that stand 100 um apart on each net's line.
 
 The static IR-drop limit of 3% per rail at 1.25 times the peak workload's
 power is shared as 1.0% for the partition and 2.0% for the top, so at the

@@ -82,6 +82,52 @@ foreach entry $detached {
 }
 
 # ----------------------------------------------------------------------------
+# Aligned trees
+# ----------------------------------------------------------------------------
+# The mean latency of a clock's registers, in ps, at the slow corner
+proc mean_clock_arrival {clock} {
+    set total 0.0
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    expr {$total / max(1, [llength $pins])}
+}
+
+# The net above a clock's register tree: the output of the last cell on the
+# way up from a register that is not a buffer, such as a clock multiplexer
+proc register_tree_root {clock} {
+    set block [ord::get_db_block]
+    set pin [lindex [all_registers -clock $clock -clock_pins] 0]
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $net }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } else {
+            return $net
+        }
+    }
+}
+
+if {[info exists CTS_ALIGNED_CLOCKS]} {
+    lassign $CTS_ALIGNED_CLOCKS short_clock long_clock
+    set root [register_tree_root $short_clock]
+    estimate_parasitics -placement
+    set added 0
+    while {1} {
+        set gap [expr {[mean_clock_arrival $long_clock] - [mean_clock_arrival $short_clock]}]
+        if {$gap < $CTS_ALIGN_TOLERANCE || $added >= 64} break
+        insert_buffer -net [$root getName] -buffer_cell $CTS_ALIGN_BUFFER -buffer_name align_$short_clock -net_name align_$short_clock
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "Clock tree: %d buffers above %s, mean latency %.1f ps below %s" $added [$root getName] $gap $long_clock]
+}
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 # Port delays now count from the registers' mean latency.

@@ -129,7 +129,9 @@ proc drive_from {target source_net} {
             if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
         }
     }
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_[$target getName]"]
+    # Brackets in an instance name would not survive the parasitics' escaping.
+    set name "scan_out_buffer_[string map {[ _ ] {}} [$target getName]]"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
     [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $target
 }
@@ -141,8 +143,35 @@ set partitions [lsort -dictionary [lmap inst [$block getInsts] {
     $inst getName
 }]]
 
+# Each segment ends next to the partition chain that it feeds: segments and
+# partition chains are paired nearest first, by the distance from a
+# segment's last flop to the partition's scan input pin.
+set chain_segment [dict create]
+if {[llength $partitions]} {
+    set pairs {}
+    for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+        set partition [$block findInst [lindex $partitions [expr {$chain / 4}]]]
+        lassign [[$partition findITerm "scan_in\[[expr {$chain % 4}]\]"] getAvgXY] found pin_x pin_y
+        set index 0
+        foreach segment $segments {
+            lassign [[lindex $segment end] getLocation] x y
+            lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain $index]
+            incr index
+        }
+    }
+    set used [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance chain index
+        if {[dict exists $chain_segment $chain] || [dict exists $used $index]} continue
+        dict set chain_segment $chain $index
+        dict set used $index 1
+    }
+} else {
+    for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} { dict set chain_segment $chain $chain }
+}
+
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-    set segment [lindex $segments $chain]
+    set segment [lindex $segments [dict get $chain_segment $chain]]
 
     set previous [$block findNet "scan_in\[$chain\]"]
     if {$previous eq "NULL"} { error "scan: no net on port scan_in\[$chain\]" }

@@ -29,7 +29,7 @@ set rows    [dict create north [expr {$die_height - $partition_height}] south 0]
 dict for {name slot} $PARTITION_SLOTS {
     lassign $slot column row
     if {[$block findInst $name] eq "NULL"} { error "no partition instance $name" }
-    set x [expr {round([dict get $columns $column] / $SITE_WIDTH) * $SITE_WIDTH}]
+    set x [expr {floor([dict get $columns $column] / $SITE_WIDTH) * $SITE_WIDTH}]
     place_macro -macro_name $name -location [list $x [dict get $rows $row]] \
         -orientation [expr {$row eq "north" ? "R0" : "MX"}]
 }

@@ -5,10 +5,10 @@
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M8 and M9 run in VDD and VSS pairs centred under every bump row and column,
-# so each bump lands on a strap of its own net. The pair's first strap starts
-# half the pair's width before the bump line.
-set pair_offset [expr {$BUMP_OFFSET - $BUMP_STRAP_WIDTH - $BUMP_STRAP_GAP / 2}]
+# M9 runs a VDD and a VSS strap under every bump column, and M8 a group of
+# VDD straps and a group of VSS straps along every bump row, with the bump
+# line in the gap, so each bump's pad lands on a strap of its own net.
+set m9_offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M9_STRAP_WIDTH}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -16,8 +16,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.500
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width $BUMP_STRAP_WIDTH -spacing $BUMP_STRAP_GAP -pitch $BUMP_PITCH -offset $pair_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $BUMP_STRAP_WIDTH -spacing $BUMP_STRAP_GAP -pitch $BUMP_PITCH -offset $pair_offset -extend_to_boundary
+for {set strap 0} {$strap < $M8_STRAPS} {incr strap} {
+    add_pdn_stripe -grid core -layer M8 -width $M8_STRAP_WIDTH -pitch $BUMP_PITCH \
+        -spacing [expr {$BUMP_STRAP_GAP + 2 * $strap * $M8_STRAP_PITCH}] \
+        -offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M8_STRAP_WIDTH - $strap * $M8_STRAP_PITCH}] \
+        -extend_to_boundary
+}
+add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -spacing $BUMP_STRAP_GAP -pitch $BUMP_PITCH -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -15,6 +15,13 @@ set CTS_WIRE_LAYER       M5
 set CTS_DETACHED_MACROS  {fakeram_256x64}
 set CTS_MACRO_CLOCK_PIN  clk
 
+# In scan shift the ring and core trees both carry scan_clk, and the paths
+# between the two domains are then timed as one clock. The ring tree is the
+# shorter, so its root takes buffers until its mean latency meets the core's.
+set CTS_ALIGNED_CLOCKS   {ring_clk clk}
+set CTS_ALIGN_BUFFER     BUFx4_ASAP7_75t_L
+set CTS_ALIGN_TOLERANCE  10
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -22,7 +22,7 @@ set FREE_TEST_PORTS   {mbist_mode}
 set WEST_COLUMN       20.0
 set EAST_COLUMN       35.0
 set CHANNEL           12.0
-set SPINE             30.0
+set SPINE             31.0
 set CORE_SPACE        0.0
 
 # Partition places by instance: column and row. North partitions are R0,
@@ -33,10 +33,14 @@ set PARTITION_SLOTS   {u_part0 {west north} u_part1 {east north} u_part2 {west s
 # Power grid
 # ----------------------------------------------------------------------------
 # Bumps at 50 um over the whole die, alternating VDD and VSS in both directions.
+# M8 allows straps of 2 um at most, so it carries groups of them.
 set BUMP_PITCH        50.0
 set BUMP_OFFSET       25.0
-set BUMP_STRAP_WIDTH  1.6
 set BUMP_STRAP_GAP    2.0
+set M9_STRAP_WIDTH    10.0
+set M8_STRAP_WIDTH    2.0
+set M8_STRAP_PITCH    3.0
+set M8_STRAPS         4
 
 # ----------------------------------------------------------------------------
 # Scan
