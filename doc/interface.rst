@@ -152,7 +152,9 @@ The effect of each reset alone is given here.
        channel memory contents are kept. When the reset ends the core takes
        the ring's held configuration. The first subcarrier offered in the
        first cycle with ``rxv_ready`` high is accepted and is released L
-       cycles later.
+       cycles later. With ``scan_mode`` high the four outputs follow their
+       registers alone, so no input pin reaches an output pin while the
+       chains shift.
    * - ``ring_rst_n`` low
      - The held configuration and the update toggle return to their defaults.
        The core keeps its configuration and its traffic, because its copy of

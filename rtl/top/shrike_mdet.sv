@@ -82,9 +82,13 @@ module shrike_mdet #(
   );
 
   // Own synchronizers at the west and east pins gate the port outputs, so the
-  // outputs do not wait on a flop in the south channel.
+  // outputs do not wait on a flop in the south channel. In scan mode the
+  // synchronizers pass rst_n straight through, so the gate is held open to
+  // leave no path from an input pin to an output pin while the chains shift.
   logic west_port_reset_n;
   logic east_port_reset_n;
+  logic west_port_enable_n;
+  logic east_port_enable_n;
 
   reset_sync u_west_port_reset_sync (
     .clk       (core_clk),
@@ -99,6 +103,9 @@ module shrike_mdet #(
     .test_mode (scan_mode),
     .rst_out_n (east_port_reset_n)
   );
+
+  assign west_port_enable_n = west_port_reset_n || scan_mode;
+  assign east_port_enable_n = east_port_reset_n || scan_mode;
 
   reset_sync u_ring_reset_sync (
     .clk       (ring_clock),
@@ -147,7 +154,7 @@ module shrike_mdet #(
   ) u_rxv_ingress (
     .clk            (core_clk),
     .rst_n          (west_reset_n),
-    .ready_enable_n (west_port_reset_n),
+    .ready_enable_n (west_port_enable_n),
     .scan_en        (scan_en),
     .rxv_valid      (rxv_valid),
     .rxv_data       (rxv_data),
@@ -181,7 +188,7 @@ module shrike_mdet #(
   chest_ingress u_chest_ingress (
     .clk            (core_clk),
     .rst_n          (west_reset_n),
-    .ready_enable_n (west_port_reset_n),
+    .ready_enable_n (west_port_enable_n),
     .chest_valid    (chest_valid),
     .chest_data     (chest_data),
     .chest_rb       (chest_rb),
@@ -522,9 +529,9 @@ module shrike_mdet #(
   // the output registers leave their content only after the synchronizer.
   // llr_data is cleared by the registers' own reset a few cycles later, so
   // the 96 data pins keep a register-only path to the port.
-  assign llr_valid = egress_valid && east_port_reset_n;
+  assign llr_valid = egress_valid && east_port_enable_n;
   assign llr_data  = egress_data;
-  assign llr_last  = egress_last && east_port_reset_n;
+  assign llr_last  = egress_last && east_port_enable_n;
 
   // ==========================================================================
   // Status for the ring
