@@ -44,6 +44,23 @@ puts "Global route: [check_antennas -report_file $results/reports/6_groute_anten
 report_stage 6_groute
 
 # ----------------------------------------------------------------------------
+# Hold in scan shift
+# ----------------------------------------------------------------------------
+# The shift scene replaces the functional constraints of this session, so it
+# comes last.
+if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
+    add_shift_scene
+    estimate_parasitics -global_routing
+    mend_shift_hold 1
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $results/reports/6_groute_congestion.rpt
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    report_stage 6_groute_shift
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 write_guides $results/6_groute.guide

@@ -9,27 +9,8 @@ set block [ord::get_db_block]
 foreach scene {ss ff} { read_spef -corner $scene $results/7_route.spef }
 
 # ----------------------------------------------------------------------------
-# Nothing to repair
-# ----------------------------------------------------------------------------
-# A routed database that meets both checks passes through unchanged, with
-# the router's own report.
-set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup >= 0 && $hold >= 0} {
-    file copy -force $results/7_route.odb $results/7_eco.odb
-    file copy -force $results/7_route.def $results/7_eco.def
-    file copy -force $results/reports/7_route_drc.rpt $results/reports/7_eco_drc.rpt
-    puts "ECO: nothing to repair"
-    exit
-}
-report_stage 7_eco_before
-
-# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# Only new and resized cells may move: the rest are locked while the
-# placement is legalized, and placed again after it.
 proc cell_snapshot {} {
     set cells [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -40,12 +21,50 @@ proc cell_snapshot {} {
     return $cells
 }
 
-remove_fillers
-set before [cell_snapshot]
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $HOLD_MARGIN
+# The fill goes and the global routes open once, before the first repair.
+proc open_eco {} {
+    global before
+    if {[info exists before]} return
+    remove_fillers
+    set before [cell_snapshot]
+    global_route -start_incremental
+}
 
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+    report_stage 7_eco_before
+    open_eco
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $HOLD_MARGIN
+}
+
+# Hold in scan shift comes last, since its scene replaces the functional
+# constraints of this session.
+if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
+    add_shift_scene
+    read_spef $results/7_route.spef
+    set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "ECO: routed shift hold %.1f ps" $shift_hold]
+    if {$shift_hold < $SHIFT_HOLD_MARGIN} {
+        open_eco
+        mend_shift_hold 0
+    }
+}
+
+# A routed database that meets every check passes through unchanged, with
+# the router's own report.
+if {![info exists before]} {
+    file copy -force $results/7_route.odb $results/7_eco.odb
+    file copy -force $results/7_route.def $results/7_eco.def
+    file copy -force $results/reports/7_route_drc.rpt $results/reports/7_eco_drc.rpt
+    puts "ECO: nothing to repair"
+    exit
+}
+
+# Only new and resized cells may move: the rest are locked while the
+# placement is legalized, and placed again after it.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

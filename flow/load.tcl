@@ -41,15 +41,12 @@ if {[info exists previous_stage] || [info exists netlist]} {
     read_sdc constraints/$level.func.sdc
 
     # Scan shift paths get hold repair only while scan_en is free. Its own setup
-    # counts only in shift, at the test clock, so the flow leaves it out.
-    # With scan_en free, the scan inputs also reach the first flop of each chain
-    # in the functional mode, where neither their input delay nor a crossing
-    # bound on a chain head applies. Shift setup is timed at sign-off. A
+    # counts only in shift, at the test clock, so the flow leaves it out. A
     # partition's views keep every arc of the test ports, for the top's modes.
     unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
     if {![info exists partition_views]} {
         set_false_path -setup -from [get_ports $SCAN_ENABLE_PORT]
-        set_false_path -setup -from [get_ports $SCAN_INPUT_PORTS]
+        foreach pattern $FLOW_SETUP_FREE_INPUTS { set_false_path -setup -from [get_ports $pattern] }
     }
     foreach port $FREE_TEST_PORTS { unset_case_analysis [get_ports $port] }
 

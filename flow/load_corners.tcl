@@ -14,20 +14,24 @@ source flow/report_stage.tcl
 # ----------------------------------------------------------------------------
 # Setup is repaired at SS and hold at FF in one session. The SRAM macros have
 # a typical view only, which serves both corners under the SDC's derates.
+proc corner_libraries {corner} {
+    global PLATFORM_DIR VT_LIST MACRO_NAMES BLOCK_LIBS
+    set libraries {}
+    foreach vt $VT_LIST {
+        foreach {group release} {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib} {
+            lappend libraries $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+        }
+    }
+    foreach name $MACRO_NAMES { lappend libraries $PLATFORM_DIR/lib/NLDM/$name.lib }
+    foreach lib $BLOCK_LIBS { lappend libraries [regsub {_[a-z]+\.lib$} $lib _[string tolower $corner].lib] }
+    return $libraries
+}
+
 define_corners ss ff
 read_db $results/$previous_stage.odb
 
 foreach corner {SS FF} {
-    set scene [string tolower $corner]
-    foreach vt $VT_LIST {
-        foreach {group release} {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib} {
-            read_liberty -corner $scene $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
-        }
-    }
-    foreach name $MACRO_NAMES { read_liberty -corner $scene $PLATFORM_DIR/lib/NLDM/$name.lib }
-    foreach lib $BLOCK_LIBS {
-        read_liberty -corner $scene [regsub {_[a-z]+\.lib$} $lib _$scene.lib]
-    }
+    foreach library [corner_libraries $corner] { read_liberty -corner [string tolower $corner] $library }
 }
 
 set_thread_count $NUM_CORES
@@ -41,14 +45,11 @@ if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 # The mode ports are freed as in the earlier stages. The SDC is read again
 # once the tree stands, so that the port budgets take its mean latency.
 proc read_constraints {} {
-    global level SCAN_ENABLE_PORT SCAN_INPUT_PORTS FREE_TEST_PORTS
+    global level SCAN_ENABLE_PORT FREE_TEST_PORTS FLOW_SETUP_FREE_INPUTS
     read_sdc constraints/$level.func.sdc
     unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
     set_false_path -setup -from [get_ports $SCAN_ENABLE_PORT]
-    # With scan_en free, the scan inputs also reach the first flop of each chain
-    # in the functional mode, where neither their input delay nor a crossing
-    # bound on a chain head applies. Shift setup is timed at sign-off.
-    set_false_path -setup -from [get_ports $SCAN_INPUT_PORTS]
+    foreach pattern $FLOW_SETUP_FREE_INPUTS { set_false_path -setup -from [get_ports $pattern] }
     foreach port $FREE_TEST_PORTS { unset_case_analysis [get_ports $port] }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
@@ -57,6 +58,37 @@ proc read_constraints {} {
 
 set ::clock_tree_built [expr {$previous_stage ni {4_place}}]
 read_constraints
+
+# Scan shift at the fast corner as a scene of its own, for hold repair where
+# the shift clock reaches both sides of a path that the functional mode times
+# as a crossing or not at all. Its mode takes the place of the functional one.
+proc add_shift_scene {} {
+    global level
+    read_sdc -mode shift constraints/$level.shift.sdc
+    define_scene shift_ff -mode shift -liberty [corner_libraries FF]
+    set_propagated_clock [all_clocks]
+}
+
+# The repair command buffered thousands of nets in this scene for a few
+# endpoints, so each endpoint below the margin takes one buffer at its pin a
+# round instead; the scan paths themselves lie well above the margin.
+proc mend_shift_hold {estimate} {
+    global SHIFT_HOLD_MARGIN SHIFT_HOLD_ROUNDS SHIFT_HOLD_BUFFER
+    set added 0
+    for {set round 0} {$round < $SHIFT_HOLD_ROUNDS} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max $SHIFT_HOLD_MARGIN \
+                      -group_path_count 1000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        foreach end $ends {
+            insert_buffer -load_pins [get_full_name [$end pin]] -buffer_cell $SHIFT_HOLD_BUFFER \
+                -buffer_name shift_hold -net_name shift_hold
+            incr added
+        }
+        if {$estimate} { estimate_parasitics -global_routing }
+    }
+    puts [format "Shift hold: %d buffers, worst %.1f ps" $added [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    return $added
+}
 
 source $PLATFORM_DIR/setRC.tcl
 set_dont_use $DONT_USE_CELLS

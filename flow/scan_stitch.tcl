@@ -78,6 +78,7 @@ set flop_count [tcl::mathop::+ {*}[lmap {root insts} $domains { llength $insts }
 # the largest takes the rest, so a chain crosses no clock domain except into a
 # partition.
 set segments {}
+set segment_roots {}
 set chains_left $SCAN_CHAINS
 set roots [lmap item [lsort -integer -index 0 [lmap {root insts} $domains { list [llength $insts] $root }]] { lindex $item 1 }]
 foreach root $roots {
@@ -100,11 +101,40 @@ foreach root $roots {
             if {[dict exists $followers [$inst getName]]} { lappend segment [dict get $followers [$inst getName]] }
         }
         lappend segments $segment
+        lappend segment_roots $root
     }
     puts "Scan: domain $root, [llength $insts] flops in $chains chains"
 }
 if {$chains_left != 0 || [llength $segments] != $SCAN_CHAINS} {
     error "scan: $SCAN_CHAINS chains asked for, [llength $segments] made"
+}
+
+# A scan input is timed against the core clock, so a segment of another
+# domain starts with the core flop nearest its first flop, taken from the
+# core segment that held it. Synchroniser pairs stay together.
+set core_root [lindex $roots end]
+for {set index 0} {$index < [llength $segments]} {incr index} {
+    if {[lindex $segment_roots $index] eq $core_root} continue
+    lassign [[lindex $segments $index 0] getLocation] head_x head_y
+    set best ""
+    for {set other 0} {$other < [llength $segments]} {incr other} {
+        if {[lindex $segment_roots $other] ne $core_root} continue
+        set position 0
+        foreach inst [lindex $segments $other] {
+            if {![dict exists $followers [$inst getName]] && $inst ni $riders} {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $position $inst] }
+            }
+            incr position
+        }
+    }
+    if {$best eq ""} continue
+    lassign $best distance other position inst
+    lset segments $other [lreplace [lindex $segments $other] $position $position]
+    lset segments $index [linsert [lindex $segments $index] 0 $inst]
+    puts [format "Scan: segment %d starts at core flop %s, %.1f um from its first flop" $index [$inst getName] \
+              [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # ----------------------------------------------------------------------------

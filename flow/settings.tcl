@@ -33,7 +33,9 @@ set IO_PLACER_V           M5
 # DFFHQNxN takes SDFHxN of the same flavour; both have QN only.
 set SCAN_FLOP_MAP         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_ENABLE_PORT      scan_en
-set SCAN_INPUT_PORTS      scan_in*
+
+# Inputs that the flow leaves out of its setup repair; a level may name some.
+set FLOW_SETUP_FREE_INPUTS {}
 
 # Two-flop synchronizers name their stages so: the second follows the first.
 set SCAN_SYNC_STAGES      {.meta .data_out}

@@ -14,6 +14,11 @@ set BLOCK_LIBS        {}
 # MBIST paths are timed at core speed with the functional ones.
 set FREE_TEST_PORTS   {mbist_run}
 
+# With scan_en free, the scan inputs reach each chain's first flop in the
+# functional timing, where they are not captured. These paths count only in
+# shift, at the test clock, which sign-off times.
+set FLOW_SETUP_FREE_INPUTS {scan_in*}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

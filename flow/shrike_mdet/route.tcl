@@ -28,6 +28,13 @@ set CTS_ALIGN_TOLERANCE  10
 set HOLD_MARGIN          5
 set SETUP_MARGIN         0
 
+# The ring and core trees both carry scan_clk in scan shift, where paths
+# between them and from the ring reset pin need hold of their own.
+set SHIFT_HOLD_REPAIR    1
+set SHIFT_HOLD_MARGIN    6
+set SHIFT_HOLD_ROUNDS    12
+set SHIFT_HOLD_BUFFER    BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
