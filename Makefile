@@ -166,7 +166,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final equiv
+.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv
 
 all: gds views
 
@@ -245,7 +245,7 @@ ci:
 # Every level to GDS, the whole sign-off of each level, then the project's
 # own checks of what sign-off does not judge. Every step runs.
 SIGNOFF_CORES ?= 2
-OWN_CHECKS     = check-final equiv netsim xcheck flat-timing clock-skew
+OWN_CHECKS     = check-final ir-sum equiv netsim xcheck flat-timing clock-skew
 
 signoff: all
 	@status=0; \
@@ -428,6 +428,13 @@ xcheck-fault: xcheck
 # ----------------------------------------------------------------------------
 # Final-layout targets
 # ----------------------------------------------------------------------------
+# The static drop of both levels per rail, from their whole sign-off runs, at
+# 1.25 times the workload's power and summed, next to the bump map.
+ir-sum:
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/ir_sum.py --partition build/signoff/mdet_part/report.json \
+	    --top build/signoff/shrike_mdet/report.json | tee $(BUILD)/checks/ir_sum.txt
+
 # Utilization, channels and SLVT share of the final layouts.
 check-final:
 	mkdir -p $(BUILD)/checks

@@ -433,15 +433,16 @@ lane's two 64x256 macros stand at the lane's west edge next to the pin edge.
 Partitions route on M1 to M6 with their supply pins on M6. The top routes on
 M1 to M7 and only on M7 over a partition. M8 and M9 carry supply only.
 
-The sizes follow from the placement of both levels in the CI run of commit
-``54086fb``, as listed in the following table.
+The sizes follow from the synthesis and floorplan of the RTL frozen at
+commit ``5609693``, as listed in the following table.
 
 ============================  ==================  =======================================
 item                          size                derivation
 ============================  ==================  =======================================
 partition cells               126,130             synthesis at one lane
-partition core                315.3 x 157.4 um    63% of cells and macros, 2 to 1
-partition macro area          11,758 um2          six 256x128 and two 64x256 macros
+partition core                315.3 x 157.4 um    63% of cells (19,731 um2 with scan
+                                                  flops) and macros (11,539 um2), 2 to 1
+partition outline             317.5 x 159.6 um    the core and a 1.08 um margin
 die                           701.9 x 350.2 um    west column 20, two partitions, channel
                                                   12, east column 35; two rows and a
                                                   spine of 31, which gives the seventh
