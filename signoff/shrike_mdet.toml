@@ -102,9 +102,22 @@ reason = "both resets assert asynchronously and are released through two-flop sy
 
 # Configuration toggles, status handshake and the MBIST mode pin
 [[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset_sync.stage"]
+modes  = ["func", "mbist"]
+reason = "the ring domain's synchronized reset tells the core side that the ring is in reset, through a two-flop reset synchronizer of the core clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_cfg_ring.ring_status*"]
+to     = ["u_part*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "the last ring flop of a scan chain feeds a partition chain; scan_en is 0 in these modes, so the scan input is not captured, and in shift both sides run on scan_clk"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_ring.request", "u_cfg_ring.status_toggle", "u_cfg_ring.status_ack", "mbist_mode"]
-reason = "request and status toggles of the ring, and the MBIST mode pin, each pass a two-flop synchronizer"
+from   = ["u_cfg_ring.request", "u_cfg_ring.status_toggle", "u_cfg_ring.status_ack"]
+reason = "request and status toggles of the ring each pass a two-flop synchronizer; the MBIST mode pin is held by case analysis in every mode, so it crosses nothing"
 
 # Configuration and status words held while their toggle crosses
 [[crossing]]
