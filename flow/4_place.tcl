@@ -23,6 +23,12 @@ source flow/scan_stitch.tcl
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 buffer_ports
+
+# buffer_ports passes by inputs that case analysis holds in the flow's
+# constraints, so those that feed logic get their buffer here.
+foreach port $UNBUFFERED_INPUTS {
+    insert_buffer -net $port -buffer_cell $PORT_BUFFER -buffer_name input_$port -net_name input_$port
+}
 global_placement -density $PLACE_DENSITY -timing_driven -incremental
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,8 @@ set TAP_CELL_NAME         TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE          25
 set MACRO_ROWS_HALO_X     2.0
 set MACRO_ROWS_HALO_Y     2.0
+set PORT_BUFFER           BUFx4_ASAP7_75t_R
+set UNBUFFERED_INPUTS     {}
 set IO_PLACER_H           M4
 set IO_PLACER_V           M5
 

@@ -8,7 +8,8 @@
 # M9 runs a VDD and a VSS strap under every bump column, and M8 a group of
 # VDD straps and a group of VSS straps along every bump row, with the bump
 # line in the gap, so each bump's pad lands on a strap of its own net.
-set m9_offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M9_STRAP_WIDTH}]
+# The offsets place the first strap's centre.
+set m9_offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M9_STRAP_WIDTH / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,7 +20,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -of
 for {set strap 0} {$strap < $M8_STRAPS} {incr strap} {
     add_pdn_stripe -grid core -layer M8 -width $M8_STRAP_WIDTH -pitch $BUMP_PITCH \
         -spacing [expr {$BUMP_STRAP_GAP + 2 * $strap * $M8_STRAP_PITCH}] \
-        -offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M8_STRAP_WIDTH - $strap * $M8_STRAP_PITCH}] \
+        -offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M8_STRAP_WIDTH / 2 - $strap * $M8_STRAP_PITCH}] \
         -extend_to_boundary
 }
 add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -spacing $BUMP_STRAP_GAP -pitch $BUMP_PITCH -offset $m9_offset -extend_to_boundary

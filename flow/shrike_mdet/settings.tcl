@@ -16,6 +16,9 @@ set BLOCK_LIBS        [list $PARTITION_VIEWS/mdet_part_[string tolower $CORNER].
 # scan_mode stays at 0, so that the clock muxes pass clk and ring_clk alone.
 set FREE_TEST_PORTS   {mbist_mode}
 
+# The test clock is stopped by case analysis in the functional constraints.
+set UNBUFFERED_INPUTS {scan_clk}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
