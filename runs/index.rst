@@ -21,6 +21,12 @@ r05   both           coverage     -          -             -            -       
 r07   both           netlist sim  -          -             -            -       -         -          r07_netlist_simulation
 r08   shrike_mdet    flat, func   -182.1     -1.06         +6.2         -       -         -          r08_flat_timing
 r06   both           equivalence  -          -             -            -       -         -          r06_equivalence
+r08   shrike_mdet    flat, F      -3.31      -0.0033       +0.99        -       -         -          r08_flat_timing
+r10   mdet_part      final        +0.3       0             +6.2         -       0         33,972     r10_top_route
+r10   shrike_mdet    final (E)    -1.5       -             +6.7         -       0         -          r10_top_route
+r10   shrike_mdet    final (F)    +10.2      0             +6.5         -       0         -          r10_top_route
+r11   both           RTL freeze   -          -             -            -       -         -          r11_rtl_freeze
+r12   both           sign-off     met        -             met          -       0         -          r12_signoff
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,

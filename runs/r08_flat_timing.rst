@@ -299,11 +299,8 @@ flat-fault                           6         213 s       not measured
 7. Not checked
 ==============
 
-* ``make flat-timing`` fails on the current design, with the misses of
-  section 3. Whether a functional-mode setup check on SI that ``scan_en``
-  makes void is to be cut in the constraints, or the scan wires into the
-  partitions shortened, is not decided here. The shift-mode misses inside
-  the top belong to the top's own constraints and hold repair.
+* Sections 3 and 4 describe the layouts of commit ``75ee468``. Section 8
+  gives the figures after the fixes that they called for.
 * No extraction per corner was made, because the platform's rules hold one
   model, and TT was not timed. Sign-off's own extraction was not compared.
 * The 6.17 ps hold paths in the partition are the layout tool's reading
@@ -317,3 +314,63 @@ flat-fault                           6         213 s       not measured
   ``scan_clk`` were not measured, and a register that feeds a partition
   only on paths that are not the worst of their endpoint is not paired.
 * Sign-off was not run on these inputs.
+
+8. After the fixes
+==================
+
+The misses of section 3 were mended in the layout, with no new exception
+(record r10): each top segment of a chain is paired with the partition
+chain nearest its last flop, the partition views keep the setup arcs of
+the scan inputs, the ring tree takes buffers to the core tree's mean
+latency, the ring's chain starts at a core flop, the port outputs are not
+gated by ``rst_n`` in scan mode, and hold in scan shift is mended at global
+route and in the ECO stage. ``make BUILD=<folder> flat-timing`` and
+``clock-skew`` on the clean build of commit ``a2356f3`` give the figures
+below (ps).
+
+=====  ======  =====  ===========  =========  ==========================================
+mode   corner  check  WNS          violating  worst
+=====  ======  =====  ===========  =========  ==========================================
+func   SS      setup  +0.32        0          inside the partitions
+func   FF      hold   +6.17        0          inside the partitions
+shift  SS      setup  +4,149       0
+shift  FF      hold   -0.67        2          ``ring_rst_n`` to the two stages of the
+                                              ring reset synchronizer (RESETN)
+mbist  SS      setup  +0.32        0
+mbist  FF      hold   +6.17        0
+=====  ======  =====  ===========  =========  ==========================================
+
+The shift-mode miss is a removal check of the ring reset pin against the
+test clock, 0.67 ps short after the ECO stage's reroute, and it is listed
+in ``signoff/pending`` under ``flat_timing``. The clock latency of ``clk``
+on the same build is given in the following table (ps, mean of early and
+late at each pin).
+
+=====  ==============================  =========  ==========  =======
+corner group                           sinks      min - max   mean
+=====  ==============================  =========  ==========  =======
+SS     top registers                   10,842     586.6-627.2 606.5
+SS     top SRAMs                       4          605.4-608.8 606.5
+SS     partition registers, each copy  22,663     557.6-610.2 572-581
+SS     all sinks                       101,530    557.6-627.2 579.3
+FF     top registers                   10,842     359.1-384.0 370.0
+FF     partition registers, each copy  22,663     339.3-380.0 350-355
+FF     all sinks                       101,530    339.3-384.0 353.8
+=====  ==============================  =========  ==========  =======
+
+From the top's registers into a partition the capture clock is 18 to 51 ps
+earlier than the launch at SS (mean 26 to 40), and from a partition into
+the top 6 to 35 ps later (mean 23 to 31), which the hold margins of both
+levels absorb (flat hold +6.17 ps).
+
+On the layout of commit ``61e8a39`` (run F of r10, the grid and the
+``scan_clk`` buffer changed) the same targets give: func setup -3.31 ps on
+one path, ``u_east_port_reset_sync.stage`` to ``llr_last``, func hold
++0.99 ps, shift setup met, and shift hold -8.36 ps on 24 endpoints, input
+ports such as ``rxv_data[88]`` to their input registers. Both misses are
+port paths, whose budgets count here from the mean latency of every
+register, partitions included, which lies 11 ps (SS) and 6 ps (FF) before
+the top's own mean that sign-off and the flow use. No path inside a
+partition or between the levels misses. They stand in ``signoff/pending``
+under ``flat_timing``.
+

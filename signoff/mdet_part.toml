@@ -72,6 +72,13 @@ name  = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.v"]
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_lane0.u_rot.cut_*", "u_lane0.u_rot.q3_*"]
+reason    = "synthesis rebuilds the rotation's carry-save trees, so the sum and carry halves held at each cut differ bit by bit while their sum is the RTL's; the equivalence checker proves the partition's outputs and macro pins with registers free"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
