@@ -19,8 +19,9 @@ The picture is the routed top (`make pictures`, layout of commit
 The design is **not signed off**. Both levels reach GDS in CI, routed with
 no router marker, with setup and hold met in the flow's own extraction, the
 final netlists proved equal to the RTL, and scan shift and MBIST passing on
-the final netlists. The whole sign-off runs of both levels failed on the
-items listed in `signoff/pending` (IR drop, register matching of the
+the final netlists. The whole sign-off runs of both levels did not end
+within the session, and had failed on the items listed in
+`signoff/pending` by then (IR drop, register matching of the
 rotation, the partitions' scan inputs at the top, one reset crossing, a
 port buffer), some of which are mended but not yet judged, and the
 throughput goal is missed at one lane per partition. The RTL is frozen
@@ -28,7 +29,7 @@ throughput goal is missed at one lane per partition. The RTL is frozen
 
 The figures below come from the layouts of commit `61e8a39` (the flow
 run `make gds` from an empty build folder, `runs/r10_top_route.rst`) and the
-sign-off runs in `runs/r11_signoff.rst`, unless the last column names
+sign-off runs in `runs/r12_signoff.rst`, unless the last column names
 another run.
 
 | target | limit | measured | status | run |
@@ -38,7 +39,7 @@ another run.
 | router markers, unrouted nets, unconnected supplies | none | 0 at both levels | met | `make check-route` |
 | latency, equal for every subcarrier | at most 512 cycles | 480 in all twelve bench runs | met | bench |
 | throughput | 1 subcarrier per cycle (two lanes) | 0.503 at one lane per partition | open | bench workload, `runs/r01_trial_synthesis.rst` |
-| SLVT share | at most 28% per level and for the block | partition 19.9%, top 3.7%, block 18.7% (final) | met | `make check-final` |
+| SLVT share | at most 28% per level and for the block | partition 19.9%, top 4.6%, block 18.9% (final) | met | `make check-final` |
 | partition utilization | 63% | 63.0% at the floorplan; 68.1% final with hold and clock buffers | met at the floorplan | `scripts/check_floorplan.py`, `make check-final` |
 | channel between partitions | at most 12 um | 11.958 um | met | `make check-final` |
 | static IR drop, 1.25 x peak, per rail (estimates) | 1.0% partition, 2.0% top, 3% summed | partition 1.18% / 1.39%, top 2.65% / 3.68% (grid of `a2356f3`), sums 3.82% / 5.07% (VDD / VSS) | open; the top's grid is mended in `61e8a39` and not yet judged | `runs/r12_signoff.rst` |
