@@ -85,11 +85,13 @@ slack          PASS    every timing item (66 of 67; the 67th is the pending row
 corners        PASS    14 of 14
 coverage       PASS    100% of lines, 99.6% of branches
 antenna        N/A     the kit has no antenna rules
-gatesim, drc,  -       not ended
-clocks, sdc,
-constrained,
-exceptions,
-mutants,
+constrained,   PASS    26, 31 and 3 items
+sdc,
+exceptions
+clocks         PASS    21 of 21
+gatesim        FAIL    0 of 24: the lane's assertion ``qr_timing`` fires from
+                       random starts
+drc, mutants,  -       not ended
 goals, levels,
 record
 =============  ======  ==========================================================
@@ -125,6 +127,15 @@ and 5.07% (VSS) against 3%. These sums were taken by hand from the runs'
 logs, and ``scripts/ir_sum.py`` was run on report files written from the
 same lines, since neither run wrote its report; it was seen to fail on a
 report that lacks the VSS item.
+
+Gate-level simulation of the top starts its netlist from three random
+states and from all ones, with the partitions as their RTL. The pipelined
+partition reset (``part_reset_n``) then starts at 1, so the lane's
+assertions are enabled for a few cycles on a random state before the first
+reset reaches them, and ``qr_timing`` fires in every run. The bench passes
+from zeros. Holding the lane's assertions off until a reset has been seen
+is an RTL change after the freeze, with this run as its reason, and was not
+made.
 
 The crossing ``reset/rst_n`` fails because the check takes ``ring_rst_n`` as
 reaching the held configuration registers of the ring through the test
