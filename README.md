@@ -23,7 +23,8 @@ the final netlists. The whole sign-off runs of both levels did not end
 within the session, and had failed on the items listed in
 `signoff/pending` by then (IR drop, register matching of the
 rotation, the partitions' scan inputs at the top, one reset crossing, a
-port buffer), some of which are mended but not yet judged, and the
+port buffer, a lane assertion in gate-level runs from random starts), some
+of which are mended but not yet judged, and the
 throughput goal is missed at one lane per partition. The RTL is frozen
 (`runs/r11_rtl_freeze.rst`).
 
@@ -49,7 +50,7 @@ another run.
 | coverage | 90% of lines and branches | 100% / 99.5% partition, 100% / 99.6% top | met | `runs/r05_coverage.rst` |
 | bench mutants | 26 of 30, 14 of 20 control | 25 and 14 (top), 25 and 19 (partition) | open | `runs/r04_mutants.rst` |
 | cells | partition ceiling 144,000 synthesized | 126,130 at one lane | met at one lane | `runs/r01_trial_synthesis.rst` |
-| sign-off | SIGNOFF PASS at every level | whole runs of both levels: 19 checks pass at the partition and 15 at the top; ir and rtl fail at both, crossings, equiv and electrical at the top; gatesim, drc, clocks and others had not ended | open | `runs/r12_signoff.rst` |
+| sign-off | SIGNOFF PASS at every level | whole runs of both levels: 19 checks pass at the partition and 20 at the top; ir and rtl fail at both, crossings, equiv, electrical and gatesim at the top; drc, mutants and a few more had not ended | open | `runs/r12_signoff.rst` |
 
 ## Building and testing
 
