@@ -29,3 +29,8 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: 317.466 x 159.570 um, cells and macros at 63% of the core
+[[goal]]
+figure = "die_area_um2"
+max    = 50659

@@ -76,10 +76,11 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# Throughput at 2 lanes: one subcarrier accepted every cycle of the sustained workload
+# Throughput at one lane per partition (LANES = 1, set from the trial synthesis):
+# one subcarrier accepted every second cycle of the sustained workload
 [[goal]]
 figure = "bench_subcarriers_per_cycle"
-min    = 1.0
+min    = 0.5
 
 # Latency from acceptance to release, at most 512 core cycles
 [[goal]]
@@ -91,3 +92,9 @@ max    = 512
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Outline at RTL freeze: 701.946 x 350.190 um, from the partitions at 63% utilization,
+# the 20 um west and 35 um east columns, the 12 um channel and the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 245815
