@@ -3,6 +3,7 @@
   "files": [
     "rtl/mdet_tables_pkg.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_seen.sv",
     "rtl/lib/sram_256x128.sv",
     "rtl/lib/sram_64x256.sv",
     "rtl/lane/rsqrt_unit.sv",

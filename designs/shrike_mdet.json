@@ -3,6 +3,7 @@
   "files": [
     "rtl/mdet_tables_pkg.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_seen.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_2ff.sv",

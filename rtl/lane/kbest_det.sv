@@ -427,16 +427,25 @@ module kbest_det (
     end
   end
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   // A bank is loaded only when no subcarrier in flight still reads it.
   bank_free : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     in_valid && in_first |-> !(|(stage_valid & ~(stage_bank ^ {5{!bank_now}}))) && !(pending && yt_bank != bank_now)
   );
 
   // A subcarrier that arrives while another one still waits for its phase
   // overwrites the held yt; the spacing of four cycles rules that out.
   input_spacing : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     in_valid |-> !pending
   );
 

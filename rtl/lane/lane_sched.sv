@@ -487,38 +487,47 @@ module lane_sched #(
   // Assertions
   // ==========================================================================
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   aligned_start : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     rb_start && ctx_valid != '0 |-> phase == '0
   ) else $error("lane_sched: rb_start off the 96-cycle frame of the RBs in flight");
 
   matrix_cycle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     mat_valid |-> phase == 7'(MAT_CYCLE) && ctx_valid[0]
   ) else $error("lane_sched: matrix outside lane cycle 2");
 
   single_access : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     $onehot0({rot_strobe, lms_strobe, copy_write_delay[1]})
   ) else $error("lane_sched: two accesses to buffer A in one cycle");
 
   copy_apart_from_write : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !(buf_copy_read && buf_write)
   ) else $error("lane_sched: copy read meets a vector write on buffer B");
 
   start_with_vector : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     rb_start |-> vec_valid
   ) else $error("lane_sched: rb_start without a vector");
 
   vector_inside_rb : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     vec_valid && !rb_start |-> write_count != 4'd0 && write_count < 4'(SUBCARRIERS)
   ) else $error("lane_sched: more than twelve vectors in an RB");
 
   no_gap_inside_rb : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     !vec_valid |-> write_count == 4'd0 || write_count == 4'(SUBCARRIERS)
   ) else $error("lane_sched: an RB without twelve consecutive vectors");
 

@@ -52,10 +52,19 @@ module llr_unit (
 
   assign out_valid = valid_delay[LATENCY];
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   // The first survivor that carries a bit value has the least metric with
   // that value only because the list arrives sorted.
   sorted_input : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     in_valid |-> (in_metric[0 +: 24] <= in_metric[24 +: 24]) &&
                  (in_metric[24 +: 24] <= in_metric[48 +: 24]) &&
                  (in_metric[48 +: 24] <= in_metric[72 +: 24])

@@ -472,14 +472,23 @@ module lms_unit (
   // Assertions
   // ==========================================================================
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   // The ring only comes home if decisions arrive exactly four cycles apart.
   decision_spacing : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     in_valid && turning |-> turn_count[1:0] == 2'd3
   );
 
   no_load_while_turning : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     load |-> !turning
   );
 

@@ -337,30 +337,39 @@ module mdet_lane (
   // Assertions
   // ==========================================================================
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   // The schedule's strobes are cleared by reset, so these comparisons hold
   // across a reset in traffic.
   qr_timing : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     qr_done == qr_done_expected
   ) else $error("mdet_lane: decomposition done outside its slot");
 
   rot_timing : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     $past(r_load) |-> rot_out_valid
   ) else $error("mdet_lane: rotation latency differs from %0d", ROT_LATENCY);
 
   kbest_timing : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     kbest_out_valid == decision_expected
   ) else $error("mdet_lane: detector output outside its slot");
 
   lms_finished : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     (qr_start && qr_second) || wb_event |-> lms_idle
   ) else $error("mdet_lane: LMS still running at the second decomposition");
 
   llr_timing : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     llr_out_valid == llr_take
   ) else $error("mdet_lane: LLR latency differs from %0d", LLR_LATENCY);
 

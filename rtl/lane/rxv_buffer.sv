@@ -178,8 +178,17 @@ module rxv_buffer (
   // Assertions
   // ==========================================================================
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   one_request_b : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
     !(write && copy_read)
   ) else $error("rxv_buffer: vector write and copy read in one cycle");
 

@@ -87,6 +87,15 @@ module chan_mem #(
   logic [LANES-1:0]                 land;
   logic [LANES-1:0][7:0]            land_addr;
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_context
     logic [DEPTH-1:0]      entry_valid;
     logic [DEPTH-1:0][7:0] entry_addr;
@@ -147,11 +156,11 @@ module chan_mem #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
                      push[l] |-> !entry_valid[write_pointer] || (pop && write_pointer == read_pointer))
       else $error("chan_mem: context overflow on lane %0d", l);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
                      pop |-> entry_valid[read_pointer])
       else $error("chan_mem: write-back without a context on lane %0d", l);
   end
@@ -214,11 +223,11 @@ module chan_mem #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
                    (|wb_valid) |-> !wb_pending || wb_write)
     else $error("chan_mem: write-back register overrun");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || mbist_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
                    $onehot0(wb_valid))
     else $error("chan_mem: write-backs of two lanes in one cycle");
 

@@ -123,9 +123,18 @@ module chest_stage (
   // Checks
   // ==========================================================================
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   // The channel memory writes a held estimate within a few cycles, and six
   // beats separate two completions.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
                    complete |-> (!hold_full || hold_taken))
     else $error("chest_stage: estimate completed while the previous one waits");
 

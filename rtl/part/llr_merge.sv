@@ -100,7 +100,16 @@ module llr_merge #(
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(valid))
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) $onehot0(valid))
     else $error("llr_merge: lanes collide");
 
 endmodule

@@ -266,14 +266,23 @@ module delay_buffer #(
     end
   end
 
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
   for (genvar h = 0; h < 2; h++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
                      grant[h] |-> 8'(chosen[h][104:97] - last_read - 8'd1) < 8'd252)
       else $error("delay_buffer: LLR of word %0d written after its release read", chosen[h][104:97]);
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_level
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid[p] && !pop[p] |-> level[p] != LEVEL_BITS'(DEPTH))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) in_valid[p] && !pop[p] |-> level[p] != LEVEL_BITS'(DEPTH))
       else $error("delay_buffer: write queue %0d overflows", p);
   end
 

@@ -529,17 +529,26 @@ module rxv_ingress #(
   logic [6:0] slot_phase;
   assign slot_phase = (LANES == 2) ? 7'(now_rb_index[start_bank][1:0] * 12) : 7'(now_rb_index[start_bank][1:0] * 24);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
                    start == (now_busy[start_bank] && !(now_open && now_bank == start_bank) && now_target[start_bank] == 7'd0))
     else $error("rxv_ingress: start does not follow the state update");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) opening |-> !busy[!newest_bank])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) opening |-> !busy[!newest_bank])
     else $error("rxv_ingress: RB opened into a busy bank");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> (phase % 7'(SLOT_PERIOD)) == slot_phase)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) start |-> (phase % 7'(SLOT_PERIOD)) == slot_phase)
     else $error("rxv_ingress: RB started outside a slot of its partition");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !read_active || read_index == 4'(RB_SIZE - 1))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) start |-> !read_active || read_index == 4'(RB_SIZE - 1))
     else $error("rxv_ingress: read-outs overlap");
 
 endmodule

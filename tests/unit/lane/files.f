@@ -1,6 +1,7 @@
 tb/mdet_fault_pkg.sv
 tests/models/ICGx1_ASAP7_75t_R.v
 tests/models/fakeram7_64x256.v
+rtl/lib/reset_seen.sv
 rtl/mdet_tables_pkg.sv
 rtl/lib/clock_gate.sv
 rtl/lib/sram_64x256.sv

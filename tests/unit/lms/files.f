@@ -1,3 +1,4 @@
+rtl/lib/reset_seen.sv
 rtl/lib/clock_gate.sv
 tests/models/ICGx1_ASAP7_75t_R.v
 rtl/lane/lms_unit.sv

@@ -1,4 +1,5 @@
 tb/mdet_fault_pkg.sv
+rtl/lib/reset_seen.sv
 rtl/lib/sync_2ff.sv
 rtl/lib/sram_256x64.sv
 tests/models/fakeram_256x64.v

@@ -1,4 +1,5 @@
 tests/models/ICGx1_ASAP7_75t_R.v
+rtl/lib/reset_seen.sv
 rtl/lib/clock_gate.sv
 rtl/lib/reset_sync.sv
 rtl/top/rxv_ingress.sv
