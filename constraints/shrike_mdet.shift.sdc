@@ -28,7 +28,6 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# The reset synchronizers pass the reset pins straight through in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_mode]

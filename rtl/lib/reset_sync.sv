@@ -5,7 +5,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -22,7 +21,6 @@ module reset_sync (
     end
   end
 
-  // scan and MBIST test modes take the pin directly, so the reset stays controllable
-  assign rst_out_n = test_mode ? rst_in_n : stage;
+  assign rst_out_n = stage;
 
 endmodule

@@ -89,7 +89,6 @@ module cfg_ring (
   reset_sync u_ring_reset_sync (
     .clk       (clk),
     .rst_in_n  (ring_rst_n),
-    .test_mode (scan_mode),
     .rst_out_n (ring_active)
   );
 

@@ -8,6 +8,7 @@ module llr_egress #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_reset_n,
 
   input  logic         accept_pulse,
   input  logic         accept_first,
@@ -119,15 +120,26 @@ module llr_egress #(
   // Output registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // The port's own synchronizer also clears llr_valid and llr_last, so both
+  // fall with rst_n straight from their registers, with no gate before the pin.
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
       llr_valid <= 1'b0;
-      llr_data  <= '0;
+      llr_last  <= 1'b0;
+    end else if (!rst_n) begin
+      llr_valid <= 1'b0;
       llr_last  <= 1'b0;
     end else begin
       llr_valid <= release_valid[3];
-      llr_data  <= release_valid[3] ? slot[95:0] : '0;
       llr_last  <= release_valid[3] && slot[105];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_data <= '0;
+    end else begin
+      llr_data <= release_valid[3] ? slot[95:0] : '0;
     end
   end
 
@@ -135,7 +147,16 @@ module llr_egress #(
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid[3] |-> slot[104:96] == release_seq[3])
+  // Assertions start once this block has seen its reset
+  logic reset_done;
+
+  reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_done)
+  );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) release_valid[3] |-> slot[104:96] == release_seq[3])
     else $error("llr_egress: released slot holds sequence number %0d, expected %0d", slot[104:96], release_seq[3]);
 
 endmodule

@@ -77,14 +77,13 @@ module shrike_mdet #(
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (rst_n),
-    .test_mode (scan_mode),
     .rst_out_n (core_reset_n)
   );
 
-  // Own synchronizers at the west and east pins gate the port outputs, so the
-  // outputs do not wait on a flop in the south channel. In scan mode the
-  // synchronizers pass rst_n straight through, so the gate is held open to
-  // leave no path from an input pin to an output pin while the chains shift.
+  // Own synchronizers at the west and east pins clear the port outputs, so the
+  // outputs do not wait on a flop in the south channel. scan_mode holds the
+  // clear off, because through the synchronizers' asynchronous clear rst_n
+  // would otherwise reach an output pin while the chains shift.
   logic west_port_reset_n;
   logic east_port_reset_n;
   logic west_port_enable_n;
@@ -93,14 +92,12 @@ module shrike_mdet #(
   reset_sync u_west_port_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (rst_n),
-    .test_mode (scan_mode),
     .rst_out_n (west_port_reset_n)
   );
 
   reset_sync u_east_port_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (rst_n),
-    .test_mode (scan_mode),
     .rst_out_n (east_port_reset_n)
   );
 
@@ -110,7 +107,6 @@ module shrike_mdet #(
   reset_sync u_ring_reset_sync (
     .clk       (ring_clock),
     .rst_in_n  (ring_rst_n),
-    .test_mode (scan_mode),
     .rst_out_n (ring_reset_n)
   );
 
@@ -515,6 +511,7 @@ module shrike_mdet #(
   ) u_llr_egress (
     .clk          (core_clk),
     .rst_n        (east_reset_n),
+    .port_reset_n (east_port_enable_n),
     .accept_pulse (accept_pulse),
     .accept_first (accept_first),
     .read_issue   (read_issue),
@@ -525,13 +522,11 @@ module shrike_mdet #(
     .llr_last     (egress_last)
   );
 
-  // llr_valid and llr_last fall with rst_n, like the ready outputs, because
-  // the output registers leave their content only after the synchronizer.
-  // llr_data is cleared by the registers' own reset a few cycles later, so
-  // the 96 data pins keep a register-only path to the port.
-  assign llr_valid = egress_valid && east_port_enable_n;
+  // llr_data is cleared by the registers' own reset a few cycles after
+  // llr_valid and llr_last, which the east port's synchronizer clears at once.
+  assign llr_valid = egress_valid;
   assign llr_data  = egress_data;
-  assign llr_last  = egress_last && east_port_enable_n;
+  assign llr_last  = egress_last;
 
   // ==========================================================================
   // Status for the ring

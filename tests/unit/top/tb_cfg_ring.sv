@@ -46,14 +46,12 @@ module tb_cfg_ring;
   reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .test_mode (1'b0),
     .rst_out_n (core_reset_n)
   );
 
   reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
-    .test_mode (1'b0),
     .rst_out_n (ring_reset_n)
   );
 

@@ -82,6 +82,7 @@ module tb_llr_release;
   ) u_egress (
     .clk          (clk),
     .rst_n        (rst_n),
+    .port_reset_n (rst_n),
     .accept_pulse (accept_pulse),
     .accept_first (accept_first),
     .read_issue   (read_issue),

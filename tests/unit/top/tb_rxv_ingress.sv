@@ -63,7 +63,6 @@ module tb_rxv_ingress #(
   reset_sync u_reset_sync (
     .clk       (clk),
     .rst_in_n  (reset_pin_n),
-    .test_mode (1'b0),
     .rst_out_n (ready_enable_n)
   );
 
