@@ -78,27 +78,18 @@ model = ["tests/models/fakeram_256x64.v"]
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches sixteen chains by location, each through one chain of a partition; the RTL ties scan_out low"
+reason = "the flow swaps every flop for its scan twin and stitches sixteen chains by location, each through one chain of a partition, so each partition scan input is fed by the top's chain segment instead of a scan_in pin; with scan_en at 0 no scan input is captured; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# In scan shift the reset synchronizers pass their pins straight through, and
-# the tester drives both resets as data on the test clock.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "scan shift bypasses the reset synchronizers; both resets are data of the test clock"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-modes  = ["func", "mbist"]
-reason = "both resets assert asynchronously and are released through two-flop synchronizers"
+reason = "both resets assert asynchronously and are released through two-flop synchronizers, in scan shift on the test clock"
 
 # Configuration toggles, status handshake and the MBIST mode pin
 [[crossing]]
