@@ -75,7 +75,7 @@ $(BUILD)/%/2_scan_swap.sig: $(BUILD)/%/1_floorplan.odb FORCE
 	@$(call signature,$@,$< $(FLOW_COMMON) flow/2_scan_swap.tcl flow/$*/settings.tcl,$(call layout,flow/2_scan_swap.tcl))
 
 $(BUILD)/%/3_pdn.sig: $(BUILD)/%/2_scan_swap.odb FORCE
-	@$(call signature,$@,$< $(FLOW_COMMON) flow/3_pdn.tcl flow/$*/settings.tcl flow/$*/grid.tcl $(wildcard flow/$*/pins.tcl),$(call layout,flow/3_pdn.tcl))
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/3_pdn.tcl flow/$*/settings.tcl flow/$*/grid.tcl flow/row_end_straps.tcl $(wildcard flow/$*/pins.tcl),$(call layout,flow/3_pdn.tcl))
 
 $(BUILD)/%/4_place.sig: $(BUILD)/%/3_pdn.odb FORCE
 	@$(call signature,$@,$< $(FLOW_COMMON) flow/4_place.tcl flow/scan_stitch.tcl flow/$*/settings.tcl constraints/$*.func.sdc,$(call layout,flow/4_place.tcl))
@@ -105,7 +105,7 @@ ROUTE_COMMON = flow/settings.tcl flow/load_corners.tcl flow/report_stage.tcl $(L
 export LAYOUT_HOOKS
 
 $(BUILD)/%/5_cts.sig: $(BUILD)/%/4_place.odb FORCE
-	@$(call signature,$@,$< $(ROUTE_COMMON) flow/5_cts.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/5_cts.tcl))
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/5_cts.tcl flow/scan_restitch.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/5_cts.tcl))
 
 $(BUILD)/%/6_groute.sig: $(BUILD)/%/5_cts.odb FORCE
 	@$(call signature,$@,$< $(ROUTE_COMMON) flow/6_groute.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/6_groute.tcl))

@@ -51,7 +51,7 @@ report_stage 6_groute
 if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
     add_shift_scene
     estimate_parasitics -global_routing
-    mend_shift_hold 1
+    mend_hold shift $SHIFT_HOLD_MARGIN 1
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $results/reports/6_groute_congestion.rpt

@@ -69,24 +69,28 @@ proc add_shift_scene {} {
     set_propagated_clock [all_clocks]
 }
 
-# The repair command buffered thousands of nets in this scene for a few
-# endpoints, so each endpoint below the margin takes one buffer at its pin a
-# round instead; the scan paths themselves lie well above the margin.
-proc mend_shift_hold {estimate} {
-    global SHIFT_HOLD_MARGIN SHIFT_HOLD_ROUNDS SHIFT_HOLD_BUFFER
+# The repair command buffered thousands of nets for a few endpoints, so
+# each endpoint below the margin takes one buffer at its pin a round
+# instead. Scan shift uses this, and the functional view with the test
+# ports held.
+set HOLD_MEND_ROUNDS 12
+set HOLD_MEND_BUFFER BUFx2_ASAP7_75t_R
+
+proc mend_hold {label margin estimate} {
+    global HOLD_MEND_ROUNDS HOLD_MEND_BUFFER
     set added 0
-    for {set round 0} {$round < $SHIFT_HOLD_ROUNDS} {incr round} {
-        set ends [find_timing_paths -path_delay min -slack_max $SHIFT_HOLD_MARGIN \
+    for {set round 0} {$round < $HOLD_MEND_ROUNDS} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max $margin \
                       -group_path_count 1000 -endpoint_path_count 1]
         if {![llength $ends]} break
         foreach end $ends {
-            insert_buffer -load_pins [get_full_name [$end pin]] -buffer_cell $SHIFT_HOLD_BUFFER \
-                -buffer_name shift_hold -net_name shift_hold
+            insert_buffer -load_pins [get_full_name [$end pin]] -buffer_cell $HOLD_MEND_BUFFER \
+                -buffer_name ${label}_hold -net_name ${label}_hold
             incr added
         }
         if {$estimate} { estimate_parasitics -global_routing }
     }
-    puts [format "Shift hold: %d buffers, worst %.1f ps" $added [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    puts [format "Hold, %s: %d buffers, worst %.1f ps" $label $added [expr {[sta::worst_slack_cmd min] * 1e12}]]
     return $added
 }
 

@@ -32,8 +32,6 @@ set SETUP_MARGIN         0
 # between them and from the ring reset pin need hold of their own.
 set SHIFT_HOLD_REPAIR    1
 set SHIFT_HOLD_MARGIN    6
-set SHIFT_HOLD_ROUNDS    12
-set SHIFT_HOLD_BUFFER    BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Global route
