@@ -16,6 +16,8 @@ module reset_seen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_q <= 1'b1;
+    end else begin
+      seen_q <= seen_q;
     end
   end
 
