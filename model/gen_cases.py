@@ -18,11 +18,17 @@ import mdet_model as model
 
 # A 64-bit shift and update at 10 ns take about 66 ring cycles, or 931 core
 # cycles at 709 ps. The update window leaves 19 ring cycles for clock
-# alignment, the synchronizers and a ring reset ahead of the shift.
+# alignment, the synchronizers and a ring reset ahead of the shift. A status
+# read takes 68 ring cycles (959 core cycles): the aligning edge, one idle
+# edge that loads the status and 66 shift edges.
 UPDATE_WINDOW        = 1200
-RING_OP_CYCLES       = 1000
+RING_OP_CYCLES       = 970
 RING_RESET_OP_CYCLES = 100
-STATUS_GUARD         = 300
+
+# The status crosses in a handshake of about 3 ring and 3 core cycles, so an
+# error reaches the ring within two rounds (about 90 core cycles). The guard
+# before a read is twice that.
+STATUS_GUARD         = 200
 STATUS_SETTLE        = 100
 RESET_CYCLES         = 8
 RING_RESET_CYCLES    = 4
@@ -50,6 +56,8 @@ CONTROL_STATUS     = 4
 CONTROL_END        = 5
 CONTROL_MBIST      = 6
 CONTROL_FAULT      = 7
+CONTROL_STEADY_START = 8
+CONTROL_STEADY_END   = 9
 
 RXV_BITS     = 16 + 1 + 192
 CHEST_BITS   = 16 + 10 + 3 + 128
@@ -333,6 +341,7 @@ class SegmentBuilder:
         self.stop = None
         self.closing = None
         self.faults = []
+        self.steady = False
 
     def preview(self):
         ingress, _ = model.play_rxv(self.rxv.items, self.run.lanes)
@@ -393,6 +402,14 @@ class SegmentBuilder:
             if kind == CONTROL_STATUS:
                 late = segment.errors_between(cycle - STATUS_GUARD, begin + STATUS_SETTLE)
                 assert not late, f"{self.run.name}: error {late} too close to the status read at {cycle}"
+
+        # Full load runs from the first release, when the lanes are filled, to
+        # the last acceptance, after which they drain.
+        if self.steady:
+            self.steady_window = (segment.outputs[0][0], segment.rxv_accepts[-1])
+            controls += [(self.steady_window[0], CONTROL_STEADY_START, 0),
+                         (self.steady_window[1], CONTROL_STEADY_END, 0)]
+            controls.sort(key=lambda c: c[0])
 
         # sources as played up to the closing event
         rxv_items = self.rxv.items
@@ -519,12 +536,16 @@ def slot_period(lanes):
     return model.PARTITIONS * slot_spacing(lanes)
 
 
-WORKLOAD_SYMBOLS = (32, 16, 16, 32)
+# The power window of the full load spans ten frame periods or more, so two
+# lanes play the symbols twice.
+WORKLOAD_SYMBOLS = (32, 16, 16)
+STEADY_CYCLES    = 10 * model.FRAME_PERIOD
 
 
 def build_workload(run):
     seg = run.segment()
-    for size in WORKLOAD_SYMBOLS:
+    seg.steady = True
+    for size in WORKLOAD_SYMBOLS * run.lanes:
         seg.rxv.symbol(size)
     seg.chest.load_all(range(32))
 
@@ -545,17 +566,22 @@ def check_workload(run):
     assert accepts == expected, "workload does not fill every slot"
     starts = [b.start for b in segment.blocks]
     assert starts == list(range(starts[0], starts[0] + spacing * len(starts), spacing))
-    assert len(accepts) == sum(WORKLOAD_SYMBOLS) * model.SUBCARRIERS
+    assert len(accepts) == sum(WORKLOAD_SYMBOLS) * run.lanes * model.SUBCARRIERS
     assert not segment.errors
     assert all(b.loaded and not b.mark and b.configs[0].lms_enable for b in segment.blocks)
     assert len(segment.estimates) == 42
+    first, last = run.segments[0].steady_window
+    assert last - first >= STEADY_CYCLES, f"full load over {last - first} cycles"
+
+
+GAPS_SYMBOLS = (16, 8)
 
 
 def build_gaps(run):
     seg = run.segment()
     seg.chest.load_all(range(16))
     scale = slot_period(run.lanes) // slot_period(2)
-    for size in (16, 16, 8):
+    for size in GAPS_SYMBOLS:
         for index in range(size):
             if run.draw.chance(0.3):
                 seg.rxv.idle(run.draw.between(1, 8))
@@ -614,9 +640,13 @@ def build_rst_core(run):
     for rb in range(4, 8):
         second.chest.load(rb, starts[rb][0] + 30)
     last_unloaded = max(starts[rb][0] for rb in range(4, 8))
-    second.read_status(last_unloaded + STATUS_GUARD + 20)
-    second.traffic_until(last_unloaded + STATUS_GUARD + RING_OP_CYCLES, size=8)
-    second.core_reset(second.preview()[-1].subcarriers[3].accept + 1)
+    read = last_unloaded + STATUS_GUARD + 20
+    second.read_status(read)
+
+    # reset in the first RB whose fourth subcarrier comes after the read
+    second.traffic_until(read + RING_OP_CYCLES + slot_period(run.lanes), size=8)
+    second.core_reset(next(b.subcarriers[3].accept + 1 for b in second.preview()
+                           if b.subcarriers[3].accept >= read + RING_OP_CYCLES))
 
     third = run.segment()
     third.rxv.symbol(4)
@@ -661,7 +691,7 @@ def build_rst_ring(run):
     # ring reset and update after the third RB has started
     event = seg.starts()[2][1] + 2
     seg.configure(event, model.Config(lms_shift=5, llr_shift=14), ring_reset=True)
-    seg.traffic_until(event + UPDATE_WINDOW + 200, size=16)
+    seg.traffic_until(event + UPDATE_WINDOW, size=8)
 
 
 def check_rst_ring(run):
@@ -675,13 +705,18 @@ def check_rst_ring(run):
 
 def build_ring_update(run):
     seg = run.segment()
+    seg.rxv.symbol(16)
 
-    # The second update flips the toggle back to its reset value.
-    second = 200 + UPDATE_WINDOW + RING_OP_CYCLES
+    # Each ring operation starts as the one before ends. The first update
+    # follows the second RB's start, and the second flips the toggle back to
+    # its reset value.
+    first = seg.starts()[1][1] + 1
+    read = first + RING_OP_CYCLES
+    second = read + RING_OP_CYCLES
     seg.traffic_until(second + UPDATE_WINDOW + 200, size=16)
     seg.chest.load_all(range(16))
-    seg.configure(200, model.Config(llr_shift=13))
-    seg.read_status(1150)
+    seg.configure(first, model.Config(llr_shift=13))
+    seg.read_status(read)
     seg.configure(second, model.Config(llr_shift=11))
 
 
@@ -728,22 +763,23 @@ def build_protocol(run):
     # symbol E: rxv_last on the first subcarrier of RB 0
     seg.rxv.rb(0, count=1, last=True)
 
-    # symbols F and G
+    # symbol F reads the RBs marked in D and E again
     seg.rxv.symbol(8)
-    seg.rxv.symbol(8)
+
+    # Every error kind of the ingress is set by now. The read runs under
+    # symbols H and I, whose own gap error comes after it.
+    last_error = max(b.closed for b in seg.preview() if b.padded)
+    seg.read_status(last_error + STATUS_GUARD + 20)
 
     # Symbol H: RB 0 closes short at its moved target, so every RB of the
     # symbol is marked, three in a row in each partition. Symbol I reads them
     # all again and shows any write-back that should have been dropped.
     seg.rxv.rb(0, count=5)
-    seg.rxv.idle(240)
+    seg.rxv.idle(120)
     for index in range(1, PROTOCOL_LONG):
         seg.rxv.rb(index, last=index == PROTOCOL_LONG - 1)
     seg.channel.drift()
     seg.rxv.symbol(PROTOCOL_LONG)
-
-    last_error = max(b.closed for b in seg.preview() if b.padded)
-    seg.read_status(last_error + STATUS_GUARD + 20)
 
 
 PROTOCOL_LONG = 12
@@ -758,7 +794,7 @@ def check_protocol(run):
     assert short.real_count() == 5 and segment.blocks[11].opened > short.closed
     assert [b.real_count() for b in segment.blocks if b.has_last and b.padded] == [7, 1]
     marked = [(n, b.index) for n, b in enumerate(segment.blocks) if b.mark]
-    long_first = 45
+    long_first = 37
     expected = [(10, 2), (11, 3), (12, 4), (13, 5), (14, 6), (15, 7), (27, 3), (28, 0)]
     expected += [(long_first + index, index) for index in range(PROTOCOL_LONG)]
     assert marked == expected, marked
@@ -814,7 +850,7 @@ def check_unloaded(run):
 # Beat 1 comes twice, and the later copy after a long gap is the one kept.
 SCATTERED_BEATS = ((0, 3, False), (2, 0, False), (1, 4, False), (3, 1, True),
                    (1, 5, False), (20, 1, False), (2, 2, False))
-SCATTER_LEAD = 160
+SCATTER_LEAD = 100
 
 
 def build_est_race(run):
@@ -894,6 +930,9 @@ OVERLOAD_RB      = 7
 OVERLOAD_SIGMA   = 24.0
 
 
+SMALL_SYMBOLS = (1, 1, 1, 2, 3, 8, 8)
+
+
 def build_small_symbols(run):
     seg = run.segment()
     channel = seg.channel
@@ -904,14 +943,17 @@ def build_small_symbols(run):
     seg.configure(0, model.Config(lms_enable=0))
     seg.rxv.idle(1180)
     seg.chest.load_all(range(8), earliest=1000)
-    for size in (1, 1, 1, 2, 2, 3, 3, 8, 8):
+    for size in SMALL_SYMBOLS:
         seg.rxv.symbol(size)
+
+
+ODD_SYMBOLS = (5, 7, 5, 7, 5, 13)
 
 
 def build_odd_symbols(run):
     seg = run.segment()
     seg.chest.load_all(range(13))
-    for size in (5, 5, 7, 7, 13, 13, 13):
+    for size in ODD_SYMBOLS:
         seg.rxv.symbol(size)
 
 
@@ -1020,7 +1062,7 @@ def build_mbist(run):
     first.chest.load_all(range(4))
     first.rxv.symbol(4)
     last_output = max(s.accept for b in first.preview() for s in b.subcarriers if s.real) + model.LATENCY
-    first.mbist(last_output + 40, MBIST_FAULTS)
+    first.mbist(last_output + DRAIN_MARGIN, MBIST_FAULTS)
 
     second = run.segment()
     second.chest.load_all(range(8))

@@ -115,3 +115,13 @@ reason = "request and status toggles of the ring each pass a two-flop synchroniz
 scheme = "qualified"
 from   = ["u_cfg_ring.held_lms_shift", "u_cfg_ring.held_llr_shift", "u_cfg_ring.held_lms_enable", "u_cfg_ring.status_held"]
 reason = "each word is held until the receiving domain takes it on a change of its synchronized toggle"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The window is the workload's full load, from its first release to its last
+# acceptance, so neither the start-up nor the drain counts.
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

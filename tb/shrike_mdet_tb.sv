@@ -26,7 +26,7 @@ module shrike_mdet_tb;
   localparam int  READY_TIMEOUT  = 256;
   localparam int  MBIST_TIMEOUT  = 100000;
   localparam int  RING_OP_CYCLES = 2000;
-  localparam int  STATUS_IDLE    = 4;
+  localparam int  STATUS_IDLE    = 1;
   localparam int  MBIST_SETTLE   = 4;
   localparam int  MBIST_STATUS   = 8;
   localparam int  MBIST_CLEAR    = 16;
@@ -39,13 +39,15 @@ module shrike_mdet_tb;
   localparam real RING_START_NS  = 3.3;
 
   // control event kinds
-  localparam int  EVENT_RESET      = 1;
-  localparam int  EVENT_RING_RESET = 2;
-  localparam int  EVENT_CONFIGURE  = 3;
-  localparam int  EVENT_STATUS     = 4;
-  localparam int  EVENT_END        = 5;
-  localparam int  EVENT_MBIST      = 6;
-  localparam int  EVENT_FAULT      = 7;
+  localparam int  EVENT_RESET        = 1;
+  localparam int  EVENT_RING_RESET   = 2;
+  localparam int  EVENT_CONFIGURE    = 3;
+  localparam int  EVENT_STATUS       = 4;
+  localparam int  EVENT_END          = 5;
+  localparam int  EVENT_MBIST        = 6;
+  localparam int  EVENT_FAULT        = 7;
+  localparam int  EVENT_STEADY_START = 8;
+  localparam int  EVENT_STEADY_END   = 9;
 
   // expected data kinds
   localparam int  EXPECT_OLD    = 0;
@@ -339,7 +341,8 @@ module shrike_mdet_tb;
   endtask
 
   // ring_so shows the last bit before the first shift edge, so every edge is
-  // sampled before it shifts
+  // sampled before it shifts. The idle edge ahead of the shift loads the
+  // status, which an update edge does not.
   task automatic ring_status(input logic [63:0] expected,
                              input logic [MACRO_FLAGS-1:0] expected_flags = '0);
     logic [RING_BITS-1:0] status;
@@ -747,6 +750,8 @@ module shrike_mdet_tb;
           EVENT_FAULT : begin
             fault_events.push_back(control_records[event_next][63:0]);
           end
+          EVENT_STEADY_START : $display("FIGURE steady_start_ns %0.3f", $realtime - DRIVE_NS);
+          EVENT_STEADY_END   : $display("FIGURE steady_end_ns %0.3f", $realtime - DRIVE_NS);
           default : fail($sformatf("control event of kind %0d", event_kind(event_next)));
         endcase
         if (closing) begin
