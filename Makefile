@@ -105,7 +105,7 @@ ROUTE_COMMON = flow/settings.tcl flow/load_corners.tcl flow/report_stage.tcl $(L
 export LAYOUT_HOOKS
 
 $(BUILD)/%/5_cts.sig: $(BUILD)/%/4_place.odb FORCE
-	@$(call signature,$@,$< $(ROUTE_COMMON) flow/5_cts.tcl flow/scan_restitch.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/5_cts.tcl))
+	@$(call signature,$@,$< $(ROUTE_COMMON) flow/5_cts.tcl flow/scan_restitch.tcl $(wildcard flow/$*/cts.tcl) flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/5_cts.tcl))
 
 $(BUILD)/%/6_groute.sig: $(BUILD)/%/5_cts.odb FORCE
 	@$(call signature,$@,$< $(ROUTE_COMMON) flow/6_groute.tcl flow/$*/settings.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(call layout,flow/6_groute.tcl))

@@ -28,8 +28,12 @@ puts "Clock tree: [llength $detached] macro clock pins detached"
 # Tree
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
+set cts_args [list -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW]
+clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
+
+# A level's own steps on the built tree
+if {[file exists flow/$level/cts.tcl]} { source flow/$level/cts.tcl }
 
 # ----------------------------------------------------------------------------
 # Macros on the nearest leaf

@@ -24,3 +24,15 @@ if {$CORNER eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
 }
 write_timing_model -library_name ${level}_[string tolower $CORNER] $results/views/${level}_[string tolower $CORNER].lib
+
+# Mean latency of the registers below the clock pin, which the top's tree
+# adds to the pin's arrival to place the partition's registers on its mean
+if {$::clock_tree_built} {
+    set pins [all_registers -clock clk -clock_pins]
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    set latency [open $results/views/${level}_[string tolower $CORNER].latency w]
+    puts $latency [format "%.2f" [expr {$total / max(1, [llength $pins])}]]
+    close $latency
+}
+

@@ -22,6 +22,12 @@ set CTS_ALIGNED_CLOCKS   {ring_clk clk}
 set CTS_ALIGN_BUFFER     BUFx4_ASAP7_75t_L
 set CTS_ALIGN_TOLERANCE  10
 
+# The partitions' registers are placed on the mean latency of the top's own
+# registers (cts.tcl).
+set CTS_PARTITION_MASTER    mdet_part
+set CTS_PARTITION_CLOCK_PIN clk
+set CTS_PARTITION_LEAF_SIZES {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

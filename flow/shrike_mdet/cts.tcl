@@ -1,0 +1,62 @@
+# ============================================================================
+# cts.tcl : partitions' registers on the top's mean clock latency
+# ============================================================================
+
+# The tree balances a partition's clock pin with the latency range of its
+# view, which leaves the partition's registers a few ps ahead of the mean of
+# the top's own registers, while both levels' port budgets count from that
+# mean. The partition flow records the mean latency below its clock pin, from
+# which each partition's gap is measured and closed below.
+set latency_file [open $::env(PARTITION_VIEWS)/${CTS_PARTITION_MASTER}_ss.latency]
+set partition_latency [string trim [read $latency_file]]
+close $latency_file
+
+# Gap of each partition, in ps: the top's own mean less the partition's
+proc partition_gaps {master pin_name internal} {
+    estimate_parasitics -placement
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_property [get_property $pin instance] ref_name] eq $master} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set own_mean [expr {$total / max(1, $count)}]
+    set gaps [dict create]
+    foreach inst [get_cells -filter "ref_name == $master" *] {
+        set arrival [get_property [get_pins [get_full_name $inst]/$pin_name] arrival_max_rise]
+        dict set gaps [get_full_name $inst] [expr {$own_mean - $arrival - $internal}]
+    }
+    return $gaps
+}
+
+set gaps [partition_gaps $CTS_PARTITION_MASTER $CTS_PARTITION_CLOCK_PIN $partition_latency]
+dict for {name gap} $gaps {
+    puts [format "Clock tree: %s registers %.1f ps from the top's mean" $name [expr {-$gap}]]
+}
+
+# Each partition has a leaf of its own. Its buffer is sized, from the
+# tree's cell down, to the size that brings the gap nearest to zero; the
+# steps are a few ps, where a buffer more at the pin overshot (15 ps).
+set block [ord::get_db_block]
+dict for {name gap} $gaps {
+    set net [[[$block findInst $name] findITerm $CTS_PARTITION_CLOCK_PIN] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] != 2} {
+        puts "Clock tree: $name shares its leaf, left as built"
+        continue
+    }
+    set best_master [[$driver getMaster] getName]
+    set best_gap $gap
+    foreach size $CTS_PARTITION_LEAF_SIZES {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        set trial [dict get [partition_gaps $CTS_PARTITION_MASTER $CTS_PARTITION_CLOCK_PIN $partition_latency] $name]
+        if {abs($trial) < abs($best_gap)} {
+            set best_master $size
+            set best_gap $trial
+        }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best_master]
+    puts [format "Clock tree: %s leaf buffer %s, registers %.1f ps from the top's mean" $name $best_master [expr {-$best_gap}]]
+}
+estimate_parasitics -placement
