@@ -67,6 +67,18 @@ if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
     }
 }
 
+# Nets that the router left with markers are routed again.
+set marked [dict create]
+set report [open $results/reports/7_route_drc.rpt]
+foreach line [split [read $report] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set marked $name 1 }
+}
+close $report
+if {[dict size $marked]} {
+    puts "ECO: [dict size $marked] nets with router markers"
+    open_eco
+}
+
 # A routed database that meets every check passes through unchanged, with
 # the router's own report.
 if {![info exists before]} {
@@ -101,6 +113,10 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
+}
+foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

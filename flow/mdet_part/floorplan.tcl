@@ -123,5 +123,8 @@ foreach term [$block getBTerms] {
 set edge_clear [expr {$core_left + $buffer_width + 5}]
 set_io_pin_constraint -pin_names $inputs  -region bottom:$edge_clear-[expr {$middle - 2}]
 set_io_pin_constraint -pin_names $outputs -region bottom:[expr {$middle + 2}]-[expr {$die_width - $edge_clear}]
+# Pins two tracks apart left the top's router with end-of-line markers on
+# M4 where wires met neighbouring pins, so they stand four tracks apart.
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V \
+    -min_distance 4 -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude top:*
