@@ -29,11 +29,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set core_height [expr {round(sqrt($core_area * $CORE_ASPECT_RATIO) / $ROW_HEIGHT) * $ROW_HEIGHT}]
-set core_width  [expr {round($core_area / $core_height / $SITE_WIDTH) * $SITE_WIDTH}]
-puts [format "Partition: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+# The core was sized at the RTL freeze from the cells at CORE_UTILIZATION and
+# is held there since, so later netlists only change its utilization.
+set core_width  $FROZEN_CORE_WIDTH
+set core_height $FROZEN_CORE_HEIGHT
+puts [format "Partition: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% utilized" \
+          $cell_area $macro_area $core_width $core_height \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width  [expr {$core_width  + 2 * $CORE_SPACE}]
 set die_height [expr {$core_height + 2 * $CORE_SPACE}]
