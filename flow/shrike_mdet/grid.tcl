@@ -5,11 +5,10 @@
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M9 runs a VDD and a VSS strap under every bump column, and M8 a group of
-# VDD straps and a group of VSS straps along every bump row, with the bump
-# line in the gap, so each bump's pad lands on a strap of its own net.
-# The offsets place the first strap's centre.
-set m9_offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M9_STRAP_WIDTH / 2}]
+# M9 runs a group of VDD straps and a group of VSS straps under every bump
+# column, and M8 the same along every bump row, with the bump line in the
+# gap, so each bump's pad lands on straps of its own net. The offsets place
+# the first strap's centre.
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,7 +22,12 @@ for {set strap 0} {$strap < $M8_STRAPS} {incr strap} {
         -offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M8_STRAP_WIDTH / 2 - $strap * $M8_STRAP_PITCH}] \
         -extend_to_boundary
 }
-add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -spacing $BUMP_STRAP_GAP -pitch $BUMP_PITCH -offset $m9_offset -extend_to_boundary
+for {set strap 0} {$strap < $M9_STRAPS} {incr strap} {
+    add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -pitch $BUMP_PITCH \
+        -spacing [expr {$BUMP_STRAP_GAP + 2 * $strap * $M9_STRAP_PITCH}] \
+        -offset [expr {$BUMP_OFFSET - $BUMP_STRAP_GAP / 2 - $M9_STRAP_WIDTH / 2 - $strap * $M9_STRAP_PITCH}] \
+        -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -36,14 +36,18 @@ set PARTITION_SLOTS   {u_part0 {west north} u_part1 {east north} u_part2 {west s
 # Power grid
 # ----------------------------------------------------------------------------
 # Bumps at 50 um over the whole die, alternating VDD and VSS in both directions.
-# M8 allows straps of 2 um at most, so it carries groups of them.
+# M8 and M9 allow straps of 2 um at most, so both carry groups of them. The
+# grid generator drops a strap that stands closer than about 2.5 um to another
+# of its group, so the straps of a group stand 4.5 um apart.
 set BUMP_PITCH        50.0
 set BUMP_OFFSET       25.0
 set BUMP_STRAP_GAP    2.0
-set M9_STRAP_WIDTH    10.0
+set M9_STRAP_WIDTH    2.0
+set M9_STRAP_PITCH    4.5
+set M9_STRAPS         3
 set M8_STRAP_WIDTH    2.0
-set M8_STRAP_PITCH    3.0
-set M8_STRAPS         4
+set M8_STRAP_PITCH    4.5
+set M8_STRAPS         3
 
 # ----------------------------------------------------------------------------
 # Scan
