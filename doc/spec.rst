@@ -400,11 +400,17 @@ overwrite state, so both resets must follow either.
 10. Test
 ========
 
-Scan covers every register. The scan ports stand in the RTL with their
+Scan covers every register but those with an asynchronous reset: the two
+stages of each reset synchronizer and the ``llr_valid`` and ``llr_last``
+output registers. The scan ports stand in the RTL with their
 outputs tied low, and the flow replaces the flops by scan flops and stitches
 the chains by location: 16 chains at the block's pins, 4 in each partition.
 ASAP7's scan flop has no asynchronous reset, so registers use synchronous
 resets behind the reset synchronizers, and datapath registers have none.
+Once the clock tree is built, each chain keeps its flops and its two ends
+and is reordered so that the flops of one clock leaf follow each other. A
+shift hop between two leaves carries their skew and mostly needs a hold
+buffer, while a hop on one leaf seldom does.
 Clock gates are instantiated through a wrapper of ``ICGx1_ASAP7_75t_R`` with
 the test enable on ``scan_en``.
 
@@ -460,27 +466,40 @@ layer  partition                                   top
 =====  ==========================================  ==========================================
 M1/M2  rails on every row, 18 nm                   rails on every row, 18 nm
 M5     straps 0.12 um, pitch 5.4 um, over the      straps 0.12 um, pitch 5.4 um, in the
-       macros too (their supply pins are on M4)    columns and the spine
+       macros too (their supply pins are on M4),   columns and the spine
+       and a pair within 1 um of every row end
+       at a macro halo
 M6     straps 0.288 um, pitch 5.4 um: the          straps 0.288 um, pitch 5.4 um
        partition's supply pins
 M7                                                 straps 0.544 um, pitch 10.8 um over the
                                                    whole die, vias to the partitions' M6
-M8                                                 a group of four 2 um VDD straps and one of
-                                                   four VSS straps, 3 um pitch, along every
-                                                   bump row
-M9                                                 a 10 um VDD strap and a 10 um VSS strap
-                                                   under every bump column
+M8                                                 a group of three 2 um VDD straps and one of
+                                                   three VSS straps, 4.5 um pitch, along
+                                                   every bump row
+M9                                                 the same groups under every bump column
 =====  ==========================================  ==========================================
 
-Each bump is taken as a 16 um pad whose vias land only on the strap of its
-own net, so it feeds that strap over the pad's width. M8 allows straps of
-2 um at most, which is why it carries groups. The M9 straps, about 0.4 ohm
-a square, take 40% of the layer, because narrow ones drop too much between
-bumps that stand 100 um apart on each net's line.
+Each bump is taken as a 16 um pad whose vias land only on the straps of
+its own net, so it feeds those straps over the pad's width. M8 and M9 allow
+straps of 2 um at most (the deck's M8 and M9 width rules), which is why both
+carry groups, and the grid generator keeps a group's straps only when they
+stand about 2.5 um or more apart, so they are 4.5 um apart.
 
 The static IR-drop limit of 3% per rail at 1.25 times the peak workload's
 power is shared as 1.0% for the partition and 2.0% for the top, so at the
-workload's own power the limits are 0.8% and 1.6%. Macro power for the IR
+workload's own power the limits are 0.8% and 1.6%.
+
+In the workload run of the first whole sign-off (r12) the partition drew
+0.149 W from each rail, 3.0 W/mm2 over its core. The M6 and M5 straps bring this to every 5.4 um of row, and
+the drop that remains lies in the M1 and M2 rails, about 28 ohm per um for
+the pair, between a cell and its nearest M5 strap. A leaf clock buffer
+draws about 30 uW, or 42 uA. Midway between two straps it sees 2.7 um of
+rail on each side, about 1.6 mV (0.23%). Where a row ends at a macro halo
+with the last strap 4.8 um away, the same buffer sees 134 ohm on one side
+only, 5.6 mV (0.8%) before the mesh's own share, which is where that
+layout's worst drop lay (0.94% VDD, 1.11% VSS). Every row end at a macro
+halo therefore gets a strap pair of its own within 1 um, which bounds that
+rail to 28 ohm. Macro power for the IR
 analysis is 2.6 mW per 256x128, 2.2 mW per 64x256 and 1.6 mW per 256x64
 macro, and the results are estimates.
 
@@ -496,6 +515,14 @@ ingress storage entries, the QR unit's column, Q and R stores, the detector's
 two R banks and the lane's R register, and the estimate assembly. Every
 register that crosses between ``clk`` and ``ring_clk`` is a two-flop
 synchronizer or held data qualified by a synchronized toggle.
+
+The top's tree balances each partition's clock pin with the latency range
+of its timing view, which would leave the partition's registers ahead of the
+top's own. The partition flow therefore records the mean latency of its
+registers below the clock pin at each corner, and the top places each
+partition's registers on the mean latency of its own registers, within half
+a buffer's delay, by buffers at the partition's clock pin. The port budgets
+of both levels count from this common mean.
 
 14. MBIST
 =========
