@@ -35,17 +35,25 @@ dict for {name gap} $gaps {
     puts [format "Clock tree: %s registers %.1f ps from the top's mean" $name [expr {-$gap}]]
 }
 
-# Each partition has a leaf of its own. Its buffer is sized, from the
-# tree's cell down, to the size that brings the gap nearest to zero; the
-# steps are a few ps, where a buffer more at the pin overshot (15 ps).
+# Each partition has a leaf of its own. Where the gap is more than about a
+# buffer's delay, a buffer at the clock pin takes the bulk of it. The cell
+# that drives the pin is then sized to the size that brings the gap nearest
+# to zero, in steps of a few ps.
 set block [ord::get_db_block]
 dict for {name gap} $gaps {
-    set net [[[$block findInst $name] findITerm $CTS_PARTITION_CLOCK_PIN] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {[llength [$net getITerms]] != 2} {
+    set iterm [[$block findInst $name] findITerm $CTS_PARTITION_CLOCK_PIN]
+    if {[llength [[$iterm getNet] getITerms]] != 2} {
         puts "Clock tree: $name shares its leaf, left as built"
         continue
     }
+    set buffers 0
+    while {$gap > $CTS_PARTITION_BUFFER_GAP && $buffers < 4} {
+        insert_buffer -load_pins [list $name/$CTS_PARTITION_CLOCK_PIN] -buffer_cell $CTS_PARTITION_BUFFER \
+            -buffer_name align_${name}_clk -net_name align_${name}_clk
+        set gap [dict get [partition_gaps $CTS_PARTITION_MASTER $CTS_PARTITION_CLOCK_PIN $partition_latency] $name]
+        incr buffers
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
     set best_master [[$driver getMaster] getName]
     set best_gap $gap
     foreach size $CTS_PARTITION_LEAF_SIZES {
@@ -57,6 +65,7 @@ dict for {name gap} $gaps {
         }
     }
     $driver swapMaster [[ord::get_db] findMaster $best_master]
-    puts [format "Clock tree: %s leaf buffer %s, registers %.1f ps from the top's mean" $name $best_master [expr {-$best_gap}]]
+    puts [format "Clock tree: %s, %d buffers at its clock pin, driver %s, registers %.1f ps from the top's mean" \
+              $name $buffers $best_master [expr {-$best_gap}]]
 }
 estimate_parasitics -placement
