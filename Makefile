@@ -19,6 +19,7 @@ PARTITION_VIEWS = $(BUILD)/mdet_part/views
 export NUM_CORES FLOW_HOME PARTITION_VIEWS
 
 include tools/tools.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Content signatures
@@ -166,7 +167,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv
+.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv handoff handoff-fault
 
 all: gds views
 
@@ -233,13 +234,20 @@ front:
 	$(SIGNOFF) run signoff/mdet_part.toml --only $(FRONT_CHECKS)
 	$(SIGNOFF) run signoff/shrike_mdet.toml --only $(FRONT_CHECKS)
 
-# Every step runs, so that one failure does not hide another.
+# Every step runs, so that one failure does not hide another. The front
+# checks need no layout and run beside the flow, with their log shown at the
+# end.
+CI_FRONT_LOG = $(BUILD)/ci_front.log
 ci:
-	@status=0; \
-	for step in front gds views early check check-fault check-route check-final equiv netsim xcheck; do \
+	@status=0; mkdir -p $(BUILD); \
+	echo "ci: front, beside the flow"; \
+	$(MAKE) --no-print-directory front > $(CI_FRONT_LOG) 2>&1 & front=$$!; \
+	for step in gds views early check check-fault check-route check-final equiv netsim xcheck; do \
 	    echo "ci: $$step"; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
+	wait $$front || { status=1; echo "ci: front failed"; }; \
+	cat $(CI_FRONT_LOG); \
 	exit $$status
 
 # Every level to GDS, the whole sign-off of each level, then the project's
@@ -434,6 +442,29 @@ ir-sum:
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/ir_sum.py --partition build/signoff/mdet_part/report.json \
 	    --top build/signoff/shrike_mdet/report.json | tee $(BUILD)/checks/ir_sum.txt
+
+# Drop maps of each level and rail from the same runs, and the bump map.
+# IR_RUN_<level> can name another run folder. ir-maps-doc renders again and
+# copies the maps into doc/images, whose document must name the run.
+IR_MAPS              = $(BUILD)/ir_maps
+IR_MAP_LEVELS       ?= $(LEVELS)
+IR_RUN_mdet_part    ?= build/signoff/mdet_part
+IR_RUN_shrike_mdet  ?= build/signoff/shrike_mdet
+IR_BIN_mdet_part     = 1
+IR_BIN_shrike_mdet   = 2
+IR_BUMPS_shrike_mdet = --bumps signoff/shrike_mdet.bumps.toml
+IR_DOC_MAPS         ?= $(foreach level,$(IR_MAP_LEVELS),ir_$(level)_VDD ir_$(level)_VSS) bump_map
+ir_map_drop = $(PYTHON) scripts/ir_map.py drop $(IR_RUN_$1)/ir/$2.voltage.csv $(IR_MAPS)/ir_$1_$2.png --bin $(IR_BIN_$1) $(IR_BUMPS_$1)
+.PHONY: ir-maps ir-maps-doc
+
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	$(foreach level,$(IR_MAP_LEVELS),$(foreach rail,VDD VSS,$(call ir_map_drop,$(level),$(rail));))
+	$(PYTHON) scripts/ir_map.py bumps signoff/shrike_mdet.bumps.toml $(IR_MAPS)/bump_map.png
+
+ir-maps-doc: ir-maps
+	cp $(foreach map,$(IR_DOC_MAPS),$(IR_MAPS)/$(map).png) doc/images/
+	@echo "doc/images: $(IR_DOC_MAPS) from $(foreach level,$(IR_MAP_LEVELS),$(IR_RUN_$(level)))"
 
 # Utilization, channels and SLVT share of the final layouts.
 check-final:

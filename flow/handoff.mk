@@ -1,0 +1,151 @@
+# ============================================================================
+# handoff.mk : hand-off views of the block and the check of its model
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Folders and settings
+# ----------------------------------------------------------------------------
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_WORK     = $(BUILD)/handoff_work
+HANDOFF_MODES    = func shift mbist
+HANDOFF_CORNERS  = ss tt ff
+HANDOFF_THREADS ?= 4
+IR_REPORT       ?= doc/ir_report.rst
+RC_RULES         = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# A model may differ from flat timing by at most the hold uncertainty of the
+# block's SDC, the smallest margin that its constraints hold back.
+MODEL_TOLERANCE ?= 8
+
+HANDOFF_CASES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_MODELS = $(HANDOFF_CASES:%=$(HANDOFF)/shrike_mdet_%.lib)
+HANDOFF_FILES  = $(addprefix $(HANDOFF)/,shrike_mdet.gds shrike_mdet.lef shrike_mdet.v mdet_part.v \
+                     shrike_mdet.spef mdet_part.spef $(HANDOFF_MODES:%=shrike_mdet.%.sdc) \
+                     shrike_mdet.bumps.txt ir_report.rst) $(HANDOFF_MODELS)
+HANDOFF_INPUTS = $(foreach level,mdet_part shrike_mdet,$(foreach kind,v spef,$(HANDOFF_WORK)/inputs/$(level).final.$(kind)))
+HANDOFF_CHECKS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/check/$(case).flat.txt $(HANDOFF_WORK)/check/$(case).model.txt)
+HANDOFF_SDC    = $(HANDOFF_MODES:%=constraints/shrike_mdet.%.sdc)
+FLAT_LOADING   = flow/flat_load.tcl flow/settings.tcl
+HANDOFF_ENV    = FLAT_TOP=shrike_mdet FLAT_INPUTS=$(HANDOFF_WORK)/inputs HANDOFF=$(HANDOFF) \
+                 HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS)
+
+# Mode and corner of a case such as func_ss, the corner named as in the flow
+case_mode   = $(word 1,$(subst _, ,$1))
+case_corner = $(patsubst ss,SS,$(patsubst tt,TT,$(patsubst ff,FF,$(word 2,$(subst _, ,$1)))))
+
+# ----------------------------------------------------------------------------
+# Layout, netlists and parasitics
+# ----------------------------------------------------------------------------
+# The top's final GDS already holds the partitions' own. Its tree alone is
+# delivered, without the unused library cells that the merge leaves beside it.
+$(HANDOFF)/shrike_mdet.gds: $(BUILD)/shrike_mdet/final.gds scripts/handoff_gds.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_gds.py --block mdet_part $< $@
+
+# The final stage writes the netlist and SPEF beside its database.
+$(HANDOFF)/%.v: $(BUILD)/%/final.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/$*/final.v $@
+
+# The kit's extraction rules hold one RC model, which the flow reads for
+# every corner, so one SPEF of each level serves SS, TT and FF alike.
+$(HANDOFF)/%.spef: $(BUILD)/%/final.odb $(RC_RULES)
+	test "$$(grep -c '^DensityModel' $(RC_RULES))" = 1 || \
+	    { echo "handoff: $(RC_RULES) holds several RC models, so each corner needs a SPEF of its own"; exit 1; }
+	mkdir -p $(@D)
+	cp $(BUILD)/$*/final.spef $@
+
+# ----------------------------------------------------------------------------
+# Abstract, bumps and IR report
+# ----------------------------------------------------------------------------
+$(HANDOFF)/shrike_mdet.bumps.txt: signoff/shrike_mdet.bumps.toml scripts/bump_table.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/bump_table.py $< $@
+
+$(HANDOFF)/shrike_mdet.lef: $(BUILD)/shrike_mdet/final.odb $(HANDOFF)/shrike_mdet.bumps.txt flow/handoff_lef.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(call logged,$(HANDOFF_WORK)/lef.log,RESULTS_DIR=$(BUILD)/shrike_mdet HANDOFF=$(HANDOFF) $(call layout,flow/handoff_lef.tcl))
+
+# The IR report comes with the grid's sign-off record, and its figures with
+# it. Without the report the hand-off is incomplete, and the target stops here.
+$(HANDOFF)/ir_report.rst: $(IR_REPORT)
+	mkdir -p $(@D)
+	cp $< $@
+	for figure in $$(sed -n 's/^\.\. \(figure\|image\):: *//p' $<); do \
+	    mkdir -p $(@D)/$$(dirname $$figure); \
+	    cp $(dir $<)$$figure $(@D)/$$figure; \
+	done
+
+# ----------------------------------------------------------------------------
+# Timing models and constraints
+# ----------------------------------------------------------------------------
+# The timing sessions read the delivered netlists and SPEF, under the names
+# that the flat loading expects.
+$(HANDOFF_WORK)/inputs/%.final.v: $(HANDOFF)/%.v
+	mkdir -p $(@D)
+	ln -sf $(abspath $<) $@
+
+$(HANDOFF_WORK)/inputs/%.final.spef: $(HANDOFF)/%.spef
+	mkdir -p $(@D)
+	ln -sf $(abspath $<) $@
+
+# One model for each mode and corner, each in a session of its own. The SS
+# session also writes the mode's SDC.
+$(HANDOFF)/shrike_mdet_%.lib: $(HANDOFF_INPUTS) flow/handoff_model.tcl $(FLAT_LOADING) $(HANDOFF_SDC)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call logged,$(HANDOFF_WORK)/model_$*.log,$(HANDOFF_ENV) MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
+	    $(call layout,flow/handoff_model.tcl))
+
+$(HANDOFF)/shrike_mdet.%.sdc: $(HANDOFF)/shrike_mdet_%_ss.lib
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Model check
+# ----------------------------------------------------------------------------
+# Each port's worst slack, flat and on the model, in every mode and corner.
+$(HANDOFF_WORK)/check/%.flat.txt: $(HANDOFF_INPUTS) flow/handoff_check.tcl $(FLAT_LOADING) $(HANDOFF_SDC)
+	mkdir -p $(@D)
+	$(call logged,$(@D)/$*.flat.log,$(HANDOFF_ENV) SIDE=flat MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
+	    CHECK_OUT=$@ $(call layout,flow/handoff_check.tcl))
+
+$(HANDOFF_WORK)/check/%.model.txt: $(HANDOFF)/shrike_mdet_%.lib $(HANDOFF)/shrike_mdet.v flow/handoff_check.tcl flow/settings.tcl $(HANDOFF_SDC)
+	mkdir -p $(@D)
+	$(call logged,$(@D)/$*.model.log,$(HANDOFF_ENV) SIDE=model MODEL=$< MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
+	    CHECK_OUT=$@ $(call layout,flow/handoff_check.tcl))
+
+# The verdict comes last and is no file of make's, so that a failing model
+# still leaves the whole hand-off and its table to read.
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/model_check.py
+	$(PYTHON) scripts/model_check.py --cases $(HANDOFF_CASES) --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
+	    --tolerance $(MODEL_TOLERANCE) --out $(HANDOFF)/model_check.txt \
+	    --build "$(abspath $(BUILD)), top database of $$(date -u -r $(BUILD)/shrike_mdet/final.odb '+%Y-%m-%d %H:%M UTC')"
+
+# The check must fail on the functional SS model with the late clock-to-output
+# arc of llr_valid made 50 ps faster, an optimistic model, where the row of
+# the true model passes. The true model's table is written again for that row
+# alone, since other rows of it may fail.
+HANDOFF_FAULT = $(HANDOFF_WORK)/fault
+
+handoff-fault: $(HANDOFF_WORK)/check/func_ss.flat.txt $(HANDOFF_WORK)/check/func_ss.model.txt scripts/model_check.py
+	mkdir -p $(HANDOFF_FAULT)
+	awk -v port=llr_valid -v shift=-50 ' \
+	    /^ *pin\(/ { inside = index($$0, "pin(\"" port "\")") > 0 } \
+	    /timing\(\)/ { early = 0 } \
+	    /sdf_cond/ { early = 1 } \
+	    inside && !early && /cell_(rise|fall)\(/ { table = 1 } \
+	    table && /"/ { rest = $$0; line = ""; \
+	        while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	            line = line substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + shift); rest = substr(rest, RSTART + RLENGTH) } \
+	        $$0 = line rest; edited++ } \
+	    table && /}/ { table = 0 } \
+	    { print } \
+	    END { if (!edited) { print "fault: no arc of " port " edited" > "/dev/stderr"; exit 1 } }' \
+	    $(HANDOFF)/shrike_mdet_func_ss.lib > $(HANDOFF_FAULT)/shrike_mdet_func_ss.lib
+	$(call logged,$(HANDOFF_FAULT)/func_ss.model.log,$(HANDOFF_ENV) SIDE=model MODEL=$(HANDOFF_FAULT)/shrike_mdet_func_ss.lib \
+	    MODE=func CORNER=SS CHECK_OUT=$(HANDOFF_FAULT)/func_ss.model.txt $(call layout,flow/handoff_check.tcl))
+	$(PYTHON) scripts/model_check.py --cases func_ss --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
+	    --tolerance $(MODEL_TOLERANCE) --out $(HANDOFF_FAULT)/true_model_check.txt > /dev/null || true
+	grep -Eq '^func +ss +llr_valid +clk +inside +setup .* ok' $(HANDOFF_FAULT)/true_model_check.txt
+	! $(PYTHON) scripts/model_check.py --cases func_ss --flat $(HANDOFF_WORK)/check --model $(HANDOFF_FAULT) \
+	    --tolerance $(MODEL_TOLERANCE) --out $(HANDOFF_FAULT)/model_check.txt
+	grep -m1 -E '^func +ss +llr_valid +clk +inside +setup .* FAIL' $(HANDOFF_FAULT)/model_check.txt
