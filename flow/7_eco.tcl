@@ -84,6 +84,10 @@ if {[dict size $marked]} {
 if {![info exists before]} {
     file copy -force $results/7_route.odb $results/7_eco.odb
     file copy -force $results/7_route.def $results/7_eco.def
+
+    # The copies keep the routed stage's dates, older than this stage's
+    # signature, which would run the stage again on every call.
+    foreach name {7_eco.odb 7_eco.def} { file mtime $results/$name [clock seconds] }
     file copy -force $results/reports/7_route_drc.rpt $results/reports/7_eco_drc.rpt
     puts "ECO: nothing to repair"
     exit
