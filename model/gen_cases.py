@@ -121,6 +121,7 @@ class Channel:
         self.true = {}
         self.fixed = set()
         self.railed = set()
+        self.chosen = {}
 
     def set_matrix(self, index, h, railed=False):
         """An RB whose estimate is exactly h in every load, with no drift."""
@@ -152,7 +153,19 @@ class Channel:
                                     arith.sat(round(im + self.draw.normal() * self.ESTIMATE_SIGMA), 12))
                                    for re, im in row] for row in h])
 
+    def choose_vectors(self, index, vectors):
+        """The next uses of the RB receive these vectors in turn."""
+        self.chosen[index] = list(vectors)
+
+    # A chosen vector replaces the drawn one after the draws, so that every
+    # other RB keeps its data.
     def receive(self, index):
+        drawn = self.drawn_vector(index)
+        if self.chosen.get(index):
+            return self.chosen[index].pop(0)
+        return drawn
+
+    def drawn_vector(self, index):
         h = self.matrix(index)
         if index in self.railed:
             return [(self.railed_sample(), self.railed_sample()) for _ in range(arith.ANTENNAS)]
@@ -241,6 +254,99 @@ def near_zero_matrix(draw, low, high):
             h[a][1] = (arith.sat(re * c_re - im * c_im, 12), arith.sat(re * c_im + im * c_re, 12))
         if low <= column_norms(h)[1] < high:
             return h
+
+
+# ============================================================================
+# Path metrics at the saturation value
+# ============================================================================
+
+METRIC_TOP      = (1 << arith.METRIC_BITS) - 1
+SATURATION_BAND = 512
+
+
+class LoweredSaturation:
+    """Runs the search with path metrics that saturate `offset` below the
+    specified value, to show which soft bits depend on that exact value."""
+
+    def __init__(self, offset):
+        self.offset = offset
+
+    def __enter__(self):
+        self.saved = arith.sat_unsigned
+        limit = METRIC_TOP - self.offset
+        saved = self.saved
+
+        def lowered(value, bits):
+            return min(limit, saved(value, bits))
+
+        arith.sat_unsigned = lowered
+        return self
+
+    def __exit__(self, *exc):
+        arith.sat_unsigned = self.saved
+        return False
+
+
+def best_metric(q, r, y, lists):
+    return arith.kbest(arith.rotate(q, y), r, lists)[0][0]
+
+
+def near_saturation_vector(draw, h, lists, llr_shift):
+    """A received vector whose best path metric ends less than
+    SATURATION_BAND below the saturation value, and whose soft bits change
+    when the metrics saturate SATURATION_BAND lower."""
+    q, r = arith.qr_decompose(h)
+    rail = Channel.RAIL
+    while True:
+        base = [(draw.between(-rail, rail), draw.between(-rail, rail)) for _ in range(arith.ANTENNAS)]
+
+        def scaled(factor):
+            return [(round(re * factor), round(im * factor)) for re, im in base]
+
+        if best_metric(q, r, scaled(1.0), lists) < METRIC_TOP:
+            continue
+
+        # scale down to the edge of saturation
+        low, high = 0.0, 1.0
+        for _ in range(30):
+            middle = (low + high) / 2
+            if best_metric(q, r, scaled(middle), lists) < METRIC_TOP:
+                low = middle
+            else:
+                high = middle
+        y = scaled(low)
+        metric = best_metric(q, r, y, lists)
+
+        # then single steps of one sample towards the band
+        for _ in range(200):
+            if metric > METRIC_TOP - SATURATION_BAND:
+                break
+            a = draw.below(arith.ANTENNAS)
+            part = draw.below(2)
+            trial = [list(sample) for sample in y]
+            trial[a][part] = arith.sat(trial[a][part] + draw.choice((-1, 1)), arith.SAMPLE_BITS)
+            trial = [tuple(sample) for sample in trial]
+            trial_metric = best_metric(q, r, trial, lists)
+            if metric <= trial_metric < METRIC_TOP:
+                y, metric = trial, trial_metric
+        if not METRIC_TOP - SATURATION_BAND < metric < METRIC_TOP:
+            continue
+
+        yt = arith.rotate(q, y)
+        exact = arith.llrs(arith.kbest(yt, r, lists), llr_shift)
+        with LoweredSaturation(SATURATION_BAND):
+            lowered = arith.llrs(arith.kbest(yt, r, lists), llr_shift)
+        if exact != lowered:
+            return y
+
+
+def loaded_word(chest, rb):
+    """Matrix word of the one estimate of `rb` in the schedule."""
+    word = 0
+    for slot_rb, beat, data in chest.slots.values():
+        if slot_rb == rb:
+            word |= data << (model.BEAT_BITS * beat)
+    return word
 
 
 # ============================================================================
@@ -929,6 +1035,12 @@ NEAR_ZERO_RBS    = {6: (64, 128), 3: (1, 64)}
 OVERLOAD_RB      = 7
 OVERLOAD_SIGMA   = 24.0
 
+# The partition's own sign-off plays this bench with the partition under test
+# as partition 0, so the RB whose metrics end just below saturation is RB 4.
+SATURATION_RB      = 4
+SATURATION_VECTORS = 12
+SATURATION_SEED    = 209
+
 
 SMALL_SYMBOLS = (1, 1, 1, 2, 3, 8, 8)
 
@@ -940,9 +1052,17 @@ def build_small_symbols(run):
     for rb, (low, high) in NEAR_ZERO_RBS.items():
         channel.set_matrix(rb, near_zero_matrix(run.draw, low, high))
     channel.set_matrix(OVERLOAD_RB, random_matrix(run.draw, OVERLOAD_SIGMA), railed=True)
-    seg.configure(0, model.Config(lms_enable=0))
+    config = model.Config(lms_enable=0)
+    seg.configure(0, config)
     seg.rxv.idle(1180)
     seg.chest.load_all(range(8), earliest=1000)
+
+    # first use of RB 4: every subcarrier at the edge of metric saturation
+    h = arith.unpack_matrix(loaded_word(seg.chest, SATURATION_RB))
+    tuning = Draw(SATURATION_SEED)
+    lists = model.load_lists()
+    channel.choose_vectors(SATURATION_RB, [near_saturation_vector(tuning, h, lists, config.llr_shift)
+                                           for _ in range(SATURATION_VECTORS)])
     for size in SMALL_SYMBOLS:
         seg.rxv.symbol(size)
 
@@ -1011,8 +1131,9 @@ def check_small_symbols(run):
 
 
 def check_weak_channels(run):
-    """Zero and near-zero column norms, and path metrics above 2^23 and at
-    the saturation value, occur in the run."""
+    """Zero and near-zero column norms, path metrics above 2^23 and at the
+    saturation value, and soft bits that depend on the exact saturation
+    value occur in the run."""
     segment = run.segments[0].segment
     with ArithProbe() as probe:
         model.run_lanes(copy.deepcopy(segment.blocks), segment.estimates, segment.plan, model.load_lists())
@@ -1025,22 +1146,34 @@ def check_weak_channels(run):
     saturated = probe.metrics.count(top)
     assert above >= 8 and saturated >= 8, f"{above} path metrics above 2^23, {saturated} saturated"
 
+    # soft bits that a saturation value 512 lower would change
+    lowered = copy.deepcopy(segment.blocks)
+    with LoweredSaturation(SATURATION_BAND):
+        model.run_lanes(lowered, segment.estimates, segment.plan, model.load_lists())
+    changed = [b.index for b, other in zip(segment.blocks, lowered)
+               for i, s in enumerate(b.subcarriers) if s.real and b.llrs_b[i] != other.llrs_b[i]]
+    assert changed.count(SATURATION_RB) == SATURATION_VECTORS, \
+        f"{changed.count(SATURATION_RB)} subcarriers of RB {SATURATION_RB} depend on the saturation value"
+
 
 class StuckCell:
     """One stuck-at cell for the second MBIST pass, named by its macro's ring
-    flag: 10 p + k for macro k of partition p, 40 + m for delay-buffer macro m."""
+    flag: 10 p + k for macro k of partition p, 40 + m for delay-buffer macro m.
+    A cell with a start cycle is stuck only from that MBIST cycle on."""
 
-    def __init__(self, flag, word, bit, value):
+    def __init__(self, flag, word, bit, value, start=0):
         words, bits = macro_shape(flag)
         assert 0 <= word < words and 0 <= bit < bits
+        assert 0 <= start < min(MBIST_CYCLES, 1 << 12)
         self.flag = flag
         self.word = word
         self.bit = bit
         self.value = value
+        self.start = start
 
     def event_value(self):
         return (self.flag | (self.word << 8) | (self.bit << 16) | (self.value << 24)
-                | (MBIST_DONE_CLEAR << 40) | (MBIST_FAIL_CLEAR << 48))
+                | (self.start << 28) | (MBIST_DONE_CLEAR << 40) | (MBIST_FAIL_CLEAR << 48))
 
 
 def macro_shape(flag):
@@ -1051,10 +1184,24 @@ def macro_shape(flag):
     return 64, 256
 
 
+def march_reads(words, word):
+    """Operations of March C- that read `word`, counted from the first one,
+    in the ascending and in the descending elements."""
+    ascending = [words + 2 * word, 3 * words + 2 * word]
+    descending = [5 * words + 2 * (words - 1 - word), 7 * words + 2 * (words - 1 - word),
+                  9 * words + (words - 1 - word)]
+    return ascending, descending
+
+
 # A cell in every macro kind. Delay-buffer macro 2 and channel macros 3 and 5
-# have engines of their own, and a buffer macro shares a lane's pair.
+# have engines of their own, and a buffer macro shares a lane's pair. The
+# buffer cell sticks once the ascending elements are done (5 operations per
+# word), so only the descending elements can find it.
+BUFFER_WORDS  = 64
+DESCENT_START = 5 * BUFFER_WORDS
+
 MBIST_FAULTS = (StuckCell(42, 0xa5, 37, 1), StuckCell(35, 0x3c, 101, 0),
-                StuckCell(3, 0xff, 0, 1), StuckCell(16, 0x2b, 200, 0))
+                StuckCell(3, 0xff, 0, 1), StuckCell(37, 0x05, 77, 1, start=DESCENT_START))
 
 
 def build_mbist(run):
@@ -1078,6 +1225,13 @@ def check_mbist(run):
     assert {macro_shape(flag) for flag in flags} == {(256, 64), (256, 128), (64, 256)}
     assert len(first.outputs) == 4 * model.SUBCARRIERS
     assert all(b.loaded for b in second.blocks) and not second.errors
+
+    # every late cell lies between its word's ascending and descending reads,
+    # with the engine's whole overhead as margin on each side
+    for fault in run.segments[0].faults:
+        if fault.start:
+            ascending, descending = march_reads(macro_shape(fault.flag)[0], fault.word)
+            assert max(ascending) + MBIST_OVERHEAD < fault.start < min(descending) - MBIST_OVERHEAD
 
 
 RUNS = {

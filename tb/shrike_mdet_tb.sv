@@ -176,8 +176,10 @@ module shrike_mdet_tb;
   int  throughput_last  = -1;
   int  watchdog_cycles  = 0;
 
-  // stuck-at faults for a second MBIST pass of the segment
+  // stuck-at faults for a second MBIST pass of the segment, and those of
+  // them that stick only from a later MBIST cycle
   logic [63:0] fault_events [$];
+  logic [63:0] late_faults  [$];
 
   // ring operations, played in order by the ring process
   int           ring_kind  [$];
@@ -516,6 +518,18 @@ module shrike_mdet_tb;
                      partition, (macro - 6) / 2, (macro - 6) % 2);
   endfunction
 
+  // Bits [39:28] of a fault event give the MBIST cycle from which the cell
+  // is stuck, 0 for the whole pass.
+  task automatic stick_cell(input logic [63:0] value);
+    int flag;
+    flag = int'(value[5:0]);
+    if (!add_fault(macro_instance(flag), int'(value[15:8]), int'(value[23:16]), value[24])) begin
+      fail("more fault events than fault slots");
+    end
+    $display("segment %0d: cell %0d bit %0d of %s stuck at %0d from MBIST cycle %0d", segment,
+             value[15:8], value[23:16], macro_instance(flag), value[24], value[39:28]);
+  endtask
+
   // One MBIST pass, counted from the first cycle with mbist_mode high. With
   // expected flags, mbist_fail must rise before mbist_done and stay high.
   task automatic mbist_pass(input int expected_cycles, input logic [63:0] expected_status,
@@ -533,6 +547,9 @@ module shrike_mdet_tb;
     while (1) begin
       @(negedge bench_clk);
       cycles++;
+      foreach (late_faults[n]) begin
+        if (int'(late_faults[n][39:28]) == cycles) stick_cell(late_faults[n]);
+      end
       check_quiet_port("during MBIST");
       if (!faulty && mbist_fail !== 1'b0) begin
         fail($sformatf("mbist_fail %b in MBIST cycle %0d", mbist_fail, cycles));
@@ -625,6 +642,7 @@ module shrike_mdet_tb;
     if (fault_events.size() > 0) begin
       clear_faults();
       expected_flags = '0;
+      late_faults.delete();
       foreach (fault_events[n]) begin
         int flag;
         flag = int'(fault_events[n][5:0]);
@@ -633,17 +651,13 @@ module shrike_mdet_tb;
           continue;
         end
         expected_flags[flag] = 1'b1;
-        if (!add_fault(macro_instance(flag), int'(fault_events[n][15:8]),
-                       int'(fault_events[n][23:16]), fault_events[n][24])) begin
-          fail("more fault events than fault slots");
-        end
-        $display("segment %0d: cell %0d bit %0d of %s stuck at %0d", segment,
-                 fault_events[n][15:8], fault_events[n][23:16], macro_instance(flag),
-                 fault_events[n][24]);
+        if (fault_events[n][39:28] == '0) stick_cell(fault_events[n]);
+        else                              late_faults.push_back(fault_events[n]);
       end
       armed = 1'b1;
       mbist_pass(expected_cycles, expected_status, expected_flags);
       mbist_clear(int'(fault_events[0][47:40]), int'(fault_events[0][55:48]));
+      late_faults.delete();
       clear_faults();
     end
 
