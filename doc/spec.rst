@@ -473,17 +473,20 @@ M6     straps 0.288 um, pitch 5.4 um: the          straps 0.288 um, pitch 5.4 um
        partition's supply pins
 M7                                                 straps 0.544 um, pitch 10.8 um over the
                                                    whole die, vias to the partitions' M6
-M8                                                 a group of three 2 um VDD straps and one of
-                                                   three VSS straps, 4.5 um pitch, along
-                                                   every bump row
+M8                                                 a group of two 2 um VDD straps and one of
+                                                   two VSS straps, 4.5 um pitch, along every
+                                                   bump row and halfway between the rows
 M9                                                 the same groups under every bump column
+                                                   and halfway between the columns
 =====  ==========================================  ==========================================
 
 Each bump is taken as a 16 um pad whose vias land only on the straps of
 its own net, so it feeds those straps over the pad's width. M8 and M9 allow
 straps of 2 um at most (the deck's M8 and M9 width rules), which is why both
 carry groups, and the grid generator keeps a group's straps only when they
-stand about 2.5 um or more apart, so they are 4.5 um apart.
+stand about 2.5 um or more apart, so they are 4.5 um apart. M8 and M9 carry
+no signals, so groups also stand halfway between the bump lines, which
+halves the spreading paths of both layers.
 
 The static IR-drop limit of 3% per rail at 1.25 times the peak workload's
 power is shared as 1.0% for the partition and 2.0% for the top, so at the

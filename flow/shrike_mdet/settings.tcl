@@ -44,10 +44,14 @@ set BUMP_OFFSET       25.0
 set BUMP_STRAP_GAP    2.0
 set M9_STRAP_WIDTH    2.0
 set M9_STRAP_PITCH    4.5
-set M9_STRAPS         3
+set M9_STRAPS         2
 set M8_STRAP_WIDTH    2.0
 set M8_STRAP_PITCH    4.5
-set M8_STRAPS         3
+set M8_STRAPS         2
+
+# M8 and M9 carry no signals, so a second set of groups stands halfway
+# between the bump lines, which halves the spreading paths of both layers.
+set STRAP_GROUP_SETS  {0.0 25.0}
 
 # ----------------------------------------------------------------------------
 # Scan
