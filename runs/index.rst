@@ -27,6 +27,12 @@ r10   shrike_mdet    final (E)    -1.5       -             +6.7         -       
 r10   shrike_mdet    final (F)    +10.2      0             +6.5         -       0         -          r10_top_route
 r11   both           RTL freeze   -          -             -            -       -         -          r11_rtl_freeze
 r12   both           sign-off     met        -             met          -       0         -          r12_signoff
+r13   both           bench        -          -             -            -       -         -          r13_bench_length
+r14   both           mutants      -          -             -            -       -         -          r14_mutants
+r15   mdet_part      final        +5.7       0             +5.4         -       0         -          r15_closure_layout
+r15   shrike_mdet    final        +8.0       0             +8.5         -       0         -          r15_closure_layout
+r15   shrike_mdet    flat, final  +5.67      0             +8.47        -       -         -          r15_closure_layout
+r16   both           sign-off     met        -             met          -       0         -          r16_signoff
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
