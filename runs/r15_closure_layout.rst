@@ -77,8 +77,9 @@ pin's driver sized                 (final build)
 
 A negative gap means the partitions' registers are early. The third method
 is in the flow. Flat timing of the final build (``make flat-timing``) met
-every mode: func setup +5.67 ps and hold +8.27 ps, shift hold +6.15 ps,
-shift setup +3,852 ps, mbist as func. The functional setup miss of
+every mode: func setup +5.67 ps and hold +8.47 ps, shift hold +6.06 ps,
+shift setup +3,851 ps, mbist as func. Before the last grid change of the
+top the same build had given +8.27 ps and +6.15 ps of hold. The functional setup miss of
 ``61e8a39`` (-3.31 ps to ``llr_last``) also lost its gate: ``llr_valid``
 and ``llr_last`` now come straight from registers that the east port's
 synchronizer clears.
@@ -109,15 +110,14 @@ level        setup       hold       hold, test ports   markers
                                     held (ECO stage)
 ===========  ==========  =========  =================  =======
 partition    +5.7 ps     +5.4 ps    +5.4 ps            0
-top          +7.7 ps     +8.3 ps    +3.0 ps            0
+top          +8.0 ps     +8.5 ps    +3.3 ps            0
 ===========  ==========  =========  =================  =======
 
-The top's ECO stage mended shift hold with 46 buffers (-22.0 ps to
-+6.0 ps in its own view).
+The top's ECO stage mended shift hold with 46 buffers (-22.2 ps to
++6.1 ps in its own view).
 
 9. Not done here
 ================
 
-The top's drop on the grid with 2 um M9 straps was judged on a scratch
-build (section 3 of r16); the whole sign-off runs of both levels are in
-r16.
+The top's drop on its three grids and the sign-off runs of both levels
+are in r16.

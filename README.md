@@ -37,7 +37,7 @@ last column names another run.
 | target | limit | measured | status | run |
 |---|---|---|---|---|
 | core clock at SS, routed | 709 ps, setup and hold met | partition +5.7 ps / +5.4 ps, top +8.0 ps / +8.5 ps (flow's extraction, functional SDC); sign-off's slack check passes 54 of 54 items at the partition | met | `runs/r15_closure_layout.rst`, `runs/r16_signoff.rst` |
-| flat timing across the hierarchy | no negative slack in any mode at SS and FF | func setup +5.67 ps, hold +8.27 ps; shift hold +6.15 ps; mbist as func | met | `make flat-timing`, `runs/r15_closure_layout.rst` |
+| flat timing across the hierarchy | no negative slack in any mode at SS and FF | func setup +5.67 ps, hold +8.47 ps; shift hold +6.06 ps; mbist as func | met | `make flat-timing`, `runs/r15_closure_layout.rst` |
 | router markers, unrouted nets, unconnected supplies | none | 0 at both levels | met | `make check-route` |
 | latency, equal for every subcarrier | at most 512 cycles | 480 in all twelve bench runs | met | bench |
 | throughput (locked goal at one lane) | at least 0.5 subcarriers per cycle | 0.5039 | met | bench workload, `runs/r13_bench_length.rst` |
