@@ -4,7 +4,8 @@
 
 // Only assertions read the flag, so synthesis removes it. It starts at 0
 // from its declaration, because a random start can show a released reset
-// before the first one has arrived.
+// before the first one has arrived, and it is set on a clock edge, as the
+// blocks' own synchronous resets act only there.
 module reset_seen (
   input  logic clk,
   input  logic rst_n,
@@ -13,11 +14,9 @@ module reset_seen (
 
   logic seen_q = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_q <= 1'b1;
-    end else begin
-      seen_q <= seen_q;
     end
   end
 
