@@ -20,6 +20,16 @@ package mdet_fault_pkg;
   int    fault_bit      [SLOTS];
   bit    fault_value    [SLOTS];
 
+  // Netlists name instances with escaped identifiers, which %m prints with
+  // their backslash and closing space. The models keep their path without
+  // both, so that it compares with the names that the bench gives.
+  function automatic string plain(input string text);
+    plain = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") plain = {plain, string'(text[i])};
+    end
+  endfunction
+
   function automatic bit ends_with(input string text, input string suffix);
     if (suffix.len() == 0 || text.len() < suffix.len()) return 1'b0;
     return text.substr(text.len() - suffix.len(), text.len() - 1) == suffix;

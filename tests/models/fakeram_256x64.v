@@ -16,7 +16,7 @@ module fakeram_256x64 (
   // The bench can make one cell of this instance read as stuck (mdet_fault_pkg).
   string instance_name;
 
-  initial instance_name = $sformatf("%m");
+  initial instance_name = mdet_fault_pkg::plain($sformatf("%m"));
 
   // a write replaces the word; the read port returns the old word
   always @(posedge clk) begin
