@@ -10,9 +10,10 @@ package mdet_fault_pkg;
   // Fault table
   // ==========================================================================
 
-  // A slot names its macro by the end of the instance path (for example
-  // "dut.u_delay_buffer.u_sram2.u_macro"), so that the flattened netlists of
-  // the mutant check match as well as the RTL hierarchy.
+  // A slot names its macro by the end of the instance path below dut (for
+  // example "u_delay_buffer.u_sram2.u_macro"), so that the flattened netlists
+  // of the mutant check and of gate-level simulation, which rename the top's
+  // instances (u_u_delay_buffer), match as well as the RTL hierarchy.
   bit    armed                  = 1'b0;
   bit    fault_active   [SLOTS] = '{default: 1'b0};
   string fault_instance [SLOTS];
@@ -66,7 +67,7 @@ package mdet_fault_pkg;
     for (int s = 0; s < SLOTS; s++) begin
       if (!fault_active[s]) begin
         fault_active[s]   = 1'b1;
-        fault_instance[s] = path;
+        fault_instance[s] = (path.substr(0, 3) == "dut.") ? path.substr(4, path.len() - 1) : path;
         fault_word[s]     = word;
         fault_bit[s]      = bit_index;
         fault_value[s]    = value;
