@@ -79,8 +79,10 @@ rail   level      worst drop         limit  place
 VDD    partition  0.520% (3.64 mV)   0.8%   ``clkbuf_leaf_205_clk``
                                             at (253.8, 60.75) um
 VSS    partition  0.510% (3.57 mV)   0.8%   ``_147338_`` at (253.746, 60.48) um
-VDD    top        not yet run        1.6%
-VSS    top        not yet run        1.6%
+VDD    top        1.791% (12.5 mV)   1.6%   ``u_delay_buffer.u_sram1.u_macro``
+                                            at (691.568, 151.872) um
+VSS    top        1.846% (12.9 mV)   1.6%   ``u_delay_buffer.u_sram1.u_macro``
+                                            at (691.568, 151.488) um
 =====  =========  =================  =====  ===================================
 
 Both of the partition's worst pins lie in the lane's K-best search
@@ -91,19 +93,22 @@ The row ends at the macro halos, which held the worst drop of the
 partition's earlier whole run (0.94% VDD, 1.11% VSS, in run record r12),
 no longer do.
 
-The top has not been analysed on its current grid. Its last run, on the
-grid of commit a2356f3, found 2.12% (VDD) and 2.95% (VSS) against 1.6%
-(run record r12), and that grid has since been changed.
+The top's figures come from its ir check in the run with ``--only`` on the
+final build of commit dde9661 (run record r16, sections 4 and 5), over the
+workload's full-load window, where the top itself draws 48.1 mW at TT. The
+top's drop lies over the east column between the second and sixth bump
+rows, at the four delay-buffer macros, and exceeds the top's share after
+three grids (run record r16, section 5).
 
 The sum per rail at 1.25 times the workload's power is given in the
 following table against the limit of 3%.
 
-=====  ================  ============  ====  =====  ======
-rail   partition x 1.25  top x 1.25    sum   limit  result
-=====  ================  ============  ====  =====  ======
-VDD    0.650%            not yet run   open  3%     open
-VSS    0.637%            not yet run   open  3%     open
-=====  ================  ============  ====  =====  ======
+=====  ================  ============  =====  =====  ======
+rail   partition x 1.25  top x 1.25    sum    limit  result
+=====  ================  ============  =====  =====  ======
+VDD    0.650%            2.239%        2.89%  3%     met
+VSS    0.637%            2.308%        2.95%  3%     met
+=====  ================  ============  =====  =====  ======
 
 The partition stays within its 1.0% share, with 0.35% (VDD) and 0.36%
 (VSS) to spare.
@@ -139,13 +144,22 @@ file in its text chunk.
    of the layout built from commit a1927ab. Worst 0.510% at ``_147338_``,
    limit 0.8%.
 
-5. Figures still to be entered
-==============================
+.. figure:: images/ir_shrike_mdet_VDD.png
+   :width: 100%
 
-The following figures wait for the top's ir run on its current grid, which
-will be named here with its commit:
+   Static VDD drop of the top (estimate), from the top's ir check on the
+   final build of commit dde9661, with the VDD bumps. Worst 1.791% at the
+   delay-buffer macro ``u_sram1``, limit 1.6%.
 
-- the top's worst VDD and VSS drops and their places (section 3),
-- the sums at 1.25 times the workload's power and their result (section 3),
-- the top's VDD and VSS drop maps with the bumps of each rail (section 4),
-- the top's power per rail and its run's name (section 2).
+.. figure:: images/ir_shrike_mdet_VSS.png
+   :width: 100%
+
+   Static VSS drop of the top (estimate), from the same run, with the VSS
+   bumps. Worst 1.846% at ``u_sram1``, limit 1.6%.
+
+5. Open
+=======
+
+The top exceeds its share of the limit while the sum per rail meets the
+specification's 3%. The partition's figures predate the full-load window
+and the final partition build, whose own ir check was not run to its end.

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 r15 Closure of the layout: hold buffers, grids, clock trees
-==========================================================
+===========================================================
 
 1. What was run
 ===============
@@ -17,17 +17,17 @@ The routed partition of ``61e8a39`` held 15,066 hold buffers. Each buffer
 was classed by the pins that it finally drives, through further hold
 buffers (a script over the final netlist):
 
-=====================  =============  ===============  ============
+=====================  =============  ================  ============
 class                  61e8a39        reordered chains  final build
-=====================  =============  ===============  ============
-scan inputs            8,050 (+785)   760 (+16)        819 (+34)
-register data inputs   2,505          1,764            2,909
-other gate inputs      2,940          1,899            2,692
-no load left           775            532              410
-SRAM inputs            11             9                12
-all                    15,066         4,980            6,876
-logic cells            153,601        142,418          144,992
-=====================  =============  ===============  ============
+=====================  =============  ================  ============
+scan inputs            8,050 (+785)   760 (+16)         819 (+34)
+register data inputs   2,505          1,764             2,909
+other gate inputs      2,940          1,899             2,692
+no load left           775            532               410
+SRAM inputs            11             9                 12
+all                    15,066         4,980             6,876
+logic cells            153,601        142,418           144,992
+=====================  =============  ================  ============
 
 Of the shift hops of ``61e8a39``, 11,476 joined flops on different clock
 leaves, and 6,423 of those were buffered, against 658 of the 11,183 hops on

@@ -12,22 +12,19 @@ first on a scratch build. Each run was started from a worktree of the
 commit named, with ``-D build=<folder>`` pointing at the build, so that
 later edits of the working tree could not reach it.
 
-========================  =======================================  ==========
-run                       command                                   end
-========================  =======================================  ==========
-partition, whole          ``signoff run signoff/mdet_part.toml      killed by
-                          -j 6 --record`` (``4960eeb``)             the kernel
-                                                                    at 69 min
-top, whole                ``signoff run signoff/shrike_mdet.toml    stopped at
-                          -j 8 --record`` (``50ccf03``)             25 min
-partition, remaining      ``--only gatesim,clocks,sdc,constrained,  see 3
-                          exceptions,routing,goals,mutants,ir``
-                          ``-j 3`` (``f60d45d``)
-top, all but drc          ``--only`` every check but drc,           see 4
-                          mutants, levels and record, ``-j 5``
-                          (``dde9661``)
-top ir, three grids       ``--only ir`` on scratch builds           section 5
-========================  =======================================  ==========
+The runs are listed below.
+
+* Partition, whole: ``signoff run signoff/mdet_part.toml -j 6 --record`` at
+  commit ``4960eeb``. Killed by the kernel after 69 minutes.
+* Top, whole: ``signoff run signoff/shrike_mdet.toml -j 8 --record`` at
+  commit ``50ccf03``. Stopped after 25 minutes.
+* Partition, remaining checks: ``--only gatesim,clocks,sdc,constrained,
+  exceptions,routing,goals,mutants,ir -j 3`` at commit ``f60d45d``
+  (section 3).
+* Top, every check but drc, mutants, levels and record: ``--only``, ``-j 5``,
+  at commit ``dde9661`` (section 4), and ``--only gatesim`` again at commit
+  ``0364a40``.
+* Top, ir on three grids: ``--only ir`` on scratch builds (section 5).
 
 The partition's whole run was killed by the kernel's out-of-memory handler
 after 69 minutes (its own process held 10.6 GB), while the top's whole run,
@@ -75,7 +72,15 @@ power          PASS    3,706      3 of 3, over the workload's full-load
 3. Partition, remaining checks
 ==============================
 
-To be entered when the run ends.
+The partition's remaining checks (gatesim, clocks, sdc, constrained,
+exceptions, routing, goals, mutants, ir) were started with ``--only`` at
+``-j 3`` on commit ``f60d45d``, beside the top's runs. Gate-level simulation
+of the partition runs the top's bench with four netlist copies, 96 runs in
+all, and the run had given no verdict when this record was written, about
+55 minutes later. Its gatesim also ran on the bench before the fault-path
+and assertion fixes of ``0364a40``, which it will need as the top did. The
+partition's ir check was run on the earlier build of ``a1927ab`` (r15,
+section 3): 0.520% (VDD) and 0.510% (VSS).
 
 4. Top
 ======
@@ -98,7 +103,59 @@ electrical     FAIL    1,481      19 of 20: every electrical item passed
                                   failing item is the stale pending row
 =============  ======  =========  ==========================================
 
-The run of every check but drc is to be entered when it ends.
+The top's run of every other check but drc, mutants, levels and record
+(``--only``, commit ``dde9661``, 26 checks) gave the verdicts below, in
+order of their end:
+
+=============  ======  =========  ==========================================
+check          result  ended (s)  items, note
+=============  ======  =========  ==========================================
+lock, size,    PASS    0 to 119   as in the whole run
+structure,
+design,
+placement
+equiv          PASS    475        6 of 6
+grid           PASS    762        7 of 7
+parasitics     PASS    1,762      3 of 3
+electrical     PASS    1,764      19 of 19
+corners        PASS    1,774      14 of 14
+slack          PASS    1,777      72 of 72, every mode at SS and FF
+crossings      PASS    1,793      9 of 9: the reset synchronizers without a
+                                  bypass are followed in every mode
+coverage       PASS    1,919      100% of lines, 99.64% of branches
+bench          PASS    2,041      17 of 17
+rtl            PASS    2,043      6 of 6
+routing        PASS    2,105      6 of 6
+macros         PASS    2,106      11 of 11
+lvs            PASS    2,171      7 of 7
+gatesim        OPEN    2,239      11 of 24: see below
+power          PASS    2,386      4 of 4, over the full-load window
+ir             OPEN    2,686      1.79% (VDD), 1.85% (VSS) against 1.6%,
+                                  under its pending row (section 5)
+clocks         PASS    3,810      21 of 21
+sdc            PASS    3,812      31 of 31
+goals          PASS    0          4 of 4: throughput 0.5039, latency 480,
+                                  die area 245,815 um2
+constrained    PASS    3,810      26 of 26
+exceptions     PASS    3,809      3 of 3
+=============  ======  =========  ==========================================
+
+The run ended with ``SIGNOFF PARTIAL shrike_mdet (not signed off): 24
+passed; open: gatesim, ir``.
+
+Gate-level simulation failed in two ways. The MBIST run found none of its
+four stuck cells on either netlist from any start, because the flattened
+netlists rename the top's instances (``u_u_delay_buffer``, ``u_u_part3``)
+and print escaped names with a backslash and a closing space, so the
+memory models never matched the bench's fault paths. And the lane's
+``qr_timing`` fired 2 ns after the random start of seed 1 in every run on
+the final netlist: the pipelined partition reset started low for one edge
+and then high, the assertion flag took that as a reset, and the lanes'
+synchronous resets had cleared nothing behind it. The fault paths are now
+named below ``dut`` and compared without escapes, and the flag waits for
+two edges in a row with the reset low (commit ``0364a40``). A run of
+``--only gatesim`` on the same layout with that commit passed 24 of 24 in
+315 s.
 
 5. The top's IR drop on three grids
 ===================================
@@ -132,5 +189,10 @@ exceeded.
 6. Not run
 ==========
 
-drc, mutants, levels and record at the top, drc and record at the
-partition. No whole run gave a verdict line or wrote ``runs/signoff.csv``.
+drc, levels and record at both levels, and the checks of section 3 that
+had not ended. The mutant checks were run separately on the bench of the
+last commit (r14 and the CI trial). No whole run gave a verdict line or
+wrote ``runs/signoff.csv``. Running the whole runs again needs the machine
+to itself, one level at a time, with ``-j`` kept to what memory allows
+(the partition's own process held 10.6 GB), and the top's drc needs several
+sessions at this window time.

@@ -19,15 +19,20 @@ The picture is the routed top (`make pictures`, the final build of commit
 The design is **not signed off**. Both levels reach GDS with no router
 marker, setup and hold met in the flow's extraction and in flat timing
 across the hierarchy, the final netlists proved equal to the RTL, and scan
-shift and MBIST passing on the final netlists. The partition's whole
-sign-off run and the top's run of every check but drc, mutants, levels and
-record are recorded in `runs/r16_signoff.rst`, with their verdicts. What
-stays open is listed in `signoff/pending`: the top's static IR drop against
-its 1.6% share (the per-rail sum over both levels meets the 3% limit), the
-top's mutant bar (25 of 30 against 26), DRC at the top (the whole run's
-512 windows take longer than a session), and the hand-off model check's
-reset and long-wire rows (`runs/r16_signoff.rst`). The RTL is frozen
-(`runs/r11_rtl_freeze.rst`); three changes after the freeze name their
+shift and MBIST passing on the final netlists. No whole sign-off run ended
+within the session: the partition's was killed by the kernel for want of
+memory after 17 verdicts, and the top's drc alone needs about 70
+core-hours. Every other check was run with `--only`; all pass at the top
+but its IR drop (1.79% / 1.85% against its 1.6% share; the per-rail sum
+over both levels, 2.89% / 2.95%, meets the 3% limit) and, on the layout's
+own bench of the time, gate-level simulation, which passes 24 of 24 after
+the bench fix of `0364a40` (`runs/r16_signoff.rst`). What stays open is
+listed in `signoff/pending`: the top's IR drop after three grids, its
+mutant bar (25 of 30 against 26, the survivors argued equivalent in
+`runs/r14_mutants.rst`), drc at both levels, the partition's gate-level run
+on the mended bench, the whole runs' records, and the hand-off model
+check's reset and long-wire rows. The RTL is frozen
+(`runs/r11_rtl_freeze.rst`); the changes after the freeze name their
 reasons in their commits.
 
 The figures below come from the final build of commit `dde9661` (the flow
@@ -46,14 +51,15 @@ last column names another run.
 | partition utilization | 63% | 63.1% at the floorplan; 66.8% final with hold and clock buffers | met at the floorplan | `make check`, `make check-final` |
 | channel between partitions | at most 12 um | 11.958 um | met | `make check-final` |
 | static IR drop at the workload's power, per rail (estimates) | 0.8% partition, 1.6% top; 3% summed at 1.25 times | partition 0.52% / 0.51%; top 1.79% / 1.85%; summed at 1.25 times 2.89% / 2.95% (VDD / VSS) | partition and sum met, top open | `runs/r15_closure_layout.rst`, `runs/r16_signoff.rst`, `doc/ir_report.rst` |
-| equivalence of the final netlists with the RTL | proved | proved at both levels (own job and sign-off's equiv) | met | `make equiv`, `runs/r16_signoff.rst` |
+| equivalence of the final netlists with the RTL | proved | proved at both levels (own job, sign-off's equiv and rtl) | met | `make equiv`, `runs/r16_signoff.rst` |
+| gate-level simulation from random starts | every run on both netlists | top 24 of 24 (`0364a40`); partition not run on that bench | top met | `runs/r16_signoff.rst` |
 | scan shift and MBIST on the final netlists | every chain, all 36 macros | 4 + 16 chains and 36 macros pass | met | `make netsim` |
 | no control output unknown after reset (four states) | none | none | met | `make xcheck` |
 | coverage | 90% of lines and branches | 100% / 99.47% partition, 100% / 99.64% top | met | `runs/r14_mutants.rst` |
 | bench mutants | 26 of 30, 14 of 20 control | partition 26 and 19; top 25 and 16 | partition met, top open | `runs/r14_mutants.rst` |
 | hold buffers in the partition | as few as the clock allows | 6,876 (15,066 before the chains followed the clock leaves) | - | `runs/r15_closure_layout.rst` |
 | cells | partition ceiling 144,000 synthesized | 126,454 | met | synthesis |
-| sign-off | SIGNOFF PASS at every level | see `runs/r16_signoff.rst` | open | `runs/r16_signoff.rst` |
+| sign-off | SIGNOFF PASS at every level | partition: 17 checks of the whole run pass (rtl only on its stale pending row) before it was killed; top: 24 checks pass with `--only`, gatesim passes after `0364a40`, ir open; drc, levels and record not run | open | `runs/r16_signoff.rst` |
 
 ## Building and testing
 
