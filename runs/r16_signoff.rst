@@ -190,8 +190,9 @@ exceeded.
 ==========
 
 drc, levels and record at both levels, and the checks of section 3 that
-had not ended. The mutant checks were run separately on the bench of the
-last commit (r14 and the CI trial). No whole run gave a verdict line or
+had not ended. The front checks were run again on the bench of ``0364a40``
+with ``--only lock,design,bench,coverage,mutants``: the partition passed
+every one, its mutants 26 of 30 with 19 of 20 in control logic (710 s). No whole run gave a verdict line or
 wrote ``runs/signoff.csv``. Running the whole runs again needs the machine
 to itself, one level at a time, with ``-j`` kept to what memory allows
 (the partition's own process held 10.6 GB), and the top's drc needs several
