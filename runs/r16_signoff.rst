@@ -186,7 +186,18 @@ and 0.51%, the sum at 1.25 times the workload's power is 2.89% (VDD) and
 2.95% (VSS), within the specification's 3%, while the top's own share is
 exceeded.
 
-6. Not run
+6. Hand-off
+===========
+
+``make handoff`` on the final build (two threads a session, 72 minutes
+beside the other runs) wrote every view, and its model check failed 15
+rows: the register arcs of ``rst_n`` and ``ring_rst_n`` in func and mbist at
+every corner (326 to 539 ps, the SDC's latency-free bound, which Liberty
+cannot carry) and ``scan_in[3]``, ``[8]`` and ``[11]`` in shift at SS (8.2 to
+9.0 ps against the 8 ps tolerance). The rows of ``chest_valid`` and
+``chest_rb[8]`` seen on the layout of ``61e8a39`` did not recur.
+
+7. Not run
 ==========
 
 drc, levels and record at both levels, and the checks of section 3 that
