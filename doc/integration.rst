@@ -139,10 +139,11 @@ check and stops with a failure when any row fails. ``make handoff-fault``
 shows the check failing on the functional SS model with the late arc of
 ``llr_valid`` made 50 ps faster.
 
-The check of the first hand-off (top database of 2026-12-21 16:48 UTC)
-compared 952 rows in each mode and corner, and counted the rows untimed on
-both sides without comparing them. The compared rows lie within 8 ps but
-the known misses listed below.
+The check compares about 950 rows in each mode and corner, and counts the
+rows untimed on both sides without comparing them. On the final build of
+commit dde9661 the compared rows lie within 8 ps but the known misses
+listed below (run record r16, section 6); the two input rows of the
+second line were seen on the layout of commit 61e8a39 only.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +154,7 @@ the known misses listed below.
      - cause
      - use in the SoC
    * - ``rst_n``, ``ring_rst_n``, register arcs (``func``, ``mbist``)
-     - model 332 to 558 ps optimistic in setup
+     - model 326 to 539 ps optimistic in setup
      - The SDC bounds both resets with ``set_max_delay -ignore_clock_latency``,
        which Liberty cannot carry.
      - Both pins are taken as asynchronous inputs. The model's setup arcs
@@ -163,6 +164,10 @@ the known misses listed below.
      - 8 to 12.5 ps, the model pessimistic in setup and optimistic in hold
      - The model lumps the wire from the pin to the input buffer at the pin.
      - The hold requirement of the two pins is raised by 12.5 ps.
+   * - ``scan_in[3]``, ``scan_in[8]``, ``scan_in[11]`` (``shift``, SS)
+     - 8.2 to 9.0 ps in setup, against a slack of over 5 ns
+     - The same lumping of the wire from the pin into the partition.
+     - None needed at the test clock's 10 ns.
    * - arcs between ``clk`` and ``ring_clk``
      - not compared
      - ``write_timing_model`` leaves out exceptions with ``-to`` or
@@ -478,13 +483,12 @@ rail   level      worst drop              limit  source
 =====  =========  ======================  =====  ================================
 VDD    partition  0.520% (3.64 mV)        0.8%   layout of ``a1927ab``
 VSS    partition  0.510% (3.57 mV)        0.8%   layout of ``a1927ab``
-VDD    top        open                    1.6%   no ir run on the current grid
-VSS    top        open                    1.6%   no ir run on the current grid
+VDD    top        1.791% (12.5 mV)        1.6%   final build of ``dde9661``
+VSS    top        1.846% (12.9 mV)        1.6%   final build of ``dde9661``
 =====  =========  ======================  =====  ================================
 
-The sums per rail at 1.25 times the workload's power stay open until the top
-has been run. The top's latest figures on an earlier grid are listed in
-section 10.
+The sums per rail at 1.25 times the workload's power are 2.89% (VDD) and
+2.95% (VSS), within 3%, while the top exceeds its own share (section 10).
 
 9. Placement
 ============
@@ -553,16 +557,15 @@ The items below are still open, each with its latest figure.
    * - item
      - state
    * - Top static IR drop
-     - 2.02% (VDD) and 2.36% (VSS) at the workload's power against 1.6%, at
-       the delay-buffer macros of the east column, on the grid with 2 um M9
-       straps (scratch build, run record r15, section 9). Other grids are
-       being evaluated, and a new grid changes the M9 supply pins of the LEF
-       and the figures of section 8.3.
+     - 1.79% (VDD) and 1.85% (VSS) at the workload's power against 1.6%, at
+       the delay-buffer macros of the east column, after three grids (run
+       record r16, section 5). The per-rail sum over both levels at 1.25
+       times the power, 2.89% and 2.95%, meets the 3% limit.
    * - Model check
-     - The reset ports' register arcs (``rst_n``, ``ring_rst_n``) are 332 to
-       558 ps optimistic, ``chest_valid`` and ``chest_rb[8]`` differ by 8 to
-       12.5 ps, and the arcs between ``clk`` and ``ring_clk`` may be too
-       tight (section 2.4). ``make handoff`` fails on these rows.
+     - The reset ports' register arcs (``rst_n``, ``ring_rst_n``) are 326 to
+       539 ps optimistic, three scan inputs differ by 8.2 to 9.0 ps in shift,
+       and the arcs between ``clk`` and ``ring_clk`` may be too tight
+       (section 2.4). ``make handoff`` fails on these rows.
    * - Mutants at the top
      - The bench catches 25 of 30 mutants at the top, against a bar of 26
        (run record r14, section 5).
