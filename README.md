@@ -81,7 +81,7 @@ macros, unconnected supplies, unrouted nets, router markers and negative
 slack not listed in `signoff/pending`), the final-layout targets, the
 equivalence proof of both final netlists, scan shift and MBIST on the final
 netlists, and the four-state reset run. The front checks run beside the
-flow. It takes about an hour on 8 cores.
+flow. A trial from a clean clone took 40 minutes on 8 cores.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of each level, and then the project's own checks: final-layout
