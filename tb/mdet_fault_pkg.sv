@@ -24,10 +24,20 @@ package mdet_fault_pkg;
   // Netlists name instances with escaped identifiers, which %m prints with
   // their backslash and closing space. The models keep their path without
   // both, so that it compares with the names that the bench gives.
+  // Flattening a level's netlist also prefixes its instances with a second
+  // "u_" (u_u_chan_mem), which is taken off again at each name's start.
   function automatic string plain(input string text);
-    plain = "";
+    string kept;
+    kept = "";
     for (int i = 0; i < text.len(); i++) begin
-      if (text[i] != "\\" && text[i] != " ") plain = {plain, string'(text[i])};
+      if (text[i] != "\\" && text[i] != " ") kept = {kept, string'(text[i])};
+    end
+    plain = "";
+    for (int i = 0; i < kept.len(); i++) begin
+      if ((i == 0 || kept[i - 1] == ".") && i + 3 < kept.len() && kept.substr(i, i + 3) == "u_u_") begin
+        i += 2;
+      end
+      plain = {plain, string'(kept[i])};
     end
   endfunction
 
