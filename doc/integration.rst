@@ -60,6 +60,9 @@ document (shrike-mdet interface).
      - The IR drop report with its maps (section 8.3).
    * - ``model_check.txt``
      - Port timing of the models against flat timing (section 2.4).
+   * - ``soc_bound.txt``
+     - The bound that the SoC sets on the reset pins, derived from the
+       models and flat timing (section 2.5).
 
 The Liberty files use ps and fF. Their corners are those of the kit, listed
 here.
@@ -130,20 +133,28 @@ shift  scan shift                ``scan_mode``, ``scan_en`` at 1,      ``scan_cl
 
 For each mode and corner the check times the worst setup and hold path of
 each port and clock twice, once on the routed block flat with both levels'
-netlists and SPEF and once on the model alone, under the mode's whole SDC. A
-row fails when the two slacks differ by more than 8 ps, the hold uncertainty
-of the block's SDC. A positive difference (model minus flat) is an optimistic
+netlists and SPEF and once on the model alone, under the mode's SDC. A row
+fails when the two slacks differ by more than 8 ps, the hold uncertainty of
+the block's SDC. A positive difference (model minus flat) is an optimistic
 model. ``model_check.txt`` gives a summary per mode and corner, the failing
 rows and then all timed rows. ``make handoff`` writes all views before the
 check and stops with a failure when any row fails. ``make handoff-fault``
 shows the check failing on the functional SS model with the late arc of
 ``llr_valid`` made 50 ps faster.
 
+Both sides read the SDC with one change. The reset pins' bound
+(``set_max_delay`` with ``-ignore_clock_latency``) is read with the clock
+latency counted, because the model's arcs hold the block's clock insertion
+delay and Liberty cannot take it out again. The rows of ``rst_n`` and
+``ring_rst_n`` in ``func`` and ``mbist`` thus compare the recovery arcs
+that the model carries. The bound as written is timed separately for the
+SoC's bound on these pins (section 2.5). Bounds between ``clk`` and
+``ring_clk`` are read as written.
+
 The check compares about 950 rows in each mode and corner, and counts the
 rows untimed on both sides without comparing them. On the final build of
-commit dde9661 the compared rows lie within 8 ps but the known misses
-listed below (run record r16, section 6); the two input rows of the
-second line were seen on the layout of commit 61e8a39 only.
+commit dde9661 the compared rows lie within 8 ps but the ones listed below
+(run record r20).
 
 .. list-table::
    :header-rows: 1
@@ -153,27 +164,80 @@ second line were seen on the layout of commit 61e8a39 only.
      - difference
      - cause
      - use in the SoC
-   * - ``rst_n``, ``ring_rst_n``, register arcs (``func``, ``mbist``)
-     - model 326 to 539 ps optimistic in setup
-     - The SDC bounds both resets with ``set_max_delay -ignore_clock_latency``,
-       which Liberty cannot carry.
-     - Both pins are taken as asynchronous inputs. The model's setup arcs
-       from them are not used, and the bound inside the block is held by the
-       block's sign-off.
-   * - ``chest_valid``, ``chest_rb[8]``
-     - 8 to 12.5 ps, the model pessimistic in setup and optimistic in hold
-     - The model lumps the wire from the pin to the input buffer at the pin.
-     - The hold requirement of the two pins is raised by 12.5 ps.
    * - ``scan_in[3]``, ``scan_in[8]``, ``scan_in[11]`` (``shift``, SS)
-     - 8.2 to 9.0 ps in setup, against a slack of over 5 ns
-     - The same lumping of the wire from the pin into the partition.
-     - None needed at the test clock's 10 ns.
+     - 8.2 to 9.0 ps, the model pessimistic in setup, and 7.4 to 7.7 ps
+       optimistic in hold
+     - The first cell of every ``scan_in`` net stands 72 to 147 um from the
+       pin, up the channel between the south partitions, and a Liberty pin
+       holds that wire only as a capacitance (7 to 22 fF). The driver is
+       then timed against the whole capacitance, without the wire's
+       resistance.
+     - The hold requirement of all ``scan_in`` pins is raised by 8 ps until
+       the layout puts a buffer at each of these pins. Setup has over 5 ns
+       of slack at the test clock's 10 ns.
    * - arcs between ``clk`` and ``ring_clk``
      - not compared
      - ``write_timing_model`` leaves out exceptions with ``-to`` or
        ``-through``, which drops the 709 ps bounds of the crossings.
      - These arcs may be too tight. A failure on one of them is checked
        against the block's flat timing before it is repaired.
+
+Input pins whose first cell stands far from the pin give the same error in
+any mode, in proportion to the wire. On the layout of commit 61e8a39 it
+made ``chest_valid`` and ``chest_rb[8]`` fail by 8 to 12.5 ps. On the final
+build the other inputs have their first cell within 43 um of the pin, and
+their rows differ by about 2 ps.
+
+2.5 Reset pins in the SoC
+-------------------------
+
+The block's SDC bounds the assertion of ``rst_n`` and ``ring_rst_n`` at
+1,418 ps (two core periods) from the pin to every register that the reset
+reaches, without clock latency and without a hold relation. Liberty cannot
+carry a bound that leaves out the clock latency. The model's arc from each
+reset pin is a setup check against its clock pin, and that check includes
+the block's clock insertion delay, about 310 ps at FF and 530 ps at SS.
+Under the block's bound the model therefore shows up to 539 ps more slack
+than the block has.
+
+With the models ``func`` and ``mbist``, the SoC's SDC bounds the two pins
+as follows, with ``$block`` the block's instance.
+
+.. code-block:: tcl
+
+   set reset_pins [get_pins [list $block/rst_n $block/ring_rst_n]]
+   set_max_delay 879 -ignore_clock_latency -to $reset_pins
+   set_false_path -hold -to $reset_pins
+
+The 879 ps are the 1,418 ps less the largest excess of the model's slack
+over flat timing under the block's bound, 538.8 ps (``ring_rst_n`` at SS),
+rounded down. The model then shows no more slack than the block has at any
+corner. The figures of the final build of commit dde9661 are listed in the
+following table (run record r20).
+
+=======  ==========  =================  ==================
+corner   pin         model, 879 ps      flat, 1,418 ps
+=======  ==========  =================  ==================
+ss       rst_n       868.2 ps           881.5 ps
+ss       ring_rst_n  1,227.0 ps         1,227.2 ps
+tt       rst_n       924.0 ps           1,066.7 ps
+tt       ring_rst_n  1,155.2 ps         1,289.6 ps
+ff       rst_n       948.4 ps           1,164.6 ps
+ff       ring_rst_n  1,113.2 ps         1,326.6 ps
+=======  ==========  =================  ==================
+
+The bound counts from the SoC's reset source, so the SoC's own reset wiring
+to the pins lies within the two core periods. The block's sign-off drives
+the pins from a ``BUFx4_ASAP7_75t_L`` with no wire ahead of them. Timed flat,
+the SoC can apply the block's own bound instead, as ``set_max_delay 1418
+-ignore_clock_latency -through $reset_pins``, since flat timing takes the
+latency out exactly. In ``shift`` the reset pins are ordinary inputs on
+``scan_clk`` with the shift budget, and the model's arcs hold as they are.
+
+``make handoff`` derives the bound again from each layout into
+``soc_bound.txt`` and fails when the figure above (``SOC_RESET_BOUND`` of
+the hand-off make file) exceeds it. ``make handoff-fault`` shows it failing
+when the SoC is given the block's 1,418 ps.
 
 3. Pins
 =======
@@ -240,7 +304,7 @@ delay is 0 on all ports. The budgets of each mode are listed below.
      - 5,000 ps
    * - ``rst_n``, ``ring_rst_n``
      - none
-     - asynchronous, bounded at 1,418 ps inside the block
+     - asynchronous, bounded at 1,418 ps inside the block (section 2.5)
      - 5,000 ps
    * - ``scan_mode``, ``scan_en``, ``mbist_mode``
      - none
@@ -562,10 +626,13 @@ The items below are still open, each with its latest figure.
        record r16, section 5). The per-rail sum over both levels at 1.25
        times the power, 2.89% and 2.95%, meets the 3% limit.
    * - Model check
-     - The reset ports' register arcs (``rst_n``, ``ring_rst_n``) are 326 to
-       539 ps optimistic, three scan inputs differ by 8.2 to 9.0 ps in shift,
-       and the arcs between ``clk`` and ``ring_clk`` may be too tight
-       (section 2.4). ``make handoff`` fails on these rows.
+     - ``scan_in[3]``, ``[8]`` and ``[11]`` differ by 8.2 to 9.0 ps in
+       ``shift`` at SS, and ``make handoff`` fails on these three rows (run
+       record r20). The cure lies in the top's layout, which must keep a
+       buffer at each ``scan_in`` pin through timing repair and through the
+       chains' reordering along the clock leaves. The reordering now joins
+       each chain's first flop straight to its pin. The arcs between
+       ``clk`` and ``ring_clk`` may be too tight (section 2.4).
    * - Mutants at the top
      - The bench catches 25 of 30 mutants at the top, against a bar of 26
        (run record r14, section 5).

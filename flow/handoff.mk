@@ -17,6 +17,9 @@ RC_RULES         = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # block's SDC, the smallest margin that its constraints hold back.
 MODEL_TOLERANCE ?= 8
 
+# The reset pins' bound that the integration notes give the SoC, in ps
+SOC_RESET_BOUND ?= 879
+
 HANDOFF_CASES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_MODELS = $(HANDOFF_CASES:%=$(HANDOFF)/shrike_mdet_%.lib)
 HANDOFF_FILES  = $(addprefix $(HANDOFF)/,shrike_mdet.gds shrike_mdet.lef shrike_mdet.v mdet_part.v \
@@ -113,20 +116,27 @@ $(HANDOFF_WORK)/check/%.model.txt: $(HANDOFF)/shrike_mdet_%.lib $(HANDOFF)/shrik
 	$(call logged,$(@D)/$*.model.log,$(HANDOFF_ENV) SIDE=model MODEL=$< MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
 	    CHECK_OUT=$@ $(call layout,flow/handoff_check.tcl))
 
-# The verdict comes last and is no file of make's, so that a failing model
-# still leaves the whole hand-off and its table to read.
-handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/model_check.py
+# The verdicts come last and are no files of make's, so that a failing model
+# still leaves the whole hand-off and its tables to read. Both run before
+# either fails the target.
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/model_check.py scripts/soc_bound.py
+	status=0; \
+	$(PYTHON) scripts/soc_bound.py --cases $(HANDOFF_CASES) --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
+	    --stated $(SOC_RESET_BOUND) --out $(HANDOFF)/soc_bound.txt || status=1; \
 	$(PYTHON) scripts/model_check.py --cases $(HANDOFF_CASES) --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
 	    --tolerance $(MODEL_TOLERANCE) --out $(HANDOFF)/model_check.txt \
-	    --build "$(abspath $(BUILD)), top database of $$(date -u -r $(BUILD)/shrike_mdet/final.odb '+%Y-%m-%d %H:%M UTC')"
+	    --build "$(abspath $(BUILD)), top database of $$(date -u -r $(BUILD)/shrike_mdet/final.odb '+%Y-%m-%d %H:%M UTC')" || status=1; \
+	exit $$status
 
 # The check must fail on the functional SS model with the late clock-to-output
 # arc of llr_valid made 50 ps faster, an optimistic model, where the row of
 # the true model passes. The true model's table is written again for that row
-# alone, since other rows of it may fail.
+# alone, since other rows of it may fail. The SoC bound must fail when the
+# SoC is given the block's own 1418 ps, as if the model carried that bound.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 
-handoff-fault: $(HANDOFF_WORK)/check/func_ss.flat.txt $(HANDOFF_WORK)/check/func_ss.model.txt scripts/model_check.py
+handoff-fault: $(HANDOFF_WORK)/check/func_ss.flat.txt $(HANDOFF_WORK)/check/func_ss.model.txt scripts/model_check.py \
+               scripts/soc_bound.py
 	mkdir -p $(HANDOFF_FAULT)
 	awk -v port=llr_valid -v shift=-50 ' \
 	    /^ *pin\(/ { inside = index($$0, "pin(\"" port "\")") > 0 } \
@@ -149,3 +159,6 @@ handoff-fault: $(HANDOFF_WORK)/check/func_ss.flat.txt $(HANDOFF_WORK)/check/func
 	! $(PYTHON) scripts/model_check.py --cases func_ss --flat $(HANDOFF_WORK)/check --model $(HANDOFF_FAULT) \
 	    --tolerance $(MODEL_TOLERANCE) --out $(HANDOFF_FAULT)/model_check.txt
 	grep -m1 -E '^func +ss +llr_valid +clk +inside +setup .* FAIL' $(HANDOFF_FAULT)/model_check.txt
+	! $(PYTHON) scripts/soc_bound.py --cases func_ss --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
+	    --stated 1418 --out $(HANDOFF_FAULT)/soc_bound.txt
+	grep -m1 -E '^result: FAIL' $(HANDOFF_FAULT)/soc_bound.txt

@@ -57,16 +57,44 @@ if {$side eq "flat"} {
 # model holds no register for them to refer to. The derates scale the
 # model's delay arcs as those of any cell; its setup and hold arcs already
 # hold the block's own.
+#
+# A bound from ports with -ignore_clock_latency (the resets' assertion) is
+# read with the latency counted. The model's check arcs hold the block's
+# clock insertion delay, which Liberty cannot take out again, so only the
+# bound with latency compares like with like. Bounds between clocks stay as
+# written.
+set file  [open constraints/shrike_mdet.$mode.sdc]
+set lines [split [read $file] \n]
+close $file
+
+set counted {}
+set lines [lmap line $lines {
+    if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency} $line] && ![regexp -- {-from\s+\[get_clocks\M} $line]} {
+        lappend counted [string trim $line]
+        regsub -- {\s+-ignore_clock_latency\M} $line {}
+    } else {
+        set line
+    }
+}]
+foreach line $counted { puts "check: latency counted in: $line" }
+
+set sdc [file rootname $out].sdc
+set file [open $sdc w]
+puts $file [join $lines \n]
+close $file
+
 set_mode $mode
 set ::clock_tree_built 0
-read_sdc constraints/shrike_mdet.$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The parasitics must outlive the change of mode.
-if {$side eq "flat"} {
+# The parasitics must outlive each change of mode.
+proc check_parasitics {} {
+    if {$::side ne "flat"} return
     with_output_to_variable kept { report_parasitic_annotation }
-    if {$kept ne $annotation} { error "check: parasitics changed with the mode:\n$annotation\n$kept" }
+    if {$kept ne $::annotation} { error "check: parasitics changed with the mode:\n$::annotation\n$kept" }
 }
+check_parasitics
 
 # ----------------------------------------------------------------------------
 # Ports
@@ -140,3 +168,41 @@ foreach entry $ports {
 }
 close $file
 puts "check: $side ports of $mode at $CORNER written to $out"
+
+# ----------------------------------------------------------------------------
+# Bounds without clock latency
+# ----------------------------------------------------------------------------
+# The ports whose bound was read with latency above are timed once more under
+# the SDC as written, for the SoC's own bound on them (scripts/soc_bound.py).
+# The ports are those that the bound's -from names once the SDC is read.
+set bounds [file rootname $out].bound.txt
+set file [open $bounds w]
+puts $file [join {port clock bound slack} \t]
+if {[llength $counted]} {
+    set_mode ${mode}_as_written
+    set ::clock_tree_built 0
+    read_sdc constraints/shrike_mdet.$mode.sdc
+    set_propagated_clock [all_clocks]
+    check_parasitics
+
+    foreach line $counted {
+        if {![regexp {^set_max_delay\s+([0-9.]+)\s} $line -> bound] ||
+            ![regexp -- {-from\s+(\[[^]]*\]|\S+)} $line -> from]} {
+            error "check: no bound or no -from in: $line"
+        }
+        set objects [uplevel #0 [list subst $from]]
+        if {![llength $objects]} { error "check: -from names no port in: $line" }
+        foreach object $objects {
+            foreach clock $clocks {
+                set paths [find_timing_paths -from $object -to [get_clocks $clock] -path_delay max \
+                               -group_path_count $limit -endpoint_path_count 1 -sort_by_slack]
+                set worst [worst_by_far_end $paths endpoint]
+                if {![dict exists $worst inside]} continue
+                puts $file [join [list [get_full_name $object] $clock $bound \
+                                      [format %.3f [get_property [dict get $worst inside] slack]]] \t]
+            }
+        }
+    }
+}
+close $file
+puts "check: $side bounds without latency of $mode at $CORNER written to $bounds"
