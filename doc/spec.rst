@@ -473,20 +473,17 @@ M6     straps 0.288 um, pitch 5.4 um: the          straps 0.288 um, pitch 5.4 um
        partition's supply pins
 M7                                                 straps 0.544 um, pitch 10.8 um over the
                                                    whole die, vias to the partitions' M6
-M8                                                 a group of two 2 um VDD straps and one of
-                                                   two VSS straps, 4.5 um pitch, along every
-                                                   bump row and halfway between the rows
-M9                                                 the same groups under every bump column
-                                                   and halfway between the columns
+M8                                                 2 um VDD and VSS straps in turn, 1.125 um
+                                                   apart, eight pairs in each 50 um bump
+                                                   pitch (section 12.1)
+M9                                                 the same, vertical
 =====  ==========================================  ==========================================
 
 Each bump is taken as a 16 um pad whose vias land only on the straps of
 its own net, so it feeds those straps over the pad's width. M8 and M9 allow
-straps of 2 um at most (the deck's M8 and M9 width rules), which is why both
-carry groups, and the grid generator keeps a group's straps only when they
-stand about 2.5 um or more apart, so they are 4.5 um apart. M8 and M9 carry
-no signals, so groups also stand halfway between the bump lines, which
-halves the spreading paths of both layers.
+straps of 2 um at most (the deck's M8 and M9 width rules) and carry no
+signals, so both layers are filled with straps of the two nets in turn.
+Section 12.1 derives their pitch from the east column's supply path.
 
 The static IR-drop limit of 3% per rail at 1.25 times the peak workload's
 power is shared as 1.0% for the partition and 2.0% for the top, so at the
@@ -505,6 +502,79 @@ halo therefore gets a strap pair of its own within 1 um, which bounds that
 rail to 28 ohm. Macro power for the IR
 analysis is 2.6 mW per 256x128, 2.2 mW per 64x256 and 1.6 mW per 256x64
 macro, and the results are estimates.
+
+12.1 East column supply
+-----------------------
+
+The east column holds the four 256x64 delay-buffer macros, 16.72 x 42.0 um
+each, between x = 683.2 and 699.9 um, stacked at a 46.4 um pitch from
+y = 84.2 um. Each macro has 56 VDD and 56 VSS pins on M4. They run
+horizontally across the macro, 0.096 um wide, at a 1.536 um pitch for each
+net, and the two nets alternate every 0.768 um. The IR analysis feeds a
+macro's current into the middle of each pin (x = 691.6 um) and ties the pins
+of one net together.
+
+In the workload a macro draws 5.54 mW, the 1.6 mW of section 12 and its
+model's 3.94 mW (3.81 mW internal, 0.13 mW leakage). That is 7.9 mA from each
+rail at 0.7 V, so the column draws 31.7 mA of the top's 68 mA on each rail.
+The top's share of 1.6% is 11.2 mV, which allows about 1.4 ohm from the bumps
+to a macro's pins, less what the column's other loads add on the paths they
+share.
+
+The nearest bumps stand on the column at x = 675 um, and their pads
+alternate nets at the 50 um pitch. VSS reaches ``u_sram1`` (y = 130.7 to
+172.7 um) from the pad at y = 125 um and VDD from the pad at y = 175 um, 17 um
+west of the macro's middle and 23 to 27 um from it in y. The current runs from
+the pad through the M9 straps under it, along M8 and M9 to the column, down
+M7 to the M6 and M5 straps that cross the macro, and through V4 into the pins.
+The elements of that path are listed in the following table with the
+resistances of the IR analysis. The last column gives each element's share of
+the 13.0 mV (1.86%) at ``u_sram1``'s VSS pin on the grid of ``dde9661``, from
+the network of that analysis solved again with a unit current at the pin, so
+that the shares add up to the pin's voltage (r19).
+
+=======  ===========================================  ===========  ========
+element  on the path                                  resistance   share
+=======  ===========================================  ===========  ========
+M9       2 um straps, 0.401 ohm/sq, vertical          0.20 ohm/um  2.50 mV
+V8       17 x 18 cuts at 6.3 ohm                      0.021 ohm    0.16 mV
+M8       2 um straps, 0.401 ohm/sq, horizontal        0.20 ohm/um  3.89 mV
+V7       26 x 7 cuts at 8.2 ohm                       0.045 ohm    0.12 mV
+M7       0.544 um straps, 10.8 um pitch a net,        0.74 ohm/um  1.21 mV
+         two of each net over a macro
+V6       4 x 7 cuts at 8.2 ohm                        0.29 ohm     0.14 mV
+M6       0.288 um straps, 0.38 ohm/sq, 5.4 um pitch   1.32 ohm/um  2.22 mV
+V5       2 cuts at 11.8 ohm                           5.9 ohm      0.30 mV
+M5       0.12 um straps, 0.463 ohm/sq, 5.4 um pitch,  3.86 ohm/um  0.91 mV
+         three of each net over a macro
+V4       2 cuts at 11.8 ohm on each pin crossing      5.9 ohm      0.42 mV
+M4       the macro's pins, 0.487 ohm/sq               5.07 ohm/um  1.00 mV
+M1, M2   rails of the cells nearby                                 0.09 mV
+=======  ===========================================  ===========  ========
+
+M7 to M9 with their vias hold 7.9 mV, 61% of the drop. Every strap on that
+path is at 0.4 ohm per square, and the current spreads over 17 to 27 um
+between the pad and the macro. Each net had two 2 um straps in every 25 um of
+M8 and of M9, 16% of each layer. Neither layer allows a strap wider than 2 um,
+and a strap of 1 um or more needs 1 um of space, so the top grid alternates 2
+um VDD and VSS straps at 1.125 um spacing over the whole die, eight pairs in
+each bump pitch. Each net then has 32% of each layer, which halves the M8 and
+M9 shares (3.2 mV less), and M7 reaches an M8 strap of its net within 3.1 um
+instead of up to 10 um, which removes most of its 1.2 mV. That leaves about
+8.8 mV (1.3%). The offset puts a VSS strap 1.56 um west and a VDD strap 1.56
+um east of every bump line, so each 16 um pad lands on 5.2 um of straps of its
+own net, against 4 um before. On the routed layout the grid gave 0.99% (VDD)
+and 1.12% (VSS), the worst VSS at a cell on the row end beside ``u_sram1``'s
+halo (r19).
+
+Below M7 the path held 5.0 mV, and 3.4 mV on the new grid, where each M7
+strap meets an M8 strap of its net every 6.25 um and the macro's current
+spreads over more M7 straps. Metal added below M7 must reach every M7 strap
+of its net over the macro. Denser M5 and M6 that ended at the macro's edge
+left the VSS strap at x = 682.4 um unconnected, so all 7.9 mA of
+``u_sram1`` climbed the one VSS strap at x = 693.2 um, and the drop rose from
+2.36% to 2.82% while VDD, with both of its straps over the macro, fell
+(r19).
 
 13. Clocking
 ============

@@ -5,32 +5,17 @@
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M9 runs a group of VDD straps and a group of VSS straps under every bump
-# column, and M8 the same along every bump row, with the bump line in the
-# gap, so each bump's pad lands on straps of its own net. The offsets place
-# the first strap's centre.
-
+# M8 and M9 are the lateral path from the bumps to the east column's macros,
+# so both carry the densest strap pattern their width and spacing rules allow.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.500
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000 -extend_to_boundary
-foreach shift $STRAP_GROUP_SETS {
-    for {set strap 0} {$strap < $M8_STRAPS} {incr strap} {
-        add_pdn_stripe -grid core -layer M8 -width $M8_STRAP_WIDTH -pitch $BUMP_PITCH \
-            -spacing [expr {$BUMP_STRAP_GAP + 2 * $strap * $M8_STRAP_PITCH}] \
-            -offset [expr {$BUMP_OFFSET + $shift - $BUMP_STRAP_GAP / 2 - $M8_STRAP_WIDTH / 2 - $strap * $M8_STRAP_PITCH}] \
-            -extend_to_boundary
-    }
-}
-foreach shift $STRAP_GROUP_SETS {
-    for {set strap 0} {$strap < $M9_STRAPS} {incr strap} {
-        add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -pitch $BUMP_PITCH \
-            -spacing [expr {$BUMP_STRAP_GAP + 2 * $strap * $M9_STRAP_PITCH}] \
-            -offset [expr {$BUMP_OFFSET + $shift - $BUMP_STRAP_GAP / 2 - $M9_STRAP_WIDTH / 2 - $strap * $M9_STRAP_PITCH}] \
-            -extend_to_boundary
-    }
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer -width $TOP_STRAP_WIDTH -spacing $TOP_STRAP_SPACING \
+        -pitch $TOP_STRAP_PITCH -offset $TOP_STRAP_OFFSET -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -36,22 +36,17 @@ set PARTITION_SLOTS   {u_part0 {west north} u_part1 {east north} u_part2 {west s
 # Power grid
 # ----------------------------------------------------------------------------
 # Bumps at 50 um over the whole die, alternating VDD and VSS in both directions.
-# M8 and M9 allow straps of 2 um at most, so both carry groups of them. The
-# grid generator drops a strap that stands closer than about 2.5 um to another
-# of its group, so the straps of a group stand 4.5 um apart.
-set BUMP_PITCH        50.0
-set BUMP_OFFSET       25.0
-set BUMP_STRAP_GAP    2.0
-set M9_STRAP_WIDTH    2.0
-set M9_STRAP_PITCH    4.5
-set M9_STRAPS         2
-set M8_STRAP_WIDTH    2.0
-set M8_STRAP_PITCH    4.5
-set M8_STRAPS         2
-
-# M8 and M9 carry no signals, so a second set of groups stands halfway
-# between the bump lines, which halves the spreading paths of both layers.
-set STRAP_GROUP_SETS  {0.0 25.0}
+# M8 and M9 carry VDD and VSS straps in turn over the whole die: 2 um, the
+# widest the layers allow, with a little more than the 1 um that width needs
+# between them, so that eight pairs fit in one bump pitch. The offset is the
+# centre of the first strap, a VSS one, and puts a VSS strap 1.56 um west and a
+# VDD strap 1.56 um east of every bump line, so every pad lands on the same
+# share of its net. Nothing is placed below the offset, so it must stay within
+# the first pitch.
+set TOP_STRAP_WIDTH   2.0
+set TOP_STRAP_SPACING 1.125
+set TOP_STRAP_PITCH   6.25
+set TOP_STRAP_OFFSET  4.688
 
 # ----------------------------------------------------------------------------
 # Scan
