@@ -1,0 +1,17 @@
+name,figure,value
+mdet_part,bench_latency_cycles,480
+mdet_part,bench_steady_end_ns,1126.96
+mdet_part,bench_steady_start_ns,387.469
+mdet_part,bench_subcarriers_per_cycle,0.5039
+mdet_part,cell_area_um2,21618.9
+mdet_part,core_area_um2,49632.3
+mdet_part,die_area_um2,50658
+mdet_part,excepted_endpoints,0
+mdet_part,exceptions,5
+mdet_part,hold_slack_ns,0.007757
+mdet_part,period_ns,0.709
+mdet_part,power_mw,157.687
+mdet_part,setup_slack_ns,0.009942
+mdet_part,synth_cells,126446
+mdet_part,timed_endpoints,139969
+mdet_part,wire_length_um,1.12908e+06
