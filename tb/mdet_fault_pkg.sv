@@ -1,5 +1,5 @@
 // ============================================================================
-// mdet_fault_pkg.sv : stuck-at faults for the macro models
+// mdet_fault_pkg.sv : stuck cells and access checks for the macro models
 // ============================================================================
 
 package mdet_fault_pkg;
@@ -10,11 +10,13 @@ package mdet_fault_pkg;
   // Fault table
   // ==========================================================================
 
+  // While armed, the models pass every access through faulty_read.
+  bit armed = 1'b0;
+
   // A slot names its macro by the end of the instance path below dut (for
   // example "u_delay_buffer.u_sram2.u_macro"), so that the flattened netlists
   // of the mutant check and of gate-level simulation, which rename the top's
   // instances (u_u_delay_buffer), match as well as the RTL hierarchy.
-  bit    armed                  = 1'b0;
   bit    fault_active   [SLOTS] = '{default: 1'b0};
   string fault_instance [SLOTS];
   int    fault_word     [SLOTS];
@@ -47,11 +49,36 @@ package mdet_fault_pkg;
   endfunction
 
   // ==========================================================================
+  // Buffer A access phase
+  // ==========================================================================
+
+  // Buffer A of a lane is written by the copies in lane phase 3 and read by
+  // the rotation in phase 0 and by the LMS unit in phase 1, so it is never
+  // enabled in phase 2. The bench sets the phase of each cycle, and a model
+  // reports its access at the clock edge that ends the cycle.
+  localparam string BUFFER_A   = "u_buffer.g_macro[0].u_sram.u_macro";
+  localparam int    IDLE_PHASE = 2;
+
+  bit    access_check      = 1'b0;
+  int    lane_phase        = 0;
+  int    buffer_a_accesses = 0;
+  string access_errors [$];
+
+  function automatic void check_access(input string path);
+    if (!access_check || !ends_with(path, BUFFER_A)) return;
+    buffer_a_accesses++;
+    if (lane_phase == IDLE_PHASE) begin
+      access_errors.push_back($sformatf("%s enabled in lane phase %0d", path, lane_phase));
+    end
+  endfunction
+
+  // ==========================================================================
   // Read through a faulty cell
   // ==========================================================================
 
   function automatic logic [255:0] faulty_read(input string path, input int address,
                                                input logic [255:0] word);
+    check_access(path);
     faulty_read = word;
     for (int s = 0; s < SLOTS; s++) begin
       if (fault_active[s] && fault_word[s] == address && ends_with(path, fault_instance[s])) begin

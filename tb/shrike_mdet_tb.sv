@@ -682,6 +682,16 @@ module shrike_mdet_tb;
   // Segment
   // ==========================================================================
 
+  // Every slot starts on a multiple of 4 cycles of the frame, and lane cycle 0
+  // is 3 cycles after the slot, so all lanes share the phase (t + 1) mod 4.
+  task automatic set_lane_phase();
+    lane_phase = (t + 1) % 4;
+  endtask
+
+  task automatic report_access_errors();
+    while (access_errors.size() > 0) fail(access_errors.pop_front());
+  endtask
+
   // Inputs change just after the rising edge and everything is sampled at the
   // falling edge, so the bench never races the design's registers.
 
@@ -739,6 +749,11 @@ module shrike_mdet_tb;
       end
     end
     t = 0;
+
+    // The models check every buffer access while armed, with no cell stuck.
+    set_lane_phase();
+    access_check = 1'b1;
+    armed        = 1'b1;
 
     while (!closing) begin
 
@@ -798,6 +813,7 @@ module shrike_mdet_tb;
       end
 
       @(negedge bench_clk);
+      report_access_errors();
 
       // ready outputs
       if (in_reset) begin
@@ -886,8 +902,12 @@ module shrike_mdet_tb;
         @(posedge bench_clk);
         #(DRIVE_NS);
         t++;
+        set_lane_phase();
       end
     end
+    armed        = 1'b0;
+    access_check = 1'b0;
+    report_access_errors();
 
     // the sources stop at the closing event
     rxv_valid   = 1'b0;
@@ -987,6 +1007,10 @@ module shrike_mdet_tb;
     end
     if (throughput_count == 0) begin
       fail("no acceptance in the first segment");
+    end
+    $display("buffer A phase checked on %0d accesses", buffer_a_accesses);
+    if (buffer_a_accesses == 0) begin
+      fail("no access of a lane's buffer A was checked");
     end
     finish_run();
   end
