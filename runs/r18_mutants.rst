@@ -128,17 +128,18 @@ binding into the design, though::
 The binding was therefore taken out. The check can stand only in the gate's
 model (``tests/models/ICGx1_ASAP7_75t_R.v``), which calls the fault package
 at each rising edge of the gated clock, while the bench gives the package the
-core clock's level with each edge it drives. The model is not changed in this
-round. On a copy of the model, the fault package and the bench, the
+core clock's level with each edge it drives. On a copy of the model, the fault package and the bench, the
 simulator ran ``+test=unloaded`` on the flattened design of the r14 mutant
 check, and mutant 29 failed in the first cycle::
 
     ERROR run unloaded segment 0 cycle 0: shrike_mdet_tb.dut.u_part2.u_lane0.u_qr.g_column[2].
     u_im_gate.u_icg: gated clock rose while the core clock is low
 
-The unit benches of the detector, the LMS unit, the QR unit and the ingress
-read the gate's model without the fault package, so their file lists would
-need the package too. Survivor 29 stays until then.
+The check was then put into the gate's model, and the unit benches of the
+detector, the LMS unit, the QR unit and the ingress, which read the model,
+list the fault package ahead of it. Every unit bench and the top's bench and
+design checks pass with it. Its mutant verdict comes from the top's whole
+run (run record r21).
 
 5. Results
 ==========
@@ -232,9 +233,9 @@ own assertion. The other eleven runs pass with the new bench too.
 6. Open
 =======
 
-* Survivor 29 stays until the gate's model carries the phase check of
-  section 4 and the unit benches that read the model list the fault
-  package. The check was seen to catch the mutant only on copies.
+* The clock-gate phase check of section 4 was seen to catch mutant 29 on
+  copies; the mutant check with it in the repository is the top's whole run
+  (run record r21).
 * Top survivors 3 and 7 stay. Survivor 3 changes the operands only in idle
   fetch cycles, whose products no combine step takes, and survivor 7 needs
   LMS inputs that are not four cycles apart, which the lane's static schedule

@@ -73,6 +73,23 @@ package mdet_fault_pkg;
   endfunction
 
   // ==========================================================================
+  // Clock-gate phase
+  // ==========================================================================
+
+  // The latch of a clock gate is open while its clock is low, so the gated
+  // clock can rise only with the core clock's rising edge. The top's bench
+  // gives the core clock's level with each edge it drives.
+  bit    clock_check     = 1'b0;
+  bit    core_clock_high = 1'b0;
+  string clock_errors [$];
+
+  function automatic void gated_clock_rose(input string path);
+    if (clock_check && !core_clock_high) begin
+      clock_errors.push_back($sformatf("%s: gated clock rose while the core clock is low", path));
+    end
+  endfunction
+
+  // ==========================================================================
   // Read through a faulty cell
   // ==========================================================================
 

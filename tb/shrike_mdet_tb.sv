@@ -239,11 +239,14 @@ module shrike_mdet_tb;
     end
     period_ps = int'(period_ns * 1000.0);
     high_ps   = period_ps / 2;
+    clock_check = 1'b1;
     forever begin
       #(real'(period_ps - high_ps) / 1000.0);
+      core_clock_high = 1'b1;
       if (scan_run) scan_clk = 1'b1;
       else          clk      = 1'b1;
       #(real'(high_ps) / 1000.0);
+      core_clock_high = 1'b0;
       if (scan_run) scan_clk = 1'b0;
       else          clk      = 1'b0;
     end
@@ -690,6 +693,7 @@ module shrike_mdet_tb;
 
   task automatic report_access_errors();
     while (access_errors.size() > 0) fail(access_errors.pop_front());
+    while (clock_errors.size() > 0) fail(clock_errors.pop_front());
   endtask
 
   // Inputs change just after the rising edge and everything is sampled at the

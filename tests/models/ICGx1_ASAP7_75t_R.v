@@ -20,4 +20,13 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latched;
 
+  // phase check of the top's bench (mdet_fault_pkg)
+  string instance_name;
+
+  initial instance_name = mdet_fault_pkg::plain($sformatf("%m"));
+
+  always @(posedge GCLK) begin
+    mdet_fault_pkg::gated_clock_rose(instance_name);
+  end
+
 endmodule

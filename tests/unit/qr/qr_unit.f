@@ -1,3 +1,4 @@
+tb/mdet_fault_pkg.sv
 tests/models/ICGx1_ASAP7_75t_R.v
 rtl/mdet_tables_pkg.sv
 rtl/lib/clock_gate.sv
