@@ -252,18 +252,41 @@ ci:
 
 # Every level to GDS, the whole sign-off of each level, then the project's
 # own checks of what sign-off does not judge. Every step runs.
-SIGNOFF_CORES ?= 2
-OWN_CHECKS     = check-final ir-sum equiv netsim xcheck flat-timing clock-skew
+# The partition's sign-off starts once its GDS and views exist, beside the
+# top's flow. The top's starts when both have ended, because its levels
+# check counts the partition's passing run. The own checks run beside the
+# top's sign-off, and the IR sum, which reads both reports, comes last.
+# The core counts keep the measured peaks of memory under the machine's
+# 48 GB with 4 GB to spare: the partition peaked at 41 GB at -j 12, the top
+# at 32 GB at -j 10 and the own checks at 4.5 GB (runs r17 and r21).
+SIGNOFF_CORES_PART ?= 8
+SIGNOFF_CORES_TOP  ?= 10
+SIGNOFF_LOGS        = $(BUILD)/signoff_logs
+OWN_CHECKS          = check-final equiv netsim xcheck flat-timing clock-skew
 
-signoff: all
-	@status=0; \
-	for config in signoff/mdet_part.toml signoff/shrike_mdet.toml; do \
-	    $(SIGNOFF) run $$config -D build=$(BUILD) -j $(SIGNOFF_CORES) --record || status=1; \
-	done; \
+# $(call signoff_level,LEVEL,CORES)
+signoff_level = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$1.time \
+    $(SIGNOFF) run signoff/$1.toml -D build=$(BUILD) -j $2 --record > $(SIGNOFF_LOGS)/$1.log 2>&1
+
+signoff:
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory route-part || exit 1; \
+	echo "signoff: mdet_part, beside the top's flow"; \
+	$(call signoff_level,mdet_part,$(SIGNOFF_CORES_PART)) & part=$$!; \
+	$(MAKE) --no-print-directory gds || status=1; \
+	wait $$part || status=1; \
+	cat $(SIGNOFF_LOGS)/mdet_part.log; \
+	echo "signoff: shrike_mdet, beside the own checks"; \
+	$(call signoff_level,shrike_mdet,$(SIGNOFF_CORES_TOP)) & top=$$!; \
 	for step in $(OWN_CHECKS); do \
 	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || status=1; \
+	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || { status=1; echo "signoff: $$step failed"; }; \
+	    tail -20 $(SIGNOFF_LOGS)/$$step.log; \
 	done; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/shrike_mdet.log; \
+	echo "signoff: ir-sum"; \
+	$(MAKE) --no-print-directory ir-sum || status=1; \
 	exit $$status
 
 clean:
