@@ -33,6 +33,11 @@ r15   mdet_part      final        +5.7       0             +5.4         -       
 r15   shrike_mdet    final        +8.0       0             +8.5         -       0         -          r15_closure_layout
 r15   shrike_mdet    flat, final  +5.67      0             +8.47        -       -         -          r15_closure_layout
 r16   both           sign-off     met        -             met          -       0         -          r16_signoff
+r17   mdet_part      sign-off     +9.9       0             +7.8         -       0         -          r17_measurements
+r18   both           mutants      -          -             -            -       -         -          r18_mutants
+r19   shrike_mdet    final, grid  +18.0      0             +11.3        -       0         -          r19_top_ir
+r20   shrike_mdet    hand-off     -          -             -            -       -         -          r20_handoff
+r21   shrike_mdet    final        +7.5       0             +8.2         -       0         -          r21_top_signoff
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
