@@ -15,7 +15,7 @@ power grid, and the top is fed at 0.7 V through 98 bumps on a 50 um pitch,
 
    Supply bumps of the top over the die outline, each drawn as its 16 um pad
    (red VDD, blue VSS). Rendered by ``scripts/ir_map.py`` from the top's
-   feed-point file as committed with commit 61e8a39.
+   feed-point file as committed with commit 989fce1.
 
 2. Method
 =========
@@ -50,67 +50,71 @@ full-load window, from its first release to its last acceptance. All
 results are estimates, because the macro figures are assumed, the layers'
 resistances are nominal and the sources are ideal.
 
-2.1 Partition run
------------------
+2.1 Runs
+--------
 
-The partition's figures come from the partition's ir run of the layout
-built from commit a1927ab. The run made the ir check and the steps it
-needs, and no other check. Its layout measures 317.682 x 159.840 um.
-
-The run predates the full-load window, which the testbench marks from
-commit d8c8f52 on, so its activity is averaged over the whole workload run
-of 2.02 us (2,853 clock cycles), the start-up and the drain included. Under
-that activity the partition draws 146.2 mW from each rail, 94.6 mW in its
-cells and 51.5 mW in its eight macros, of which 20.0 mW are the
-specification's macro figures. The start-up and the drain draw less than
-full load, so the drops over the full-load window are expected to be
-higher. By how much is not known until the partition is run again with the
-current testbench.
+Both levels' figures come from their whole sign-off runs: the partition's
+on commit f6a8e79 and the top's on commit 8c08294, on one build of the
+partition's layout and the top's layout of the grid of section 12.1 of the
+specification (run records r17 and r21). Each run takes its activity over
+the workload's full-load window, from 387.5 to 1,127.0 ns of the run (1,043
+clock cycles), where the partition draws 157.7 mW at TT in total, 51.6 mW
+of it in its eight macros.
 
 3. Results
 ==========
 
 The worst drop of each rail and level at the workload's power is listed in
-the following table, with its place in the level's own coordinates.
+the following table, with its place in the level's own coordinates. The
+top is given twice: as its whole run judged it, with each partition's
+current drawn at one point, and with its own cells and macros alone, from
+its ``--only ir`` run on the same layout before the partition's run existed
+(run record r21, section 3), where the top draws 48.1 mW at TT.
 
-=====  =========  =================  =====  ===================================
-rail   level      worst drop         limit  place
-=====  =========  =================  =====  ===================================
-VDD    partition  0.520% (3.64 mV)   0.8%   ``clkbuf_leaf_205_clk``
-                                            at (253.8, 60.75) um
-VSS    partition  0.510% (3.57 mV)   0.8%   ``_147338_`` at (253.746, 60.48) um
-VDD    top        1.791% (12.5 mV)   1.6%   ``u_delay_buffer.u_sram1.u_macro``
-                                            at (691.568, 151.872) um
-VSS    top        1.846% (12.9 mV)   1.6%   ``u_delay_buffer.u_sram1.u_macro``
-                                            at (691.568, 151.488) um
-=====  =========  =================  =====  ===================================
+=====  ===============  =================  =====  ===================================
+rail   level            worst drop         limit  place
+=====  ===============  =================  =====  ===================================
+VDD    partition        0.500% (3.50 mV)   0.8%   ``clkbuf_leaf_314_clk``
+                                                  at (297.54, 97.47) um
+VSS    partition        0.469% (3.29 mV)   0.8%   ``rebuffer12639``
+                                                  at (264.924, 76.68) um
+VDD    top, whole run   5.547% (38.8 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
+VSS    top, whole run   5.327% (37.3 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
+VDD    top, own         0.989% (6.92 mV)   1.6%   ``u_delay_buffer.u_sram3.u_macro``
+                                                  at (691.568, 244.752) um
+VSS    top, own         1.199% (8.39 mV)   1.6%   ``hold10687`` at (680.859, 173.34) um
+=====  ===============  =================  =====  ===================================
 
 Both of the partition's worst pins lie in the lane's K-best search
-(``u_lane0.u_kbest``), a leaf clock buffer of its registers and an inverter
-next to it, about 14 um below and 5 um east of the south-east corner of the
-eastern pair of channel memory macros.
-The row ends at the macro halos, which held the worst drop of the
-partition's earlier whole run (0.94% VDD, 1.11% VSS, in run record r12),
-no longer do.
+(``u_lane0.u_kbest``), away from the row ends at the macro halos, which
+held the worst drop of the partition's first whole run (0.94% VDD, 1.11%
+VSS, in run record r12).
 
-The top's figures come from its ir check in the run with ``--only`` on the
-final build of commit dde9661 (run record r16, sections 4 and 5), over the
-workload's full-load window, where the top itself draws 48.1 mW at TT. The
-top's drop lies over the east column between the second and sixth bump
-rows, at the four delay-buffer macros, and exceeds the top's share after
-three grids (run record r16, section 5).
+In the top's whole run each partition draws its 157.7 mW, and the check
+puts all of it into the top's grid at one node, the partition's centre on
+one of its M6 pin shapes. The V6 cuts next to the four centres carry 285
+to 289 mA, where the partition's cells draw the current over its 29 pin
+shapes a rail and their 841 crossings with the top's M7, and the drop of
+the whole run lies in the M6 and V6 around those points (run record r21,
+section 5.1). That figure is held as a fault of the check, and an own check
+that spreads each partition's current over its pin shapes is not yet
+written. The top's own drop lies at the east column's delay-buffer macros
+and the hold buffers beside them, within the top's share with the grid of
+alternating M8 and M9 straps (specification, section 12.1).
 
 The sum per rail at 1.25 times the workload's power is given in the
-following table against the limit of 3%.
+following table against the limit of 3%, from ``make ir-sum`` on the two
+whole runs and, in the last columns, with the top's own drop.
 
-=====  ================  ============  =====  =====  ======
-rail   partition x 1.25  top x 1.25    sum    limit  result
-=====  ================  ============  =====  =====  ======
-VDD    0.650%            2.239%        2.89%  3%     met
-VSS    0.637%            2.308%        2.95%  3%     met
-=====  ================  ============  =====  =====  ======
+=====  ================  ============  =====  ======  ============  =====  ======
+rail   partition x 1.25  top x 1.25    sum    result  top, own      sum    result
+                         (whole run)                  x 1.25
+=====  ================  ============  =====  ======  ============  =====  ======
+VDD    0.625%            6.934%        7.56%  fails   1.236%        1.86%  met
+VSS    0.587%            6.659%        7.25%  fails   1.499%        2.09%  met
+=====  ================  ============  =====  ======  ============  =====  ======
 
-The partition stays within its 1.0% share, with 0.35% (VDD) and 0.36%
+The partition stays within its 1.0% share, with 0.38% (VDD) and 0.41%
 (VSS) to spare.
 
 4. Drop maps
@@ -133,33 +137,32 @@ file in its text chunk.
 .. figure:: images/ir_mdet_part_VDD.png
    :width: 100%
 
-   Static VDD drop of the partition (estimate), from the partition's ir run
-   of the layout built from commit a1927ab. Worst 0.520% at
-   ``clkbuf_leaf_205_clk``, limit 0.8%.
+   Static VDD drop of the partition (estimate), from the partition's whole
+   run on commit f6a8e79. Worst 0.500% at ``clkbuf_leaf_314_clk``, limit 0.8%.
 
 .. figure:: images/ir_mdet_part_VSS.png
    :width: 100%
 
-   Static VSS drop of the partition (estimate), from the partition's ir run
-   of the layout built from commit a1927ab. Worst 0.510% at ``_147338_``,
-   limit 0.8%.
+   Static VSS drop of the partition (estimate), from the same run. Worst
+   0.469% at ``rebuffer12639``, limit 0.8%.
 
 .. figure:: images/ir_shrike_mdet_VDD.png
    :width: 100%
 
-   Static VDD drop of the top (estimate), from the top's ir check on the
-   final build of commit dde9661, with the VDD bumps. Worst 1.791% at the
-   delay-buffer macro ``u_sram1``, limit 1.6%.
+   Static VDD drop of the top's own cells and macros (estimate), from the
+   top's ``--only ir`` run on commit 989fce1, with the VDD bumps. Worst
+   0.989% at the delay-buffer macro ``u_sram3``, limit 1.6%.
 
 .. figure:: images/ir_shrike_mdet_VSS.png
    :width: 100%
 
-   Static VSS drop of the top (estimate), from the same run, with the VSS
-   bumps. Worst 1.846% at ``u_sram1``, limit 1.6%.
+   Static VSS drop of the top's own cells and macros (estimate), from the
+   same run, with the VSS bumps. Worst 1.199% at the hold buffer
+   ``hold10687`` beside ``u_sram1``, limit 1.6%.
 
 5. Open
 =======
 
-The top exceeds its share of the limit while the sum per rail meets the
-specification's 3%. The partition's figures predate the full-load window
-and the final partition build, whose own ir check was not run to its end.
+The top's figure with the partitions' current is a fault of the check, and
+the top's share and the sum are judged only with the top's own drop until
+an own check spreads each partition's current over its pin shapes.

@@ -289,19 +289,19 @@ largest time from acceptance to the soft bits' arrival at the delay buffer,
 for subcarrier *i* of an RB whose first subcarrier was accepted in cycle
 *a*\ :sub:`0`. The lane cycles are those of section 6.
 
-===================================================  =========  =========
-contribution                                          LANES = 2  LANES = 1
-===================================================  =========  =========
-opening window, first acceptance to slot S            24         24
-one moved target                                      48         96
-slot to the lane's first cycle (S + 3)                3          3
-lane, first cycle to the LLRs of subcarrier 0         234        234
-four cycles per later subcarrier, less the one-cycle  3 *i*      3 *i*
+======================================================  =========  =========
+contribution                                            LANES = 2  LANES = 1
+======================================================  =========  =========
+opening window, first acceptance to slot S              24         24
+one moved target                                        48         96
+slot to the lane's first cycle (S + 3)                  3          3
+lane, first cycle to the LLRs of subcarrier 0           234        234
+four cycles per later subcarrier, less the one-cycle    3 *i*      3 *i*
 spacing of acceptances (*i* at most 11)
-partition output register and lane merge              2          1
-partition pins to the delay-buffer write, at most     12         12
-total for *i* = 11                                    356        403
-===================================================  =========  =========
+partition output register and lane merge                2          1
+partition pins to the delay-buffer write, at most       12         12
+total for *i* = 11                                      356        403
+======================================================  =========  =========
 
 The release at *a* + 480 therefore leaves at least 77 cycles of margin at one
 lane. The bench asserts the constant latency on every subcarrier, and the

@@ -11,55 +11,59 @@ SRAM macros (44 at two lanes). Every subcarrier's soft bits leave exactly
 
 ![Routed top level: four partitions as abstracts, the spine and the columns with their wires, delay-buffer macros in the east column](doc/images/shrike_mdet_routed.png)
 
-The picture is the routed top (`make pictures`, the final build of commit
-`dde9661`); `doc/images/mdet_part_routed.png` shows the routed partition.
+The picture is the routed top (`make pictures`, the final build judged by
+the whole sign-off runs, top laid out at commit `989fce1`);
+`doc/images/mdet_part_routed.png` shows the routed partition.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS with no router
-marker, setup and hold met in the flow's extraction and in flat timing
-across the hierarchy, the final netlists proved equal to the RTL, and scan
-shift and MBIST passing on the final netlists. No whole sign-off run ended
-within the session: the partition's was killed by the kernel for want of
-memory after 17 verdicts, and the top's drc alone needs about 70
-core-hours. Every other check was run with `--only`; all pass at the top
-but its IR drop (1.79% / 1.85% against its 1.6% share; the per-rail sum
-over both levels, 2.89% / 2.95%, meets the 3% limit) and, on the layout's
-own bench of the time, gate-level simulation, which passes 24 of 24 after
-the bench fix of `0364a40` (`runs/r16_signoff.rst`). What stays open is
-listed in `signoff/pending`: the top's IR drop after three grids, its
-mutant bar (25 of 30 against 26, the survivors argued equivalent in
-`runs/r14_mutants.rst`), drc at both levels, the partition's gate-level run
-on the mended bench, the whole runs' records, and the hand-off model
-check's reset and long-wire rows. The RTL is frozen
-(`runs/r11_rtl_freeze.rst`); the changes after the freeze name their
-reasons in their commits.
+The design is **not signed off**. Both levels have had a whole sign-off run
+on one build. The partition passed (**SIGNOFF PASS**, 28 checks, commit
+`f6a8e79`, `runs/r17_measurements.rst`). The top passed 28 checks, drc and
+levels among them, and failed ir (**SIGNOFF FAIL**, commit `8c08294`,
+`runs/r21_top_signoff.rst`): with the partitions' power counted for the
+first time, the check draws each partition's whole current at one point of
+one pin and reads 5.55% (VDD) and 5.33% (VSS) against the top's 1.6% share
+at the partitions' centres. That row stands in `signoff/pending` as a fault
+of the check, since the partition draws its current over its 29 pin shapes
+a rail, and an own check that spreads it there is not yet written. The
+top's own cells and macros give 0.99% and 1.20%. The IR sum of both levels
+fails for the same reason, and the hand-off model check's three `scan_in`
+rows in shift at SS (8.2 to 9.0 ps against its 8 ps tolerance,
+`runs/r20_handoff.rst`) are open. The build was not made by one
+`make signoff` from a clean checkout: the partition's layout is the final
+build of the flow of `dde9661`, and the top was laid out again on it with
+the grid of `989fce1`. The project's own checks pass on that build, but for
+the IR sum. The RTL
+is frozen (`runs/r11_rtl_freeze.rst`); the changes after the freeze name
+their reasons in their commits.
 
-The figures below come from the final build of commit `dde9661` (the flow
-run from an empty build folder, `runs/r15_closure_layout.rst`) unless the
-last column names another run.
+The figures below come from the two whole runs and the own checks on their
+build unless the last column names another run.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, routed | 709 ps, setup and hold met | partition +5.7 ps / +5.4 ps, top +8.0 ps / +8.5 ps (flow's extraction, functional SDC); sign-off's slack check passes 54 of 54 items at the partition | met | `runs/r15_closure_layout.rst`, `runs/r16_signoff.rst` |
-| flat timing across the hierarchy | no negative slack in any mode at SS and FF | func setup +5.67 ps, hold +8.47 ps; shift hold +6.06 ps; mbist as func | met | `make flat-timing`, `runs/r15_closure_layout.rst` |
+| core clock at SS, routed | 709 ps, setup and hold met | sign-off's slack: partition +9.9 ps / +7.8 ps (54 of 54 items), top +21.7 ps / +4.1 ps (72 of 72 items); flow's extraction: partition +5.7 / +5.4 ps, top +7.5 / +8.2 ps | met | `runs/r17_measurements.rst`, `runs/r21_top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack in any mode at SS and FF | func setup +5.68 ps, hold +8.20 ps; shift hold +6.00 ps; mbist as func | met | `make flat-timing` |
 | router markers, unrouted nets, unconnected supplies | none | 0 at both levels | met | `make check-route` |
+| drc | no rule class beyond a stock block's | none at either level (103 and 512 windows) | met | whole runs |
 | latency, equal for every subcarrier | at most 512 cycles | 480 in all twelve bench runs | met | bench |
-| throughput (locked goal at one lane) | at least 0.5 subcarriers per cycle | 0.5039 | met | bench workload, `runs/r13_bench_length.rst` |
-| die area (locked goals) | 50,659 um2 partition, 245,815 um2 block | 317.466 x 159.570 um (50,659), 701.946 x 350.190 um (245,815) | met | `runs/r15_closure_layout.rst` |
+| throughput (locked goal at one lane) | at least 0.5 subcarriers per cycle | 0.5039 | met | bench workload |
+| die area (locked goals) | 50,659 um2 partition, 245,815 um2 block | 317.466 x 159.570 um (50,658), 701.946 x 350.190 um (245,815) | met | whole runs |
 | SLVT share | at most 28% per level and for the block | partition 19.5%, top 7.3%, block 18.7% | met | `make check-final` |
-| partition utilization | 63% | 63.1% at the floorplan; 66.8% final with hold and clock buffers | met at the floorplan | `make check`, `make check-final` |
+| partition utilization | 63% | 63.1% at the floorplan; 67.1% final with hold and clock buffers | met at the floorplan | `make check`, whole run |
 | channel between partitions | at most 12 um | 11.958 um | met | `make check-final` |
-| static IR drop at the workload's power, per rail (estimates) | 0.8% partition, 1.6% top; 3% summed at 1.25 times | partition 0.52% / 0.51%; top 1.79% / 1.85%; summed at 1.25 times 2.89% / 2.95% (VDD / VSS) | partition and sum met, top open | `runs/r15_closure_layout.rst`, `runs/r16_signoff.rst`, `doc/ir_report.rst` |
-| equivalence of the final netlists with the RTL | proved | proved at both levels (own job, sign-off's equiv and rtl) | met | `make equiv`, `runs/r16_signoff.rst` |
-| gate-level simulation from random starts | every run on both netlists | top 24 of 24 (`0364a40`); partition not run on that bench | top met | `runs/r16_signoff.rst` |
+| static IR drop at the workload's power, per rail (estimates) | 0.8% partition, 1.6% top; 3% summed at 1.25 times | partition 0.50% / 0.47%; top 5.55% / 5.33% with each partition's current drawn at one point by the check, 0.99% / 1.20% from the top's own cells and macros; summed at 1.25 times 7.56% / 7.25%, or 1.86% / 2.09% with the top's own drop (VDD / VSS) | partition met, top and sum open | whole runs, `make ir-sum`, `runs/r21_top_signoff.rst` |
+| equivalence of the final netlists with the RTL | proved | proved at both levels (own job, sign-off's equiv and rtl) | met | `make equiv`, whole runs |
+| gate-level simulation from random starts | every run on both netlists | 24 of 24 at each level | met | whole runs |
 | scan shift and MBIST on the final netlists | every chain, all 36 macros | 4 + 16 chains and 36 macros pass | met | `make netsim` |
 | no control output unknown after reset (four states) | none | none | met | `make xcheck` |
-| coverage | 90% of lines and branches | 100% / 99.47% partition, 100% / 99.64% top | met | `runs/r14_mutants.rst` |
-| bench mutants | 26 of 30, 14 of 20 control | partition 26 and 19; top 25 and 16 | partition met, top open | `runs/r14_mutants.rst` |
+| coverage | 90% of lines and branches | 100% / 99.47% partition, 100% / 99.64% top | met | whole runs |
+| bench mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 19 (whole run on the bench of `f6a8e79`; 27 with the bench of `ecc869c`, `runs/r18_mutants.rst`); top 27 of 30 and 16 | met | whole runs |
+| hand-off model against flat timing | every arc within 8 ps | 3 `scan_in` rows in shift at SS off by 8.2 to 9.0 ps; the reset rows within 1.8 ps | open | `runs/r20_handoff.rst` |
 | hold buffers in the partition | as few as the clock allows | 6,876 (15,066 before the chains followed the clock leaves) | - | `runs/r15_closure_layout.rst` |
-| cells | partition ceiling 144,000 synthesized | 126,454 | met | synthesis |
-| sign-off | SIGNOFF PASS at every level | partition: 17 checks of the whole run pass (rtl only on its stale pending row) before it was killed; top: 24 checks pass with `--only`, gatesim passes after `0364a40`, ir open; drc, levels and record not run | open | `runs/r16_signoff.rst` |
+| cells | partition ceiling 144,000 synthesized | 126,446 | met | whole run |
+| sign-off | SIGNOFF PASS at every level from one `make signoff` | partition PASS (`f6a8e79`); top FAIL on ir alone (`8c08294`), 28 checks passed; same build; no `make signoff` from a clean checkout yet | open | `runs/r17_measurements.rst`, `runs/r21_top_signoff.rst` |
 
 ## Building and testing
 
@@ -72,8 +76,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on both levels (the mutant bar is an open item, so that check ends
-OPEN), the flow at full size through detailed routing and GDS at both
+checks on both levels, the flow at full size through detailed routing and GDS at both
 levels, the early sign-off run on each placed DEF, the floorplan and scan
 check (also on a deliberately broken floorplan, which must fail), the
 routed-layout gate (unconstrained endpoints, unmatched constraints, illegal
@@ -81,13 +84,24 @@ macros, unconnected supplies, unrouted nets, router markers and negative
 slack not listed in `signoff/pending`), the final-layout targets, the
 equivalence proof of both final netlists, scan shift and MBIST on the final
 netlists, and the four-state reset run. The front checks run beside the
-flow. A trial from a clean clone took 40 minutes on 8 cores.
+flow. The last CI run of a landing took 27 minutes.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of each level, and then the project's own checks: final-layout
 targets, the IR drop of both levels summed per rail next to the bump map,
 equivalence, netlist simulations, flat timing across the hierarchy and clock
-latency. Other targets: `make model` (reference model and bench vectors),
+latency. The partition's sign-off (`-j 8`) starts once its GDS and views
+exist, beside the top's flow; the top's (`-j 10`) follows, beside the own
+checks. Expected wall time is about 3.5 hours on 15 cores and 48 GB:
+about 20 minutes to the partition's GDS, 80 to 90 minutes of partition
+sign-off, whose tail is three single-threaded timing audits of about 45
+minutes, and about 90 minutes of top sign-off, of which drc over 512
+windows is the longest part (`runs/r17_measurements.rst`,
+`runs/r21_top_signoff.rst`). A whole run of the partition peaked at 41 GB
+at `-j 12` and one of the top at 32 GB at `-j 10`, so the partition runs
+with fewer cores.
+
+Other targets: `make model` (reference model and bench vectors),
 `make unit` (unit testbenches), `make synth`, `make place`, `make views`,
 `make gds`, `make pictures`, `make bumps`, `make handoff` (the views for
 chip integration, with the check of the block's timing model against flat
