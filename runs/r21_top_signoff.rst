@@ -212,3 +212,10 @@ ir-sum           1 s       -        fails, section 5.1
   caught 27 of 30 mutants with the bench of ``ecc869c`` (r18).
 * The hand-off model check's three ``scan_in`` rows (r20) need the port
   buffers kept at those pins, a change of the layout flow.
+* The judged build cannot be made again from these commits. Synthesis of
+  the partition gives another netlist once ``reset_seen.sv`` changed (its
+  assertion code only), and the layout follows it: a CI trial from a clean
+  clone of ``3fd1164`` (29 minutes) laid the partition out at +1.1 ps setup
+  and +1.7 ps hold in the flow's extraction, against +5.7 ps and +5.4 ps
+  here, and the top at +18.0 ps and +11.3 ps. The release run of
+  ``make signoff`` will judge that new build.

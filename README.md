@@ -84,7 +84,7 @@ macros, unconnected supplies, unrouted nets, router markers and negative
 slack not listed in `signoff/pending`), the final-layout targets, the
 equivalence proof of both final netlists, scan shift and MBIST on the final
 netlists, and the four-state reset run. The front checks run beside the
-flow. The last CI run of a landing took 27 minutes.
+flow. A trial from a clean clone of `3fd1164` passed in 29 minutes.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of each level, and then the project's own checks: final-layout
