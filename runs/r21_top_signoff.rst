@@ -207,9 +207,11 @@ ir-sum           1 s       -        fails, section 5.1
   verdict, and ran beside that drc run and the own checks, so its times and
   memory are those of a shared machine.
 * The partition's run of r17 used the bench of ``f6a8e79``, and this run the
-  bench of ``8c08294``. The partition's bench, coverage, mutant and gatesim
-  checks were not repeated on the later bench in a whole run; the partition
-  caught 27 of 30 mutants with the bench of ``ecc869c`` (r18).
+  bench of ``8c08294``. The partition's bench-dependent checks were then run
+  again with ``--only bench,coverage,mutants,gatesim -j 12`` at ``3fd1164``
+  on the same build (15 minutes): bench 15 of 15, coverage 3 of 3, mutants
+  27 of 30 (survivors 1, 2 and 8, argued in r14) and gatesim 24 of 24 pass.
+  That is not a whole run.
 * The hand-off model check's three ``scan_in`` rows (r20) need the port
   buffers kept at those pins, a change of the layout flow.
 * The judged build cannot be made again from these commits. Synthesis of
