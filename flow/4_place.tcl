@@ -31,6 +31,26 @@ foreach port $UNBUFFERED_INPUTS {
 }
 global_placement -density $PLACE_DENSITY -timing_driven -incremental
 
+# The hand-off's timing model lumps a port's wire into its pin, so each scan
+# input's buffer is moved to its pin and kept through repair. The chain's wire
+# to its first flop then lies behind the buffer, where the model times it.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+    set loads [lmap iterm [[$bterm getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} {
+        error "scan: [$bterm getName] has [llength $loads] loads after buffering, not one buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set master [$buffer getMaster]
+    set pin    [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    set_dont_touch [get_cells [$buffer getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -94,9 +94,10 @@ foreach port $ports {
         set previous [unit_leaf $unit]
     }
 
-    # Stitch again: each scan input takes the previous flop's output directly
+    # Stitch again: each scan input takes the previous flop's output directly.
+    # The first flop keeps its own scan input net, so the port's buffer stays.
     set flops [concat {*}$order]
-    set previous_net $head_net
+    set previous_net [[[lindex $flops 0] findITerm SI] getNet]
     foreach inst $flops {
         lappend old_nets [[[$inst findITerm SI] getNet] getName]
         [$inst findITerm SI] connect $previous_net
