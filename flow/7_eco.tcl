@@ -33,11 +33,17 @@ proc open_eco {} {
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+# Hold is repaired only where it is short of the level's margin, because the
+# repair also pads endpoints that meet hold narrowly, and on the top's input
+# ports those buffers took the setup that the earlier repair had won. Setup
+# is repaired last.
+if {$setup < 0 || $hold < $HOLD_MARGIN} {
     report_stage 7_eco_before
     open_eco
+    if {$hold < $HOLD_MARGIN} {
+        repair_timing -hold -hold_margin $HOLD_MARGIN
+    }
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $HOLD_MARGIN
 }
 
 # Sign-off holds the test ports that the flow frees, which moves the
