@@ -459,12 +459,71 @@ xcheck-fault: xcheck
 # ----------------------------------------------------------------------------
 # Final-layout targets
 # ----------------------------------------------------------------------------
-# The static drop of both levels per rail, from their whole sign-off runs, at
-# 1.25 times the workload's power and summed, next to the bump map.
+# The top's static drop with each partition drawn over its supply pins, from
+# the top's final DEF, its per-instance power and the partition's own ir run
+# in the sign-off folders. Its figure judges the top's share per rail.
+PLATFORM_LEF   = $(FLOW_HOME)/platforms/asap7/lef
+IR_SIGNOFF    ?= build/signoff
+IR_GRID       ?= $(BUILD)/ir_grid
+IR_SUM_OUT    ?= $(BUILD)/checks
+IR_GRID_LEFS   = $(filter-out %/asap7_tech_1x_201209.lef,$(wildcard $(PLATFORM_LEF)/*.lef)) $(PARTITION_VIEWS)/mdet_part.lef
+ir_grid = $(PYTHON) scripts/ir_grid.py --def $(BUILD)/shrike_mdet/final.def \
+    --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(addprefix --lef ,$(IR_GRID_LEFS)) \
+    --power $(IR_SIGNOFF)/shrike_mdet/power/instances.tsv --part-run $(IR_SIGNOFF)/mdet_part \
+    --bumps signoff/shrike_mdet.bumps.toml --limits signoff/shrike_mdet.limits.toml
+.PHONY: ir-grid ir-grid-agree ir-grid-fault
+
+ir-grid:
+	mkdir -p $(IR_GRID)
+	rm -f $(IR_GRID)/pins/summary.json
+	$(ir_grid) --partitions pins --out $(IR_GRID)/pins | tee $(IR_GRID)/pins.txt
+
+# Agreement with the check on the cases it draws itself: the partitions
+# drawing nothing, against the top's --only ir run named by IR_GRID_OWN_RUN,
+# and each partition's whole current at the check's node, against the top's
+# whole run. Both must hold before the figure of ir-grid is used.
+IR_GRID_OWN_RUN ?=
+ir-grid-agree:
+	@test -n "$(IR_GRID_OWN_RUN)" || { echo "FAIL  ir-grid-agree: name the top's --only ir run in IR_GRID_OWN_RUN"; exit 1; }
+	@status=0; mkdir -p $(IR_GRID); \
+	$(ir_grid) --partitions none --out $(IR_GRID)/none --agree $(IR_GRID_OWN_RUN)/report.json \
+	    --compare $(IR_GRID_OWN_RUN) | tee $(IR_GRID)/none.txt || status=1; \
+	$(ir_grid) --partitions centre --out $(IR_GRID)/centre --agree $(IR_SIGNOFF)/shrike_mdet/report.json \
+	    --compare $(IR_SIGNOFF)/shrike_mdet | tee $(IR_GRID)/centre.txt || status=1; \
+	exit $$status
+
+# The check must fail on its limit when the M8 straps over u_part3 are cut
+# back to its outline, so that its current climbs M7 to the M8 beyond. M9
+# stays, since the bumps over the partition feed it.
+IR_GRID_FAULT_BOX = 349.44,0,666.91,159.57
+ir-grid-fault:
+	@mkdir -p $(IR_GRID); \
+	$(ir_grid) --partitions pins --out $(IR_GRID)/fault --remove M8:$(IR_GRID_FAULT_BOX) > $(IR_GRID)/fault.txt 2>&1 || true; \
+	grep -E "worst|left out|IR GRID|FAIL  " $(IR_GRID)/fault.txt; \
+	if grep -q "^IR GRID FAIL" $(IR_GRID)/fault.txt && grep -qE "^(VDD|VSS)  worst .*  FAIL$$" $(IR_GRID)/fault.txt; then \
+	    echo "PASS  ir-grid-fault: the check failed on its limit without the M8 straps over u_part3"; \
+	else \
+	    echo "FAIL  ir-grid-fault: the check did not fail on its limit without the M8 straps over u_part3"; exit 1; \
+	fi
+
+# Drop maps of the top from the figure of ir-grid.
+IR_TOP_LIMIT = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/shrike_mdet.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+.PHONY: ir-grid-maps
+ir-grid-maps:
+	$(foreach rail,VDD VSS,$(PYTHON) scripts/ir_map.py drop $(IR_GRID)/pins/$(rail).voltage.csv $(IR_GRID)/ir_grid_$(rail).png \
+	    --bin 2 --def $(BUILD)/shrike_mdet/final.def --limit $(IR_TOP_LIMIT) --bumps signoff/shrike_mdet.bumps.toml;)
+
+# The static drop of both levels per rail at 1.25 times the workload's power
+# and summed, next to the bump map: the partition's whole run and the top's
+# figure from ir-grid, with the check's own top figure shown beside it.
+# The grid's run judges the top's share and writes the figure that the sum
+# reads; a share missed fails the target after the sum is shown.
 ir-sum:
-	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/ir_sum.py --partition build/signoff/mdet_part/report.json \
-	    --top build/signoff/shrike_mdet/report.json | tee $(BUILD)/checks/ir_sum.txt
+	@status=0; mkdir -p $(IR_SUM_OUT); \
+	$(MAKE) --no-print-directory ir-grid || status=1; \
+	$(PYTHON) scripts/ir_sum.py --partition $(IR_SIGNOFF)/mdet_part/report.json \
+	    --top $(IR_SIGNOFF)/shrike_mdet/report.json --grid $(IR_GRID)/pins/summary.json | tee $(IR_SUM_OUT)/ir_sum.txt || status=1; \
+	exit $$status
 
 # Drop maps of each level and rail from the same runs, and the bump map.
 # IR_RUN_<level> can name another run folder. ir-maps-doc renders again and

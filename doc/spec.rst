@@ -544,13 +544,24 @@ M7       0.544 um straps, 10.8 um pitch a net,        0.74 ohm/um  1.21 mV
          two of each net over a macro
 V6       4 x 7 cuts at 8.2 ohm                        0.29 ohm     0.14 mV
 M6       0.288 um straps, 0.38 ohm/sq, 5.4 um pitch   1.32 ohm/um  2.22 mV
-V5       2 cuts at 11.8 ohm                           5.9 ohm      0.30 mV
+V5       2 bar cuts of 8 cuts each at 11.8 ohm        0.74 ohm     0.30 mV
 M5       0.12 um straps, 0.463 ohm/sq, 5.4 um pitch,  3.86 ohm/um  0.91 mV
          three of each net over a macro
 V4       2 cuts at 11.8 ohm on each pin crossing      5.9 ohm      0.42 mV
 M4       the macro's pins, 0.487 ohm/sq               5.07 ohm/um  1.00 mV
-M1, M2   rails of the cells nearby                                 0.09 mV
+V3       1 x 2 cuts at 17.2 ohm, M4 to M3             8.6 ohm
+M3       landing pads, 0.654 ohm/sq
+V2       1 x 3 cuts at 17.2 ohm, M3 to the M2 rail    5.7 ohm
+M1, M2   rails of the cells nearby, 18 nm, 1.27 and   27.9 ohm/um  0.09 mV
+         0.832 ohm/sq, joined by V1 every 36 nm
 =======  ===========================================  ===========  ========
+
+The rows from V3 down carry the current of the cells, not of the macro, and
+have no share of their own. Their sheet resistances follow from the kit's
+resistance per micron of each layer taken at its minimum width of 18 nm, as
+those of M4 to M7 do, and V1 to V3 take the kit's 17.2 ohm per cut. A V5 bar
+cut of 0.024 x 0.288 um counts as the 8 cuts that the kit's cut class gives
+it.
 
 M7 to M9 with their vias hold 7.9 mV, 61% of the drop. Every strap on that
 path is at 0.4 ohm per square, and the current spreads over 17 to 27 um

@@ -40,6 +40,24 @@ def level_drops(path):
     return report.get("name", path), drops
 
 
+def grid_drops(path):
+    """Worst drop per rail of the top from the grid stand-in, partitions drawn at their pins."""
+    try:
+        summary = json.load(open(path))
+    except (OSError, ValueError) as error:
+        raise InputError(f"cannot read {path}: {error}")
+    if summary.get("partitions") != "pins":
+        raise InputError(f"{path}: partitions drawn at {summary.get('partitions')}, not at their pins")
+    drops = {}
+    for rail in RAILS:
+        entry = summary.get("rails", {}).get(rail)
+        try:
+            drops[rail] = (float(entry["drop_pct"]), entry["at"], float(entry["x"]), float(entry["y"]))
+        except (TypeError, KeyError, ValueError):
+            raise InputError(f"{path}: no drop for {rail}")
+    return drops
+
+
 def read_bumps(path):
     bumps = {rail: [] for rail in RAILS}
     die = None
@@ -75,6 +93,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="sign-off report of the partition")
     parser.add_argument("--top", required=True, help="sign-off report of the top")
+    parser.add_argument("--grid", help="summary of the grid stand-in; its figure replaces the top's report")
     parser.add_argument("--bumps", default="signoff/shrike_mdet.bumps.toml")
     parser.add_argument("--scale", type=float, default=1.25, help="power of the analysis against the workload's")
     parser.add_argument("--limit", type=float, default=3.0, help="sum of both levels per rail, in %")
@@ -83,14 +102,19 @@ def main():
 
     try:
         _, partition = level_drops(args.partition)
-        _, top = level_drops(args.top)
+        _, check = level_drops(args.top)
+        top = grid_drops(args.grid) if args.grid else check
         die, bumps = read_bumps(args.bumps)
     except InputError as error:
         print(f"FAIL  {error}")
         return 1
 
     print(f"Static drop in % of the supply at {args.scale:g} times the workload's power (estimates)")
-    print(f"{'rail':<5} {'partition':>10} {'top':>8} {'sum':>8} {'limit':>7}  result")
+    if args.grid:
+        print("top: the grid stand-in with each partition drawn at its pins; check: the sign-off check's own "
+              "top figure, each partition drawn at one point, shown only")
+    print(f"{'rail':<5} {'partition':>10} {'top':>8} {'sum':>8} {'limit':>7}  result"
+          + (f"    {'check':>8}" if args.grid else ""))
     failed = False
     marks = []
     for rail, sign in (("VDD", "V"), ("VSS", "G")):
@@ -98,7 +122,9 @@ def main():
         total = low + high
         ok = total <= args.limit
         failed |= not ok
-        print(f"{rail:<5} {low:>10.3f} {high:>8.3f} {total:>8.3f} {args.limit:>7.2f}  {'PASS' if ok else 'FAIL'}")
+        shown = f"    {args.scale * check[rail][0]:>8.3f}" if args.grid else ""
+        verdict = f"{'PASS' if ok else 'FAIL':<6}" if args.grid else ("PASS" if ok else "FAIL")
+        print(f"{rail:<5} {low:>10.3f} {high:>8.3f} {total:>8.3f} {args.limit:>7.2f}  {verdict}{shown}")
         marks.append((top[rail][2], top[rail][3], sign))
     for rail in RAILS:
         print(f"worst {rail} point at the top: {top[rail][1]} ({top[rail][2]:g}, {top[rail][3]:g}) um; "
