@@ -152,9 +152,13 @@ SoC's bound on these pins (section 2.5). Bounds between ``clk`` and
 ``ring_clk`` are read as written.
 
 The check compares about 950 rows in each mode and corner, and counts the
-rows untimed on both sides without comparing them. On the final build of
-commit dde9661 the compared rows lie within 8 ps but the ones listed below
-(run record r20).
+rows untimed on both sides without comparing them. On the candidate build
+of commit ef09b37 every compared row lies within 3.7 ps, and no row fails
+(run record r24). The rows of ``scan_in[3]``, ``[8]`` and ``[11]`` in
+``shift`` at SS, which failed by 8.2 to 9.0 ps while the first cell of each
+chain stood 72 to 147 um from its pin (run record r20), now differ by
+0.03 ps at most, with a buffer within 1.5 um of every ``scan_in`` pin (run
+record r23). The arcs listed below are not compared.
 
 .. list-table::
    :header-rows: 1
@@ -164,17 +168,6 @@ commit dde9661 the compared rows lie within 8 ps but the ones listed below
      - difference
      - cause
      - use in the SoC
-   * - ``scan_in[3]``, ``scan_in[8]``, ``scan_in[11]`` (``shift``, SS)
-     - 8.2 to 9.0 ps, the model pessimistic in setup, and 7.4 to 7.7 ps
-       optimistic in hold
-     - The first cell of every ``scan_in`` net stands 72 to 147 um from the
-       pin, up the channel between the south partitions, and a Liberty pin
-       holds that wire only as a capacitance (7 to 22 fF). The driver is
-       then timed against the whole capacitance, without the wire's
-       resistance.
-     - The hold requirement of all ``scan_in`` pins is raised by 8 ps until
-       the layout puts a buffer at each of these pins. Setup has over 5 ns
-       of slack at the test clock's 10 ns.
    * - arcs between ``clk`` and ``ring_clk``
      - not compared
      - ``write_timing_model`` leaves out exceptions with ``-to`` or
@@ -185,8 +178,8 @@ commit dde9661 the compared rows lie within 8 ps but the ones listed below
 Input pins whose first cell stands far from the pin give the same error in
 any mode, in proportion to the wire. On the layout of commit 61e8a39 it
 made ``chest_valid`` and ``chest_rb[8]`` fail by 8 to 12.5 ps. On the final
-build the other inputs have their first cell within 43 um of the pin, and
-their rows differ by about 2 ps.
+build of commit dde9661 the other inputs had their first cell within 43 um
+of the pin, and their rows differed by about 2 ps.
 
 2.5 Reset pins in the SoC
 -------------------------
@@ -196,9 +189,9 @@ The block's SDC bounds the assertion of ``rst_n`` and ``ring_rst_n`` at
 reaches, without clock latency and without a hold relation. Liberty cannot
 carry a bound that leaves out the clock latency. The model's arc from each
 reset pin is a setup check against its clock pin, and that check includes
-the block's clock insertion delay, about 310 ps at FF and 530 ps at SS.
-Under the block's bound the model therefore shows up to 539 ps more slack
-than the block has.
+the block's clock insertion delay. Under the block's bound the model
+therefore shows up to 355 ps (FF) and 590 ps (SS) more slack than the block
+has.
 
 With the models ``func`` and ``mbist``, the SoC's SDC bounds the two pins
 as follows, with ``$block`` the block's instance.
@@ -206,24 +199,28 @@ as follows, with ``$block`` the block's instance.
 .. code-block:: tcl
 
    set reset_pins [get_pins [list $block/rst_n $block/ring_rst_n]]
-   set_max_delay 879 -ignore_clock_latency -to $reset_pins
+   set_max_delay 828 -ignore_clock_latency -to $reset_pins
    set_false_path -hold -to $reset_pins
 
-The 879 ps are the 1,418 ps less the largest excess of the model's slack
-over flat timing under the block's bound, 538.8 ps (``ring_rst_n`` at SS),
+The 828 ps are the 1,418 ps less the largest excess of the model's slack
+over flat timing under the block's bound, 589.6 ps (``ring_rst_n`` at SS),
 rounded down. The model then shows no more slack than the block has at any
-corner. The figures of the final build of commit dde9661 are listed in the
-following table (run record r20).
+corner. The figures of the candidate build of commit ef09b37 are listed in
+the following table, the model's taken from its slack under the block's
+bound less the 590 ps by which the bound is lowered (``soc_bound.txt``, run
+record r24). The final build of commit dde9661 gave 879 ps (run record
+r20): on the candidate the flat slack of ``ring_rst_n`` at SS is 31.6 ps
+smaller and the model's 19.0 ps larger.
 
 =======  ==========  =================  ==================
-corner   pin         model, 879 ps      flat, 1,418 ps
+corner   pin         model, 828 ps      flat, 1,418 ps
 =======  ==========  =================  ==================
-ss       rst_n       868.2 ps           881.5 ps
-ss       ring_rst_n  1,227.0 ps         1,227.2 ps
-tt       rst_n       924.0 ps           1,066.7 ps
-tt       ring_rst_n  1,155.2 ps         1,289.6 ps
-ff       rst_n       948.4 ps           1,164.6 ps
-ff       ring_rst_n  1,113.2 ps         1,326.6 ps
+ss       rst_n       822.4 ps           845.3 ps
+ss       ring_rst_n  1,195.2 ps         1,195.6 ps
+tt       rst_n       875.2 ps           1,038.1 ps
+tt       ring_rst_n  1,114.5 ps         1,262.8 ps
+ff       rst_n       902.5 ps           1,144.2 ps
+ff       ring_rst_n  1,067.8 ps         1,303.1 ps
 =======  ==========  =================  ==================
 
 The bound counts from the SoC's reset source, so the SoC's own reset wiring
