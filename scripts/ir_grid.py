@@ -786,7 +786,7 @@ def main():
     parser.add_argument("--rails", default="VDD,VSS")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--feed-size", type=float, default=2.0, help="side of the square held at each feed point, um")
-    parser.add_argument("--feed-model", choices=("pad", "check"), default="pad",
+    parser.add_argument("--feed-model", choices=("pad", "check"), default="check",
                         help="check: a pad is reached from below at its first row of via cuts, as in the sign-off network")
     parser.add_argument("--compare", help="a sign-off run folder whose ir voltages are compared")
     parser.add_argument("--agree", help="a sign-off report of the same case; its worst drop per rail must agree")
