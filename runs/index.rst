@@ -38,6 +38,10 @@ r18   both           mutants      -          -             -            -       
 r19   shrike_mdet    final, grid  +18.0      0             +11.3        -       0         -          r19_top_ir
 r20   shrike_mdet    hand-off     -          -             -            -       -         -          r20_handoff
 r21   shrike_mdet    final        +7.5       0             +8.2         -       0         -          r21_top_signoff
+r22   shrike_mdet    IR stand-in  -          -             -            -       -         -          r22_ir_standin
+r23   shrike_mdet    scan inputs  -          -             -            -       -         -          r23_scan_inputs
+r24   mdet_part      final        +0.2       0             +11.8        -       0         -          r24_candidate
+r24   shrike_mdet    final        +30.8      0             +13.9        -       0         -          r24_candidate
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
