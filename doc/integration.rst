@@ -620,17 +620,12 @@ The items below are still open, each with its latest figure.
    * - item
      - state
    * - Top static IR drop
-     - 0.99% (VDD) and 1.20% (VSS) from the top's own cells and macros
-       against 1.6%. The top's whole run read 5.55% and 5.33% at the
-       partitions' centres, where its check draws each partition's whole
-       current at one point; an own check that spreads that current over
-       the partition's pin shapes is not yet written (run record r21,
-       section 5.1).
+     - The sign-off check reads 5.60% (VDD) and 5.38% (VSS) on the
+       candidate build, drawing each partition's whole current at one
+       point. The project's stand-in, which draws it at the partition's
+       pins and agrees with the check in the check's own cases, gives
+       1.11% and 1.18% against 1.6% (run records r22 and r24).
    * - Model check
-     - ``scan_in[3]``, ``[8]`` and ``[11]`` differ by 8.2 to 9.0 ps in
-       ``shift`` at SS, and ``make handoff`` fails on these three rows (run
-       record r20). The cure lies in the top's layout, which must keep a
-       buffer at each ``scan_in`` pin through timing repair and through the
-       chains' reordering along the clock leaves. The reordering now joins
-       each chain's first flop straight to its pin. The arcs between
+     - Every compared row lies within 3.7 ps on the candidate build (run
+       record r24). The arcs between
        ``clk`` and ``ring_clk`` may be too tight (section 2.4).

@@ -160,9 +160,43 @@ file in its text chunk.
    same run, with the VSS bumps. Worst 1.199% at the hold buffer
    ``hold10687`` beside ``u_sram1``, limit 1.6%.
 
-5. Open
+5. The top with the partitions at their pins
+============================================
+
+The project's own stand-in for the top, ``make ir-grid``
+(``scripts/ir_grid.py``), solves the top's grid from its final DEF with the
+resistances of the specification, section 12.1. The top's cells and macros
+draw their power per instance from the top's power analysis, and each
+partition copy draws its current at the 1,856 points where its own ir run
+drew it through V5, placed through the copy's origin and orientation. With
+the partitions drawing nothing, or each drawing its whole current at the
+check's one node, it gives the check's figures within 0.05 points on both
+rails (run record r22, section 5). The following table gives its figures
+on the candidate build of commit ef09b37 (run record r24), next to the
+check's and the partition's; all are estimates.
+
+=====  ===============================  ==============  ===============  =====
+rail   level, check                     at workload     x 1.25           limit
+=====  ===============================  ==============  ===============  =====
+VDD    partition, sign-off ir           0.510%          0.638%           1.0%
+VSS    partition, sign-off ir           0.491%          0.613%           1.0%
+VDD    top, stand-in                    1.112%          1.390%           2.0%
+VSS    top, stand-in                    1.175%          1.469%           2.0%
+VDD    top, sign-off ir (one point)     5.596%          6.995%           -
+VSS    top, sign-off ir (one point)     5.375%          6.719%           -
+VDD    sum                              -               2.03%            3%
+VSS    sum                              -               2.08%            3%
+=====  ===============================  ==============  ===============  =====
+
+The stand-in's worst points lie at the east column, at the delay-buffer
+macro ``u_sram3`` (VDD) and at ``_25390_`` beside ``u_sram1`` (VSS), as in
+the top's own drop of section 3. Its maps are rendered by
+``make ir-grid-maps``; they were not rendered for this report. The figures
+of sections 2.1 to 4 are those of the earlier build of the whole runs.
+
+6. Open
 =======
 
-The top's figure with the partitions' current is a fault of the check, and
-the top's share and the sum are judged only with the top's own drop until
-an own check spreads each partition's current over its pin shapes.
+The sign-off check's top figure draws each partition's current at one
+point and stays a fault of the check. The stand-in's figure judges the
+top's share and the sum.

@@ -17,26 +17,28 @@ the whole sign-off runs, top laid out at commit `989fce1`);
 
 ## Status
 
-The design is **not signed off**. Both levels have had a whole sign-off run
-on one build. The partition passed (**SIGNOFF PASS**, 28 checks, commit
-`f6a8e79`, `runs/r17_measurements.rst`). The top passed 28 checks, drc and
-levels among them, and failed ir (**SIGNOFF FAIL**, commit `8c08294`,
-`runs/r21_top_signoff.rst`): with the partitions' power counted for the
-first time, the check draws each partition's whole current at one point of
-one pin and reads 5.55% (VDD) and 5.33% (VSS) against the top's 1.6% share
-at the partitions' centres. That row stands in `signoff/pending` as a fault
-of the check, since the partition draws its current over its 29 pin shapes
-a rail, and an own check that spreads it there is not yet written. The
-top's own cells and macros give 0.99% and 1.20%. The IR sum of both levels
-fails for the same reason, and the hand-off model check's three `scan_in`
-rows in shift at SS (8.2 to 9.0 ps against its 8 ps tolerance,
-`runs/r20_handoff.rst`) are open. The build was not made by one
-`make signoff` from a clean checkout: the partition's layout is the final
-build of the flow of `dde9661`, and the top was laid out again on it with
-the grid of `989fce1`. The project's own checks pass on that build, but for
-the IR sum. The RTL
-is frozen (`runs/r11_rtl_freeze.rst`); the changes after the freeze name
-their reasons in their commits.
+The design is **not signed off**. No `make signoff` from a clean checkout
+has run yet; that is the release run. Both levels have had a whole sign-off
+run on an earlier build. The partition passed (**SIGNOFF PASS**, 28
+checks, commit `f6a8e79`, `runs/r17_measurements.rst`). The top passed 28
+checks and failed ir (**SIGNOFF FAIL**, commit `8c08294`,
+`runs/r21_top_signoff.rst`), because the check draws each partition's whole
+current at one point. That row stays in `signoff/pending` as a fault of
+the check. The project's stand-in, `make ir-grid`, draws each partition's
+current at its pins, agrees with the check within 0.05 points in both cases
+that the check draws itself, and gives the top 1.11% (VDD) and 1.18% (VSS)
+against its 1.6% share, 2.03% and 2.08% summed with the partition at 1.25
+times against 3% (`runs/r22_ir_standin.rst`).
+
+The release candidate, a clean build of commit `ef09b37` (whose flow inputs
+the later commits leave unchanged), passed the eleven checks that the
+layout decides at the partition, and ten at the top with ir open as above.
+On it the own checks, `make handoff` (model check and the SoC reset bound,
+now 828 ps) and `make ir-sum` pass, each scan input has its buffer within
+1.5 um of the pin, and a second clean build in CI gave identical final DEFs
+(`runs/r23_scan_inputs.rst`, `runs/r24_candidate.rst`). The RTL is frozen
+(`runs/r11_rtl_freeze.rst`); the changes after the freeze name their
+reasons in their commits.
 
 The figures below come from the two whole runs and the own checks on their
 build unless the last column names another run.
@@ -53,14 +55,14 @@ build unless the last column names another run.
 | SLVT share | at most 28% per level and for the block | partition 19.5%, top 7.3%, block 18.7% | met | `make check-final` |
 | partition utilization | 63% | 63.1% at the floorplan; 67.1% final with hold and clock buffers | met at the floorplan | `make check`, whole run |
 | channel between partitions | at most 12 um | 11.958 um | met | `make check-final` |
-| static IR drop at the workload's power, per rail (estimates) | 0.8% partition, 1.6% top; 3% summed at 1.25 times | partition 0.50% / 0.47%; top 5.55% / 5.33% with each partition's current drawn at one point by the check, 0.99% / 1.20% from the top's own cells and macros; summed at 1.25 times 7.56% / 7.25%, or 1.86% / 2.09% with the top's own drop (VDD / VSS) | partition met, top and sum open | whole runs, `make ir-sum`, `runs/r21_top_signoff.rst` |
+| static IR drop at the workload's power, per rail (estimates) | 0.8% partition, 1.6% top; 3% summed at 1.25 times | partition 0.51% / 0.49%; top 1.11% / 1.18% from the project's stand-in `make ir-grid` with each partition's current at its pins (the check reads 5.60% / 5.38%, drawing each partition's current at one point); summed at 1.25 times 2.03% / 2.08% (VDD / VSS), candidate build of `ef09b37` | met by the stand-in; the check's top row stays open as a tool fault | `runs/r22_ir_standin.rst`, `runs/r24_candidate.rst` |
 | equivalence of the final netlists with the RTL | proved | proved at both levels (own job, sign-off's equiv and rtl) | met | `make equiv`, whole runs |
 | gate-level simulation from random starts | every run on both netlists | 24 of 24 at each level | met | whole runs |
 | scan shift and MBIST on the final netlists | every chain, all 36 macros | 4 + 16 chains and 36 macros pass | met | `make netsim` |
 | no control output unknown after reset (four states) | none | none | met | `make xcheck` |
 | coverage | 90% of lines and branches | 100% / 99.47% partition, 100% / 99.64% top | met | whole runs |
 | bench mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 19 (whole run on the bench of `f6a8e79`; 27 with the bench of `ecc869c`, `runs/r18_mutants.rst`); top 27 of 30 and 16 | met | whole runs |
-| hand-off model against flat timing | every arc within 8 ps | 3 `scan_in` rows in shift at SS off by 8.2 to 9.0 ps; the reset rows within 1.8 ps | open | `runs/r20_handoff.rst` |
+| hand-off model against flat timing | every arc within 8 ps | largest difference 3.63 ps, no row beyond 8 ps; SoC reset bound 828 ps found and stated (candidate build of `ef09b37`) | met | `runs/r23_scan_inputs.rst`, `runs/r24_candidate.rst` |
 | hold buffers in the partition | as few as the clock allows | 6,876 (15,066 before the chains followed the clock leaves) | - | `runs/r15_closure_layout.rst` |
 | cells | partition ceiling 144,000 synthesized | 126,446 | met | whole run |
 | sign-off | SIGNOFF PASS at every level from one `make signoff` | partition PASS (`f6a8e79`); top FAIL on ir alone (`8c08294`), 28 checks passed; same build; no `make signoff` from a clean checkout yet | open | `runs/r17_measurements.rst`, `runs/r21_top_signoff.rst` |
@@ -69,7 +71,7 @@ build unless the last column names another run.
 
 The project needs the installed tools named in `tools/README.rst`, the
 sign-off command `signoff`, the OpenROAD flow scripts' ASAP7 platform
-(`$FLOW_HOME`), Verilator, Python 3, GNU make and GNU time.
+(`$FLOW_HOME`), Verilator, Python 3 with numpy (for the IR stand-in of `make signoff`), GNU make and GNU time.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -84,11 +86,11 @@ macros, unconnected supplies, unrouted nets, router markers and negative
 slack not listed in `signoff/pending`), the final-layout targets, the
 equivalence proof of both final netlists, scan shift and MBIST on the final
 netlists, and the four-state reset run. The front checks run beside the
-flow. A trial from a clean clone of `3fd1164` passed in 29 minutes.
+flow. A trial from a clean clone of `3fd1164` passed in 29 minutes, and one of `2ab0ee9` in 35 minutes beside sign-off runs (`runs/r24_candidate.rst`).
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of each level, and then the project's own checks: final-layout
-targets, the IR drop of both levels summed per rail next to the bump map,
+targets, the top's IR drop from the project's grid stand-in and the IR drop of both levels summed per rail next to the bump map,
 equivalence, netlist simulations, flat timing across the hierarchy and clock
 latency. The partition's sign-off (`-j 8`) starts once its GDS and views
 exist, beside the top's flow; the top's (`-j 10`) follows, beside the own
