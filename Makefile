@@ -24,10 +24,9 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Content signatures
 # ----------------------------------------------------------------------------
-# A stage runs again only when the content of its inputs changes. Its
-# signature file holds the sha256 of every input and of the command, and is
-# rewritten, with a new date, only when that text changes.
-# The command text stands for the tool settings in tools.mk.
+# A stage reruns only when the sha256 of an input or of its command changes,
+# because the signature file is rewritten only then. The command text stands
+# for the tool settings in tools.mk.
 # $(call signature,FILE,INPUTS,COMMAND)
 define signature
 mkdir -p $(dir $1)
@@ -35,7 +34,8 @@ mkdir -p $(dir $1)
 if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
 endef
 
-# RTL of a level, from its design description; RTL_LIST_<level> may name a file list instead
+# RTL files of a level
+# RTL_LIST_<level> can name a file list instead of the design description.
 rtl_files = $(if $(RTL_LIST_$1),$(shell cat $(RTL_LIST_$1)),$(shell $(PYTHON) -c \
     'import json; print(" ".join(json.load(open("designs/$1.json"))["files"]))'))
 
@@ -44,7 +44,7 @@ BLACK_BOXES_shrike_mdet = mdet_part
 VIEWS = $(BUILD)/mdet_part/views/mdet_part.lef \
         $(foreach corner,ss tt ff,$(BUILD)/mdet_part/views/mdet_part_$(corner).lib)
 
-# Runs a step with its log in the results folder, and shows the log's end on failure.
+# Step with its own log
 # $(call logged,LOG,COMMAND)
 logged = ($2) > $1 2>&1 || { tail -40 $1; echo "failed: see $1"; exit 1; }
 
@@ -65,8 +65,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sig
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# Each stage keeps a database for the next one and a DEF for sign-off and
-# pictures. The top's floorplan waits for the partition's views.
+# Top floorplan after partition views
 $(BUILD)/shrike_mdet/1_floorplan.sig: $(VIEWS)
 
 $(BUILD)/%/1_floorplan.sig: $(BUILD)/%/synth.v FORCE
@@ -99,8 +98,6 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-# These stages load the slow and fast corners together. The final stage
-# writes the sign-off DEF and netlist, and the GDS is merged from it.
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 ROUTE_COMMON = flow/settings.tcl flow/load_corners.tcl flow/report_stage.tcl $(LAYOUT_HOOKS)
 export LAYOUT_HOOKS
@@ -135,8 +132,8 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.sig
 $(BUILD)/%/final.odb: $(BUILD)/%/final.sig
 	$(call logged,$(@D)/8_final.log,LEVEL=$* RESULTS_DIR=$(@D) $(call layout,flow/8_final.tcl))
 
-# Cells come from the platform's GDS, the partitions from their own merged
-# GDS. The SRAM macros have no layout and stay empty cells.
+# GDS merge
+# The SRAM macros have no layout and stay empty cells.
 $(BUILD)/shrike_mdet/final.gds: $(BUILD)/mdet_part/final.gds $(BUILD)/mdet_part/views/mdet_part.lef
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/merge_gds.py
@@ -145,9 +142,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/merge_gds.py
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# LEF and one Liberty file for each corner, each corner in its own session,
-# from the routed partition. ABSTRACT_SOURCE=4_place lets the top start from
-# the placed partition while trying out its floorplan.
+# ABSTRACT_SOURCE=4_place takes the views from the placed partition, so the
+# top's floorplan can be tried before the partition is routed.
 ABSTRACT_SOURCE ?= final
 
 $(BUILD)/mdet_part/views.sig: $(BUILD)/mdet_part/$(ABSTRACT_SOURCE).odb FORCE
@@ -185,14 +181,15 @@ route: gds
 
 route-part: $(BUILD)/mdet_part/final.gds views
 
-# Sign-off's feed points follow the top's grid; the file is committed.
+# Sign-off feed points
+# The file is committed. Write it again whenever the top's grid changes.
 bumps: $(BUILD)/shrike_mdet/3_pdn.def
 	$(PYTHON) scripts/bump_map.py $< signoff/shrike_mdet.bumps.toml
 
 model:
 	$(PYTHON) model/gen_cases.py
 
-# Every unit testbench under tests/unit has a file list and ends with BENCH PASS.
+# Unit testbenches
 unit:
 	@failed=0; \
 	for list in tests/unit/*/*.f; do \
@@ -206,37 +203,34 @@ unit:
 	done; \
 	exit $$failed
 
-# Floorplan and scan targets of each placed level.
+# Floorplan and scan targets
 check: place
 	$(PYTHON) scripts/check_floorplan.py mdet_part --build $(BUILD)
 	$(PYTHON) scripts/check_floorplan.py shrike_mdet --build $(BUILD)
 	$(PYTHON) scripts/bump_map.py --check $(BUILD)/shrike_mdet/3_pdn.def signoff/shrike_mdet.bumps.toml
 
-# The check must fail when a channel memory macro is mirrored the wrong way.
+# Mirrored channel memory macro
 check-fault: $(BUILD)/mdet_part/4_place.def
 	sed -E '0,/fakeram_256x128 \+ (FIXED|FIRM|PLACED) (\( [0-9-]+ [0-9-]+ \)) N ;/s//fakeram_256x128 + \1 \2 FS ;/' $< > $(BUILD)/mdet_part/fault.def
 	! $(PYTHON) scripts/check_floorplan.py mdet_part --build $(BUILD) --placed $(BUILD)/mdet_part/fault.def
 
-# Routed layout of each level: counts of the final stage, the router's
-# markers and slack against the pending list, and the constraints' warnings.
+# Routed layout checks
 check-route: gds
 	$(PYTHON) scripts/check_route.py mdet_part --build $(BUILD) --unmatched '$(LAYOUT_UNMATCHED_SDC)'
 	$(PYTHON) scripts/check_route.py shrike_mdet --build $(BUILD) --unmatched '$(LAYOUT_UNMATCHED_SDC)'
 
-# Sign-off's early checks of constraints and taps on each placed DEF.
+# Sign-off early checks
 early: place views
 	$(SIGNOFF) run signoff/mdet_part.toml --early $(BUILD)/mdet_part/4_place.def
 	$(SIGNOFF) run signoff/shrike_mdet.toml --early $(BUILD)/shrike_mdet/4_place.def
 
-# Sources, design descriptions and testbench at both levels.
+# Sign-off front checks
 FRONT_CHECKS ?= lock,design,bench,coverage,mutants
 front:
 	$(SIGNOFF) run signoff/mdet_part.toml --only $(FRONT_CHECKS)
 	$(SIGNOFF) run signoff/shrike_mdet.toml --only $(FRONT_CHECKS)
 
-# Every step runs, so that one failure does not hide another. The front
-# checks need no layout and run beside the flow, with their log shown at the
-# end.
+# Continuous integration
 CI_FRONT_LOG = $(BUILD)/ci_front.log
 ci:
 	@status=0; mkdir -p $(BUILD); \
@@ -250,15 +244,13 @@ ci:
 	cat $(CI_FRONT_LOG); \
 	exit $$status
 
-# Every level to GDS, the whole sign-off of each level, then the project's
-# own checks of what sign-off does not judge. Every step runs.
-# The partition's sign-off starts once its GDS and views exist, beside the
-# top's flow. The top's starts when both have ended, because its levels
-# check counts the partition's passing run. The own checks run beside the
-# top's sign-off, and the IR sum, which reads both reports, comes last.
-# The core counts keep the measured peaks of memory under the machine's
-# 48 GB with 4 GB to spare: the partition peaked at 41 GB at -j 12, the top
-# at 32 GB at -j 10 and the own checks at 4.5 GB (runs r17 and r21).
+# Whole sign-off
+# The top's sign-off starts only after the partition's has ended, because
+# its levels check counts the partition's passing run. The IR sum reads both
+# reports and runs last.
+# The core counts keep memory 4 GB below the machine's 48 GB. The partition
+# peaked at 41 GB at -j 12, the top at 32 GB at -j 10 and the own checks at
+# 4.5 GB (runs r17 and r21).
 SIGNOFF_CORES_PART ?= 8
 SIGNOFF_CORES_TOP  ?= 10
 SIGNOFF_LOGS        = $(BUILD)/signoff_logs
@@ -298,12 +290,9 @@ rebuild: clean
 # ----------------------------------------------------------------------------
 # Timing across the hierarchy
 # ----------------------------------------------------------------------------
-# The top's final netlist with the partition's in each of its instances, and
-# the parasitics of both levels, one corner a session: setup at SS and hold
-# at FF in every mode, and the core clock's latency in the functional mode.
-# The final files are copied first, since a flow run rewrites them.
-# FLAT_TOP=mdet_part times the partition alone, and FLAT_INPUTS names a
-# folder of prepared inputs, which is then not refreshed.
+# The final files are copied first, because a flow run rewrites them.
+# FLAT_INPUTS can name a folder of prepared inputs, which is then not
+# refreshed. FLAT_TOP=mdet_part times the partition alone.
 FLAT          = $(BUILD)/flat
 FLAT_TOP     ?= shrike_mdet
 FLAT_LEVELS   = $(sort mdet_part $(FLAT_TOP))
@@ -320,7 +309,7 @@ flat-inputs:
 	    for kind in v spef; do cp -p $(BUILD)/$$level/final.$$kind $(FLAT)/inputs/$$level.final.$$kind; done; \
 	done
 
-# Every session runs; the target fails on negative slack or a missing result.
+# Flat setup and hold
 flat-timing: $(FLAT_COPY)
 	@out=$(FLAT_OUT)/$(FLAT_TOP); mkdir -p $$out; status=0; \
 	for mode in $(FLAT_MODES); do for corner in SS FF; do \
@@ -333,7 +322,7 @@ flat-timing: $(FLAT_COPY)
 	  for mode in $(FLAT_MODES); do cat $$out/$$mode.SS.summary $$out/$$mode.FF.summary 2>/dev/null || true; done; } | tee $$out/timing_summary.txt; \
 	exit $$status
 
-# Latency at the register and SRAM clock pins, for each level alone and flat.
+# Clock latency and skew
 clock-skew: $(FLAT_COPY)
 	@status=0; \
 	for level in $(FLAT_LEVELS); do for corner in SS FF; do \
@@ -346,9 +335,9 @@ clock-skew: $(FLAT_COPY)
 	    | tee $(FLAT_OUT)/skew_summary.txt; \
 	exit $$status
 
-# Both checks must fail on a bad copy of the partition netlist: flat hold at
-# FF, which passes on the flow's netlists, with eight delay cells between the
-# clock port and the root buffer of the tree, and the clock check with that
+# Fault tests of flat timing
+# Flat hold at FF must fail with eight delay cells between the partition's
+# clock port and its tree's root buffer. The clock check must fail with that
 # buffer cut from the port.
 FLAT_FAULT = $(FLAT)/fault
 
@@ -372,11 +361,8 @@ flat-fault: $(FLAT_COPY)
 # ----------------------------------------------------------------------------
 # Netlist simulation and reset check
 # ----------------------------------------------------------------------------
-# Scan shift and MBIST run on copies of the final netlists, because the flow
-# rewrites them, with the kit's cell models read where they lie and the
-# project's macro models. One partition netlist serves all four copies at the
-# top. Chain lengths and inversion are traced from the same copies. The reset
-# check runs the top's RTL in four states.
+# The simulator reads copies of the final netlists, because a flow run
+# rewrites them.
 NETSIM          = $(BUILD)/netsim
 NETSIM_TIMEOUT ?= 600
 NETSIM_ARGS    ?=
@@ -388,7 +374,7 @@ CELL_MODELS     = $(wildcard $(CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_DIR)/empt
 MACRO_MODELS    = $(addprefix tests/models/,fakeram_256x128.v fakeram7_64x256.v fakeram_256x64.v)
 NETSIM_BENCH    = tb/mdet_fault_pkg.sv $(MACRO_MODELS) tb/netlist/scan_check.sv
 
-# A run passes with exit status 0 and BENCH PASS inside the time limit.
+# Passing bench run
 # $(call bench_passes,LOG,COMMAND)
 bench_passes = status=0; \
     timeout $(NETSIM_TIMEOUT) /usr/bin/time -f 'time: %e s, peak %M kB' $2 > $1 2>&1 || status=$$?; \
@@ -397,7 +383,7 @@ bench_passes = status=0; \
     if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $1; then echo "FAIL  $1 (exit $$status)"; exit 1; fi; \
     echo "PASS  $1"
 
-# A failure test passes when the bench ends on BENCH FAIL with the message.
+# Bench failing as required
 # $(call bench_fails,LOG,MESSAGE,COMMAND)
 bench_fails = status=0; \
     timeout $(NETSIM_TIMEOUT) $3 > $1 2>&1 || status=$$?; \
@@ -431,14 +417,13 @@ netsim-top: $(NETSIM)/cell_variants.v
 	    $(NETSIM)/shrike_mdet/shrike_mdet.v tb/netlist/top_netsim_tb.sv > $(NETSIM)/shrike_mdet/files.f
 	@$(call bench_passes,$(NETSIM)/shrike_mdet/netsim.log,$(call simulate_netlist,$(NETSIM)/shrike_mdet/files.f,top_netsim_tb,$(NETSIM)/shrike_mdet/chains.f) $(NETSIM_ARGS))
 
-# Both levels run, so that one failure does not hide the other.
+# Both levels
 netsim:
 	@status=0; \
 	for level in part top; do $(MAKE) --no-print-directory netsim-$$level || status=1; done; \
 	exit $$status
 
-# The partition bench must fail on a chain whose first scan input is tied
-# low in a copy of the netlist, and on a stuck cell in the clean MBIST pass.
+# Tied scan input and stuck cell
 netsim-fault: netsim-part
 	sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $(NETSIM)/mdet_part/mdet_part.v > $(NETSIM)/mdet_part/broken.v
 	sed 's|$(NETSIM)/mdet_part/mdet_part.v|$(NETSIM)/mdet_part/broken.v|' $(NETSIM)/mdet_part/files.f \
@@ -446,22 +431,23 @@ netsim-fault: netsim-part
 	@$(call bench_fails,$(NETSIM)/mdet_part/broken_chain.log,scan: chain [0-9]+ failed,$(call simulate_netlist,$(NETSIM)/mdet_part/broken.f,part_netsim_tb,$(NETSIM)/mdet_part/chains.f))
 	@$(call bench_fails,$(NETSIM)/mdet_part/stuck_cell.log,MBIST clean: FAIL,$(call simulate_netlist,$(NETSIM)/mdet_part/files.f,part_netsim_tb,$(NETSIM)/mdet_part/chains.f) +fault_in_clean_pass)
 
+# Reset check on the top's RTL
 xcheck:
 	mkdir -p $(NETSIM)/xcheck
 	printf '%s\n' tb/mdet_fault_pkg.sv tests/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) \
 	    $(call rtl_files,shrike_mdet) tb/netlist/top_xcheck_tb.sv > $(NETSIM)/xcheck/files.f
 	@$(call bench_passes,$(NETSIM)/xcheck/xcheck.log,$(call simulate_xcheck,$(NETSIM)/xcheck/files.f,top_xcheck_tb) $(XCHECK_ARGS))
 
-# The reset check must fail on an unknown forced onto mbist_done.
+# Unknown forced onto mbist_done
 xcheck-fault: xcheck
 	@$(call bench_fails,$(NETSIM)/xcheck/forced_x.log,control output unknown,$(call simulate_xcheck,$(NETSIM)/xcheck/files.f,top_xcheck_tb) +force_x=mbist_done)
 
 # ----------------------------------------------------------------------------
 # Final-layout targets
 # ----------------------------------------------------------------------------
-# The top's static drop with each partition drawn over its supply pins, from
-# the top's final DEF, its per-instance power and the partition's own ir run
-# in the sign-off folders. Its figure judges the top's share per rail.
+# Static IR drop of the top's grid
+# Each partition's current is drawn over its supply pins, as its own sign-off
+# IR run found it.
 PLATFORM_LEF   = $(FLOW_HOME)/platforms/asap7/lef
 IR_SIGNOFF    ?= build/signoff
 IR_GRID       ?= $(BUILD)/ir_grid
@@ -478,10 +464,10 @@ ir-grid:
 	rm -f $(IR_GRID)/pins/summary.json
 	$(ir_grid) --partitions pins --out $(IR_GRID)/pins | tee $(IR_GRID)/pins.txt
 
-# Agreement with the check on the cases it draws itself: the partitions
-# drawing nothing, against the top's --only ir run named by IR_GRID_OWN_RUN,
-# and each partition's whole current at the check's node, against the top's
-# whole run. Both must hold before the figure of ir-grid is used.
+# Agreement with the sign-off check
+# The figure of ir-grid is used only when both of these cases agree:
+#   partitions drawing nothing, against the top's --only ir run in IR_GRID_OWN_RUN
+#   each partition's whole current at the check's node, against the top's whole run
 IR_GRID_OWN_RUN ?=
 ir-grid-agree:
 	@test -n "$(IR_GRID_OWN_RUN)" || { echo "FAIL  ir-grid-agree: name the top's --only ir run in IR_GRID_OWN_RUN"; exit 1; }
@@ -492,9 +478,9 @@ ir-grid-agree:
 	    --compare $(IR_SIGNOFF)/shrike_mdet | tee $(IR_GRID)/centre.txt || status=1; \
 	exit $$status
 
+# M8 straps cut over u_part3
 # The check must fail on its limit when the M8 straps over u_part3 are cut
-# back to its outline, so that its current climbs M7 to the M8 beyond. M9
-# stays, since the bumps over the partition feed it.
+# back to its outline. M9 stays, because the bumps over the partition feed it.
 IR_GRID_FAULT_BOX = 349.44,0,666.91,159.57
 ir-grid-fault:
 	@mkdir -p $(IR_GRID); \
@@ -506,18 +492,15 @@ ir-grid-fault:
 	    echo "FAIL  ir-grid-fault: the check did not fail on its limit without the M8 straps over u_part3"; exit 1; \
 	fi
 
-# Drop maps of the top from the figure of ir-grid.
+# Top drop maps from ir-grid
 IR_TOP_LIMIT = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/shrike_mdet.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
 .PHONY: ir-grid-maps
 ir-grid-maps:
 	$(foreach rail,VDD VSS,$(PYTHON) scripts/ir_map.py drop $(IR_GRID)/pins/$(rail).voltage.csv $(IR_GRID)/ir_grid_$(rail).png \
 	    --bin 2 --def $(BUILD)/shrike_mdet/final.def --limit $(IR_TOP_LIMIT) --bumps signoff/shrike_mdet.bumps.toml;)
 
-# The static drop of both levels per rail at 1.25 times the workload's power
-# and summed, next to the bump map: the partition's whole run and the top's
-# figure from ir-grid, with the check's own top figure shown beside it.
-# The grid's run judges the top's share and writes the figure that the sum
-# reads; a share missed fails the target after the sum is shown.
+# IR drop of both levels, summed
+# A top share missed in ir-grid fails the target only after the sum is shown.
 ir-sum:
 	@status=0; mkdir -p $(IR_SUM_OUT); \
 	$(MAKE) --no-print-directory ir-grid || status=1; \
@@ -525,9 +508,9 @@ ir-sum:
 	    --top $(IR_SIGNOFF)/shrike_mdet/report.json --grid $(IR_GRID)/pins/summary.json | tee $(IR_SUM_OUT)/ir_sum.txt || status=1; \
 	exit $$status
 
-# Drop maps of each level and rail from the same runs, and the bump map.
-# IR_RUN_<level> can name another run folder. ir-maps-doc renders again and
-# copies the maps into doc/images, whose document must name the run.
+# Drop maps and bump map
+# ir-maps-doc copies the maps into doc/images, and the document must name the
+# run that made them.
 IR_MAPS              = $(BUILD)/ir_maps
 IR_MAP_LEVELS       ?= $(LEVELS)
 IR_RUN_mdet_part    ?= build/signoff/mdet_part
@@ -548,7 +531,7 @@ ir-maps-doc: ir-maps
 	cp $(foreach map,$(IR_DOC_MAPS),$(IR_MAPS)/$(map).png) doc/images/
 	@echo "doc/images: $(IR_DOC_MAPS) from $(foreach level,$(IR_MAP_LEVELS),$(IR_RUN_$(level)))"
 
-# Utilization, channels and SLVT share of the final layouts.
+# Utilization, channels and SLVT share
 check-final:
 	mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/check_final.py --build $(BUILD) | tee $(BUILD)/checks/final_targets.txt
@@ -556,9 +539,8 @@ check-final:
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The final netlist of each level against its RTL, with the partition a black
-# box at the top. It reads the current build and starts no flow stage. Both
-# levels run, and anything but a proof fails.
+# The target reads the current build and starts no flow stage. Anything but
+# a proof fails.
 equiv:
 	@status=0; \
 	$(foreach level,$(LEVELS),$(call equivalence,$(level),$(BUILD)/equiv/$(level),$(BLACK_BOXES_$(level))) || status=1; ) \
