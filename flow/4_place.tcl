@@ -57,8 +57,9 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 
-# Pin swaps and rebuilt cones are allowed: the datapaths are carry-save trees
-# of full adders whose inputs differ in delay. Registers keep their names.
+# Pin swaps and rebuilt cones are allowed, because the datapaths are
+# carry-save trees of full adders whose inputs differ in delay. Registers keep
+# their names.
 repair_timing -setup
 detailed_placement
 check_placement -verbose

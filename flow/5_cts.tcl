@@ -39,7 +39,7 @@ if {[file exists flow/$level/cts.tcl]} { source flow/$level/cts.tcl }
 # Macros on the nearest leaf
 # ----------------------------------------------------------------------------
 # Leaves are the nets below the root that buffers and an even count of
-# inverters drive; nets behind a clock gate are passed over.
+# inverters drive. Nets behind a clock gate are passed over.
 proc register_leaves {root} {
     set leaves {}
     set front [list [list $root 0]]
@@ -101,8 +101,9 @@ proc mean_clock_arrival {clock} {
     expr {$total / max(1, [llength $pins])}
 }
 
-# The net above a clock's register tree: the output of the last cell on the
-# way up from a register that is not a buffer, such as a clock multiplexer
+# Net above a clock's register tree
+# It is driven by the last cell other than a buffer on the way up from a
+# register (a clock multiplexer, for example).
 proc register_tree_root {clock} {
     set block [ord::get_db_block]
     set pin [lindex [all_registers -clock $clock -clock_pins] 0]

@@ -47,9 +47,9 @@ if {$setup < 0 || $hold < $HOLD_MARGIN} {
 }
 
 # Sign-off holds the test ports that the flow frees, which moves the
-# registers' mean latency and with it the port budgets, so hold is mended
-# in that view too, endpoint by endpoint: the repair command put 1,569
-# buffers on 92 endpoints here.
+# registers' mean latency and with it the port budgets, so hold is mended in
+# that view too. The repair command put 1,569 buffers on 92 endpoints here, so
+# the view is mended endpoint by endpoint.
 set HELD_HOLD_MARGIN 5
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
@@ -99,7 +99,7 @@ if {![info exists before]} {
     exit
 }
 
-# Only new and resized cells may move: the rest are locked while the
+# Only new and resized cells may move. The rest are locked while the
 # placement is legalized, and placed again after it.
 set locked {}
 foreach inst [$block getInsts] {

@@ -2,11 +2,11 @@
 # check_layout.tcl : routed-layout counts for continuous integration
 # ============================================================================
 
-# Each count goes to reports/8_final_checks.rpt as "name value". The
-# functional constraints are read again, so that the test ports that the
-# flow frees are held as sign-off holds them.
 set block [ord::get_db_block]
 set counts [dict create]
+
+# The functional constraints are read again, so the test ports that the flow
+# frees are held as sign-off holds them.
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
@@ -101,6 +101,7 @@ dict set counts router_violations $markers
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+# The continuous integration gate parses each line as "name value".
 set report [open $results/reports/8_final_checks.rpt w]
 dict for {name value} $counts {
     puts $report [format "%-24s %s" $name $value]

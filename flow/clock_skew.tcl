@@ -17,8 +17,8 @@ foreach pin [all_registers -clock_pins] {
     if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
 }
 
-# Latency at each rising-edge sink of the clock: early and late arrival, and
-# their mean, which is what the port budgets count from.
+# Latency at each rising-edge sink
+# The port budgets count from the mean of early and late arrival.
 proc sink_group {pin} {
     set level [level_of [get_full_name $pin]]
     if {$level eq "top"} { set level $::top }
@@ -44,10 +44,10 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
 # ----------------------------------------------------------------------------
 # Exchange across the partition pins
 # ----------------------------------------------------------------------------
-# For every endpoint reached through a partition's pins, its worst setup path
-# pairs a launching and a capturing sink; the skew is capture minus launch,
-# on the mean latencies. Paths from or to ports have no launching or
-# capturing register and are left out.
+# The worst setup path of every endpoint reached through a partition's pins
+# pairs a launching and a capturing sink. The skew is capture minus launch, on
+# the mean latencies. Paths from or to ports are left out, because they have
+# no launching or capturing register.
 set clock_pin_of {}
 dict for {name times} $latency {
     dict set clock_pin_of [file dirname $name] $name

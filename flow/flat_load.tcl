@@ -54,7 +54,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Level of a pin or instance by its full name: top or u_partN
+# Level of a pin or instance by full name (top or u_partN)
 proc level_of {name} {
     if {[regexp {^(u_part[0-9]+)/} $name -> instance]} { return $instance }
     return top

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of the block and the check of its model
+# handoff.mk : hand-off views of the block and its model check
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -32,7 +32,7 @@ FLAT_LOADING   = flow/flat_load.tcl flow/settings.tcl
 HANDOFF_ENV    = FLAT_TOP=shrike_mdet FLAT_INPUTS=$(HANDOFF_WORK)/inputs HANDOFF=$(HANDOFF) \
                  HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS)
 
-# Mode and corner of a case such as func_ss, the corner named as in the flow
+# Mode and corner of a case (func_ss)
 case_mode   = $(word 1,$(subst _, ,$1))
 case_corner = $(patsubst ss,SS,$(patsubst tt,TT,$(patsubst ff,FF,$(word 2,$(subst _, ,$1)))))
 
@@ -92,8 +92,8 @@ $(HANDOFF_WORK)/inputs/%.final.spef: $(HANDOFF)/%.spef
 	mkdir -p $(@D)
 	ln -sf $(abspath $<) $@
 
-# One model for each mode and corner, each in a session of its own. The SS
-# session also writes the mode's SDC.
+# Timing model per mode and corner
+# The SS session also writes the mode's SDC.
 $(HANDOFF)/shrike_mdet_%.lib: $(HANDOFF_INPUTS) flow/handoff_model.tcl $(FLAT_LOADING) $(HANDOFF_SDC)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call logged,$(HANDOFF_WORK)/model_$*.log,$(HANDOFF_ENV) MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
@@ -105,7 +105,7 @@ $(HANDOFF)/shrike_mdet.%.sdc: $(HANDOFF)/shrike_mdet_%_ss.lib
 # ----------------------------------------------------------------------------
 # Model check
 # ----------------------------------------------------------------------------
-# Each port's worst slack, flat and on the model, in every mode and corner.
+# Port slack, flat and on the model
 $(HANDOFF_WORK)/check/%.flat.txt: $(HANDOFF_INPUTS) flow/handoff_check.tcl $(FLAT_LOADING) $(HANDOFF_SDC)
 	mkdir -p $(@D)
 	$(call logged,$(@D)/$*.flat.log,$(HANDOFF_ENV) SIDE=flat MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
@@ -116,9 +116,9 @@ $(HANDOFF_WORK)/check/%.model.txt: $(HANDOFF)/shrike_mdet_%.lib $(HANDOFF)/shrik
 	$(call logged,$(@D)/$*.model.log,$(HANDOFF_ENV) SIDE=model MODEL=$< MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
 	    CHECK_OUT=$@ $(call layout,flow/handoff_check.tcl))
 
-# The verdicts come last and are no files of make's, so that a failing model
-# still leaves the whole hand-off and its tables to read. Both run before
-# either fails the target.
+# Hand-off verdicts
+# The verdicts are not files of make's, so a failing model still leaves the
+# whole hand-off and its tables to read.
 handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/model_check.py scripts/soc_bound.py
 	status=0; \
 	$(PYTHON) scripts/soc_bound.py --cases $(HANDOFF_CASES) --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
@@ -128,11 +128,11 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/model_check.py scripts/soc_b
 	    --build "$(abspath $(BUILD)), top database of $$(date -u -r $(BUILD)/shrike_mdet/final.odb '+%Y-%m-%d %H:%M UTC')" || status=1; \
 	exit $$status
 
+# Fault tests of the model check
 # The check must fail on the functional SS model with the late clock-to-output
-# arc of llr_valid made 50 ps faster, an optimistic model, where the row of
-# the true model passes. The true model's table is written again for that row
-# alone, since other rows of it may fail. The SoC bound must fail when the
-# SoC is given the block's own 1418 ps, as if the model carried that bound.
+# arc of llr_valid made 50 ps faster, where the true model's row passes. That
+# row is checked alone, because other rows of the true model may fail. The SoC
+# bound must fail when the SoC is given the block's own 1418 ps.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 
 handoff-fault: $(HANDOFF_WORK)/check/func_ss.flat.txt $(HANDOFF_WORK)/check/func_ss.model.txt scripts/model_check.py \

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_check.tcl : port timing of the flat block or of its model
+# handoff_check.tcl : port timing of the flat block or its model
 # ============================================================================
 
 set side $::env(SIDE)
@@ -55,7 +55,7 @@ if {$side eq "flat"} {
 # The mode's whole SDC on both sides, in a mode that replaces any loaded one.
 # The port budgets count from each clock's edge at its port, because the
 # model holds no register for them to refer to. The derates scale the
-# model's delay arcs as those of any cell; its setup and hold arcs already
+# model's delay arcs as those of any cell. Its setup and hold arcs already
 # hold the block's own.
 #
 # A bound from ports with -ignore_clock_latency (the resets' assertion) is
@@ -99,13 +99,12 @@ check_parasitics
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# The worst path of each port for each clock of the mode, late and early, as
-# the model keeps one set of arcs for each clock pin: inputs by the clock that
-# captures, outputs by the clock that launches. Paths whose far end is another
-# port, straight through the block, are kept apart from those that end or
-# start inside it, so that neither hides the other. A clock source is listed
-# but not compared, since the slack at its own port is that of the whole
-# block.
+# The worst path of each port is taken for each clock, late and early,
+# because the model keeps one set of arcs for each clock pin. Inputs go by the
+# capturing clock and outputs by the launching clock. Paths straight through
+# the block to another port are kept apart from those inside it, so that
+# neither hides the other. A clock source is listed but not compared, because
+# the slack at its own port is that of the whole block.
 set clocks  [lsort [lmap clock [all_clocks] { get_name $clock }]]
 set sources {}
 foreach clock [all_clocks] {
@@ -122,7 +121,7 @@ proc owner {pin} {
     return [get_property [get_cells -of_objects $pin] ref_name]
 }
 
-# The worst of the paths by their far end: inside the block or at a port
+# Worst path by far end (inside the block or at a port)
 proc worst_by_far_end {paths far_end} {
     set found {}
     foreach path $paths {

@@ -28,10 +28,10 @@ if {$pad eq "" || ![llength $bumps]} { error "abstract: no pad size or no bumps 
 # ----------------------------------------------------------------------------
 # Supply pins
 # ----------------------------------------------------------------------------
-# The grid's own supply pins are the straps' ends at the die edges. They give
-# way to one M9 shape a bump: the part of its pad that lies on a strap of its
-# net, where the package lands. The pad also covers the other net's strap
-# beside it, so the whole pad is never a pin.
+# The grid's own supply pins at the straps' ends are replaced by one M9 shape
+# for each bump, where the package lands. The shape is the part of the pad on
+# a strap of its net, because the pad also covers the other net's strap
+# beside it.
 foreach net {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
@@ -90,6 +90,6 @@ puts "abstract: $edges signal pins on the die edges"
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# Every layer that the block uses is blocked over the whole die; only the pins
-# stay open to the routing outside.
+# Every layer that the block uses is blocked over the whole die. Only the
+# pins stay open to the routing outside.
 write_abstract_lef -bloat_occupied_layers $handoff/shrike_mdet.lef

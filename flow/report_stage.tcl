@@ -2,7 +2,6 @@
 # report_stage.tcl : timing, tree and limit figures of a stage
 # ============================================================================
 
-# Each figure goes to the log and to reports/STAGE.rpt.
 proc report_stage {stage} {
     global results
     file mkdir $results/reports

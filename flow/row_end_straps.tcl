@@ -1,12 +1,10 @@
 # ============================================================================
-# row_end_straps.tcl : M5 strap pairs where rows end at a macro halo
+# row_end_straps.tcl : M5 strap pairs at rows ending on macro halos
 # ============================================================================
 
-# A row that ends at a macro's halo is fed from one side only, along the M1
-# and M2 rails, from the last regular strap before the halo. Up to one pitch
-# of rail then carries the row end's current, which gave the partition's
-# worst drop. Each such row end gets a strap pair of its own just inside the
-# rows, unless a regular pair already stands within ROW_END_REACH of it.
+# A row that ends at a macro's halo is fed along its M1 and M2 rails from one
+# side only, which gave the partition's worst drop. Each such row end gets a
+# strap pair unless a regular pair stands within ROW_END_REACH of it.
 proc add_row_end_straps {grid layer width spacing pitch offset reach} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -35,7 +33,7 @@ proc add_row_end_straps {grid layer width spacing pitch offset reach} {
             set pair_left [expr {$edge + 0.1}]
         }
 
-        # Regular pairs: first strap's centre at core_left + offset + k * pitch
+        # Regular pairs, first strap centred at core_left + offset + k * pitch
         set k [expr {round(($pair_left + $width / 2 - $core_left - $offset) / $pitch)}]
         set needed 1
         foreach step {-1 0 1} {

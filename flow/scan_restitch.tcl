@@ -2,16 +2,11 @@
 # scan_restitch.tcl : scan chains reordered along the clock tree's leaves
 # ============================================================================
 
-# A shift hop between flops on different leaves carries the leaves' skew, and
-# most such hops needed a hold buffer; hops on one leaf seldom did. Each chain
-# keeps its flops, its first and its last flop, and is reordered so that the
-# flops of one leaf follow each other, leaves in the order the chain first
-# met them. A synchronizer's second stage stays behind its first stage.
 set block [ord::get_db_block]
 lassign $SCAN_SYNC_STAGES first_stage second_stage
 
-# The next flop of a chain: the scan input reached from a net through the
-# buffers and inverters that repair may have put on the way.
+# Next flop of a chain
+# Repair may have put buffers and inverters between a net and the scan input.
 proc scan_load {net} {
     set front [list $net]
     while {[llength $front]} {
@@ -42,6 +37,11 @@ set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
 set cross_before 0
 set cross_after  0
 set old_nets     {}
+
+# Chains reordered by leaf
+# A shift hop between flops on different leaves carries the leaves' skew, and
+# most such hops needed a hold buffer. Each chain keeps its flops and both
+# ends, and the flops of one leaf are made to follow each other.
 foreach port $ports {
     set head_net [[$block findBTerm $port] getNet]
 
@@ -63,7 +63,7 @@ foreach port $ports {
     set tail_net $net
     if {[llength $units] < 3} continue
 
-    # Leaf groups in the order the chain first meets them; the last flop's
+    # Leaf groups in the order the chain first meets them. The last flop's
     # leaf comes last, so the chain still ends where it did.
     set groups [dict create]
     foreach unit [lrange $units 1 end-1] {
@@ -94,7 +94,7 @@ foreach port $ports {
         set previous [unit_leaf $unit]
     }
 
-    # Stitch again: each scan input takes the previous flop's output directly.
+    # Stitch again
     # The first flop keeps its own scan input net, so the port's buffer stays.
     set flops [concat {*}$order]
     set previous_net [[[lindex $flops 0] findITerm SI] getNet]

@@ -90,7 +90,7 @@ foreach root $roots {
     }
     set chains_left [expr {$chains_left - $chains}]
 
-    # strips of equal flop count, west to east
+    # Strips of equal flop count, west to east
     set by_x [lsort -integer -index 0 [lmap inst $insts { list [lindex [$inst getLocation] 0] $inst }]]
     for {set strip 0} {$strip < $chains} {incr strip} {
         set first [expr {$strip * [llength $by_x] / $chains}]
@@ -166,16 +166,17 @@ proc drive_from {target source_net} {
     [$buffer findITerm Y] connect $target
 }
 
-# Partitions, at the top, carry their own chains: chain c runs through the
-# top's segment c, then through chain (c mod 4) of partition (c div 4).
+# Partition chains
+# At the top, chain c runs through the top's segment c and then through chain
+# (c mod 4) of partition (c div 4).
 set partitions [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm scan_in\[0\]] eq "NULL" || ![[$inst getMaster] isBlock]} continue
     $inst getName
 }]]
 
-# Each segment ends next to the partition chain that it feeds: segments and
-# partition chains are paired nearest first, by the distance from a
-# segment's last flop to the partition's scan input pin.
+# Segments and partition chains are paired nearest first, by the distance
+# from a segment's last flop to the partition's scan input pin, so each
+# segment ends next to the chain that it feeds.
 set chain_segment [dict create]
 if {[llength $partitions]} {
     set pairs {}

@@ -36,10 +36,10 @@ set IO_PLACER_V           M5
 set SCAN_FLOP_MAP         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_ENABLE_PORT      scan_en
 
-# Inputs that the flow leaves out of its setup repair; a level may name some.
+# Inputs left out of setup repair, named by a level
 set FLOW_SETUP_FREE_INPUTS {}
 
-# Two-flop synchronizers name their stages so: the second follows the first.
+# Stage names of two-flop synchronizers, first then second
 set SCAN_SYNC_STAGES      {.meta .data_out}
 
 # ----------------------------------------------------------------------------

@@ -111,8 +111,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Every pin is on the spine edge (south at R0): clock in the middle, inputs on
-# the west half, outputs on the east half, all clear of the lane buffers.
+# Every pin is on the spine edge (south at R0), clear of the lane buffers.
+# The clock is in the middle, inputs on the west half and outputs on the east.
 set middle [expr {$die_width / 2}]
 place_pin -pin_name clk -layer $IO_PLACER_V -location [list $middle 0] -force_to_die_boundary
 

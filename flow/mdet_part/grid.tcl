@@ -6,7 +6,7 @@
 # Core grid
 # ----------------------------------------------------------------------------
 # M5 straps run over the macros too, where they meet the macros' M4 supply
-# pins; the M6 straps are the partition's supply pins. Rows that end at a
+# pins. The M6 straps are the partition's supply pins. Rows that end at a
 # macro halo get a strap pair at their end.
 source flow/row_end_straps.tcl
 

@@ -5,8 +5,8 @@
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Sign-off holds registers on port paths within 30 ps of the mean latency;
-# the bound leaves a few picoseconds of that for routing.
+# Sign-off holds registers on port paths within 30 ps of the mean latency.
+# The bound leaves a few picoseconds of that for routing.
 set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_L
 set CTS_BUFFERS          {BUFx12_ASAP7_75t_L}
 set CTS_MAX_SKEW         25

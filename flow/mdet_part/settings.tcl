@@ -28,8 +28,8 @@ set CORE_UTILIZATION  63
 set CORE_ASPECT_RATIO 0.5
 set CORE_SPACE        1.08
 
-# Core at the RTL freeze (doc/spec.rst section 11): the outline is
-# 317.466 x 159.570 um with CORE_SPACE on every side.
+# Core frozen at the RTL freeze
+# The outline is 317.466 x 159.570 um with CORE_SPACE on every side.
 set FROZEN_CORE_WIDTH  315.306
 set FROZEN_CORE_HEIGHT 157.410
 

@@ -2,16 +2,12 @@
 # cts.tcl : partitions' registers on the top's mean clock latency
 # ============================================================================
 
-# The tree balances a partition's clock pin with the latency range of its
-# view, which leaves the partition's registers a few ps ahead of the mean of
-# the top's own registers, while both levels' port budgets count from that
-# mean. The partition flow records the mean latency below its clock pin, from
-# which each partition's gap is measured and closed below.
+# Partition latency below its clock pin
 set latency_file [open $::env(PARTITION_VIEWS)/${CTS_PARTITION_MASTER}_ss.latency]
 set partition_latency [string trim [read $latency_file]]
 close $latency_file
 
-# Gap of each partition, in ps: the top's own mean less the partition's
+# Partition gaps in ps (top mean less partition mean)
 proc partition_gaps {master pin_name internal} {
     estimate_parasitics -placement
     set total 0.0
@@ -30,6 +26,9 @@ proc partition_gaps {master pin_name internal} {
     return $gaps
 }
 
+# The tree balances a partition's clock pin with its view's latency range,
+# which leaves the partition's registers a few ps ahead of the top's own mean.
+# Both levels' port budgets count from that mean, so the gap is closed below.
 set gaps [partition_gaps $CTS_PARTITION_MASTER $CTS_PARTITION_CLOCK_PIN $partition_latency]
 dict for {name gap} $gaps {
     puts [format "Clock tree: %s registers %.1f ps from the top's mean" $name [expr {-$gap}]]

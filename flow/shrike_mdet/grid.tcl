@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Only M7 passes over a partition; it meets the partition's M6 supply pins.
+# Only M7 passes over a partition, where it meets the M6 supply pins.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells mdet_part
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 

@@ -2,9 +2,6 @@
 # pins.tcl : south pins moved off the supply straps
 # ============================================================================
 
-# The pins are placed with the floorplan, before the grid exists, and the
-# south channel's M5 straps run down to the die edge. A pin that lands on or
-# beside a strap shorts to it, so it moves to the nearest free track.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set pin_layer  [[ord::get_db_tech] findLayer $IO_PLACER_V]
@@ -12,6 +9,9 @@ set pitch      [$pin_layer getPitch]
 set clearance  [expr {2 * $pitch}]
 
 # Strap spans at the south edge
+# The pins are placed before the grid exists, and the south channel's M5
+# straps run down to the die edge. A pin on or beside a strap would short to
+# it, so it moves to the nearest free track.
 set taken {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {

@@ -44,7 +44,7 @@ set SHIFT_HOLD_MARGIN    6
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Over a partition only M7 is free; its abstract blocks M1 to M6.
+# Over a partition only M7 is free, because its abstract blocks M1 to M6.
 set ROUTING_ADJUSTMENT   0.25
 
 # ----------------------------------------------------------------------------

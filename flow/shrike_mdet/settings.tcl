@@ -28,7 +28,7 @@ set CHANNEL           12.0
 set SPINE             31.0
 set CORE_SPACE        0.0
 
-# Partition places by instance: column and row. North partitions are R0,
+# Partition places by instance (column and row). North partitions are R0 and
 # south ones MX, so every pin edge faces the spine.
 set PARTITION_SLOTS   {u_part0 {west north} u_part1 {east north} u_part2 {west south} u_part3 {east south}}
 
@@ -36,9 +36,9 @@ set PARTITION_SLOTS   {u_part0 {west north} u_part1 {east north} u_part2 {west s
 # Power grid
 # ----------------------------------------------------------------------------
 # Bumps at 50 um over the whole die, alternating VDD and VSS in both directions.
-# M8 and M9 carry VDD and VSS straps in turn over the whole die: 2 um, the
-# widest the layers allow, with a little more than the 1 um that width needs
-# between them, so that eight pairs fit in one bump pitch. The offset is the
+# M8 and M9 carry VDD and VSS straps in turn over the whole die. The straps
+# are 2 um, the widest the layers allow, and a little more than the 1 um that
+# width needs apart, so eight pairs fit in one bump pitch. The offset is the
 # centre of the first strap, a VSS one, and puts a VSS strap 1.56 um west and a
 # VDD strap 1.56 um east of every bump line, so every pad lands on the same
 # share of its net. Nothing is placed below the offset, so it must stay within
