@@ -28,7 +28,7 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift: the test clock on every clock net, the chains enabled, MBIST off.
+# Test clock on every clock net, chains enabled, MBIST off
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_mode]

@@ -8,7 +8,7 @@ design  = "designs/mdet_part.json"
 # Extraction and timing at this size take longer than the default time-outs.
 patience = 3
 
-# Build folder of the layout under judgement: -D build=FOLDER for another.
+# Build folder under judgement (-D build=FOLDER for another)
 [vars]
 build = "build"
 
@@ -38,16 +38,16 @@ sdc  = ["constraints/mdet_part.mbist.sdc"]
 # Every input comes from a register of the top in the spine, and every output
 # goes to one. The top's side of such a path is clock-to-output (about 50 ps),
 # up to 150 um of buffered wire along the pin edge (about 90 ps at 0.6 ps/um),
-# and setup (about 20 ps), with room for the top's skew: 250 ps, about a third
-# of the 709 ps period. The partition keeps the remaining 459 ps less
-# uncertainty for its own side of each path.
+# and setup (about 20 ps). With room for the top's skew, that side gets
+# 250 ps, about a third of the 709 ps period. The partition keeps the
+# remaining 459 ps less uncertainty for its own side of each path.
 [[timing.port]]
 name      = "*"
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.250]
 output_ns = [0.0, 0.250]
 
-# Scan shift: half the test clock period, as at the top
+# Scan shift at half the test clock period, as at the top
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]

@@ -8,7 +8,7 @@ design  = "designs/shrike_mdet.json"
 # Extraction and timing at this size take longer than the default time-outs.
 patience = 3
 
-# Build folder of the layout under judgement: -D build=FOLDER for another.
+# Build folder under judgement (-D build=FOLDER for another)
 [vars]
 build = "build"
 
