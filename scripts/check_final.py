@@ -20,7 +20,7 @@ PARTITIONS = 4
 # Inputs
 # ----------------------------------------------------------------------------
 def read_components(path):
-    """Units, die and placed components of a DEF; the rest is not read."""
+    """Units, die and placed components of a DEF. The rest is not read."""
     design = {"components": {}}
     in_components = False
     for line in open(path):
@@ -145,7 +145,7 @@ def main():
     full = 100.0 * area["all"] / core_area
     bare = 100.0 * (area["all"] - area["hold"] - area["clock"]) / core_area
     # The core is sized for the target at the floorplan, where check_floorplan
-    # judges it; repair and the clock tree then add their buffers.
+    # judges it. Repair and the clock tree then add their buffers.
     row(None, "mdet_part", "utilization", f"{full:.1f}%", f"{target:.0f}% sized",
         "cells and macros over the core, after repair and the tree")
     row(None, "mdet_part", "without hold, clock", f"{bare:.1f}%", "-",

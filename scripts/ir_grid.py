@@ -66,7 +66,7 @@ def effective_cuts(classes, layer, width, height):
 
 
 def read_node_pitches(path):
-    """Node pitch of each routing layer: ten tracks, at most 10 um, in dbu of 1 nm."""
+    """Node pitch of each routing layer, ten tracks but at most 10 um, in dbu of 1 nm."""
     pitches, layer, direction = {}, None, None
     for line in open(path):
         words = line.replace(";", " ").split()
@@ -285,7 +285,7 @@ def read_def(path, nets):
 
 
 def band_start(values, radius):
-    """Each value replaced by the lowest value of its band; a band spans radius."""
+    """Each value replaced by the lowest value of its band. A band spans radius."""
     result = np.empty_like(values)
     order = np.argsort(values, kind="stable")
     start = None
@@ -560,7 +560,8 @@ def build(design, rail, macros, tech, feeds, loads_spec, feed_half, feed_rule="p
     network = Network()
     components = design["components"]
 
-    # Wires; each M1 rail with an M2 rail over it is one conductor
+    # Wires
+    # Each M1 rail with an M2 rail over it is one conductor.
     wires = design["wires"][rail]
     m1 = {box for layer, box in wires if layer == "M1"}
     stacked = {box for layer, box in wires if layer == "M2" and box in m1}
@@ -579,9 +580,10 @@ def build(design, rail, macros, tech, feeds, loads_spec, feed_half, feed_rule="p
         for layer, box in view["pins"][rail]:
             network.add_rect((layer,), place(box, x, y, orient, view["size"]), 1 / SHEET[layer])
 
-    # Vias; an array narrower than a node pitch of its wires is one node, a
-    # wider one meets each wire in bands of half a node pitch, each at its
-    # first cut, as the sign-off analysis builds them
+    # Vias
+    # An array narrower than a node pitch of its wires is one node. A wider one
+    # meets each wire in bands of half a node pitch, each at its first cut, as
+    # the sign-off analysis builds them.
     lone = defaultdict(int)
     arrays = defaultdict(list)
     for name, x, y in design["via_uses"][rail]:

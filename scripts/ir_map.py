@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# ir_map.py : pictures of static IR drop and of the bump map
+# ir_map.py : pictures of static IR drop and the bump map
 # ============================================================================
 
 import argparse
@@ -155,7 +155,7 @@ def colours(drops, limit, top):
 
 
 def box(image, left, bottom, right, top, colour, width=None):
-    """Filled box, or its outline when width is given; rows count from the top."""
+    """Filled box, or its outline when width is given. Rows count from the top."""
     height = image.shape[0]
     left, right = max(0, int(left)), min(image.shape[1], int(right))
     upper, lower = max(0, height - int(top)), min(height, height - int(bottom))
@@ -252,7 +252,7 @@ def drop_map(args):
     cells[bins < 0] = EMPTY
     picture = np.repeat(np.repeat(cells[::-1], args.pixels, axis=0), args.pixels, axis=1)
 
-    # Canvas: map, then the legend bar on the right
+    # Canvas with the map and the legend bar on the right
     margin, title, bar, gap = 14, 24, 18, 34
     height, width = picture.shape[:2]
     canvas = np.full((height + 2 * margin + title, width + 2 * margin + gap + bar + 80, 3), 255, np.uint8)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# ir_sum.py : IR drop of both levels per rail, summed, by the bump map
+# ir_sum.py : IR drop of both levels per rail, summed
 # ============================================================================
 
 import argparse

@@ -44,7 +44,7 @@ def read_ports(path):
 
 
 def compare(case, flat, model, tolerance):
-    """One row a port, clock, far end and check; the status is ok, clock, untimed or FAIL."""
+    """One row a port, clock, far end and check, with status ok, clock, untimed or FAIL."""
     mode, corner = case.split("_")
     rows = []
     for key in sorted(set(flat) | set(model), key=lambda key: (key[0], key[1], key[2], key[3] != "setup")):

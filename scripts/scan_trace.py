@@ -61,7 +61,7 @@ def read_netlist(path, module):
 
 
 def trace(drivers, instances, chain, partitions):
-    """Walks from scan_out back to scan_in; returns flops, inversion, partition chains, own flops."""
+    """Flops, inversion, partition chains and own flops, from scan_out back to scan_in."""
     net, flops, inverted, visited, through, own = f"scan_out[{chain}]", 0, 0, set(), [], 0
     while net != f"scan_in[{chain}]":
         if net in visited:

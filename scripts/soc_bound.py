@@ -71,7 +71,7 @@ def main():
         return 1
 
     # The model's slack under the bound exceeds flat timing's by the clock
-    # insertion delay that its arcs hold; the bound less the largest excess
+    # insertion delay that its arcs hold. The bound less the largest excess
     # leaves the model no more slack than the block has at any corner.
     soc_bound = math.floor(min(needed.values()))
     verdict = "PASS" if args.stated <= soc_bound else "FAIL"
