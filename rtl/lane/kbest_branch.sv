@@ -178,8 +178,7 @@ module kbest_branch
     end
   end
 
-  // partial sums of the point of the next layer: yt_(k-1) less the known
-  // layers above k
+  // Next layer's point, yt_(k-1) less the known layers above k
   point_t partial_first [2];
   point_t partial_second [2];
 
@@ -214,7 +213,7 @@ module kbest_branch
   // Stage 3: candidate metrics and the point of the next layer
   // ==========================================================================
 
-  // Metrics stay unsaturated here, 25 bits; the selection saturates them.
+  // Metrics stay unsaturated here at 25 bits. The selection saturates them.
   logic [4*SUM_BITS-1:0]  metric_sum;
   logic [SQUARE_BITS-1:0] chosen_square [2][4];
 
