@@ -2,12 +2,6 @@
 # mdet_arith.py : bit-exact lane arithmetic of shrike-mdet
 # ============================================================================
 
-"""Bit-exact arithmetic of one detector lane.
-
-Every quantity is a Python integer.  Shifts are arithmetic (floor), and each
-saturation point below is part of the specification.
-"""
-
 import itertools
 
 import numpy as np

@@ -470,7 +470,7 @@ module shrike_mdet_tb;
   // Reset sequences
   // ==========================================================================
 
-  // Core reset from cycle t for the given number of cycles; cycle t itself
+  // Core reset from cycle t for the given number of cycles. Cycle t itself
   // was launched before the reset and is checked by the caller.
   task automatic core_reset_window(input int cycles);
     for (int n = 1; n < cycles; n++) begin
@@ -879,7 +879,7 @@ module shrike_mdet_tb;
 
       // soft bits
       if (in_reset) begin
-        // launched before the reset and not predicted; only its latency is held
+        // Launched before the reset and not predicted, so only its latency is held
         if (llr_valid === 1'b1 && pending_accepts.size() > 0 && pending_accepts[0] + LATENCY == t) begin
           measure_latency();
         end else begin

@@ -152,7 +152,7 @@ module part_netsim_tb;
     end
   endtask
 
-  // One stuck cell in the macro of a flag, from plusargs; the defaults are a
+  // One stuck cell in the macro of a flag, from plusargs. The defaults are a
   // channel macro.
   task automatic arm_fault(output logic [MACRO_FLAGS-1:0] expected);
     int flag  = 3;
@@ -185,8 +185,8 @@ module part_netsim_tb;
     errors += scan_failures;
     $display("scan mdet_part: %s", scan_failures == 0 ? "PASS" : "FAIL");
 
-    // March C- at core speed, clean and then with one stuck cell; a stuck
-    // cell in the clean pass is the bench's own failure test
+    // March C- at core speed, clean and then with one stuck cell
+    // A stuck cell in the clean pass is the bench's own failure test.
     core_reset();
     if ($test$plusargs("fault_in_clean_pass")) arm_fault(expected);
     mbist_pass("clean", '0);

@@ -173,7 +173,7 @@ module top_netsim_tb;
                      (macro - 6) / 2, (macro - 6) % 2);
   endfunction
 
-  // Stuck cells from plusargs fault_flag0 and fault_flag1; the defaults are
+  // Stuck cells from plusargs fault_flag0 and fault_flag1. The defaults are
   // a channel macro of partition 2 and a delay-buffer macro.
   task automatic arm_faults(output logic [MACRO_FLAGS-1:0] expected);
     int flags [2] = '{26, 42};
@@ -252,8 +252,8 @@ module top_netsim_tb;
     errors += scan_failures;
     $display("scan shrike_mdet: %s", scan_failures == 0 ? "PASS" : "FAIL");
 
-    // March C- at core speed, clean and then with stuck cells; stuck cells
-    // in the clean pass are the bench's own failure test
+    // March C- at core speed, clean and then with stuck cells
+    // Stuck cells in the clean pass are the bench's own failure test.
     enter_mode(1'b0);
     wait_ready();
     if ($test$plusargs("fault_in_clean_pass")) arm_faults(expected);

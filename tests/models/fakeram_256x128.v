@@ -18,7 +18,7 @@ module fakeram_256x128 (
 
   initial instance_name = mdet_fault_pkg::plain($sformatf("%m"));
 
-  // a write replaces the word; the read port returns the old word
+  // A write replaces the word, and the read port returns the old word.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

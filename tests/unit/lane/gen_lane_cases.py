@@ -2,7 +2,6 @@
 # ============================================================================
 # gen_lane_cases.py : lane testbench vectors from the arithmetic model
 # ============================================================================
-"""Writes tests/cases/unit_lane/: a sequence of RBs for one lane."""
 
 import json
 import pathlib

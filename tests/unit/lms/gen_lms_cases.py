@@ -2,7 +2,6 @@
 # ============================================================================
 # gen_lms_cases.py : LMS unit vectors from the arithmetic model
 # ============================================================================
-"""Writes tests/cases/unit_lms/: one case is one RB of the LMS update."""
 
 import pathlib
 import random

@@ -163,8 +163,8 @@ module tb_mdet_part;
     return GRID + SLOT * slot;
   endfunction
 
-  // RB starting in any cycle; real subcarriers 0..real_count-1, rxv_last
-  // on last_index
+  // RB starting in any cycle, with real subcarriers 0..real_count-1 and
+  // rxv_last on last_index
   function automatic void plan_block_at(int start, int lane, int addr, bit mark,
                                         int real_count = 12, int last_index = -1);
     if (plan_rb[start]) begin

@@ -21,7 +21,7 @@ KIND_ARRIVAL = 2
 KIND_END     = 3
 
 # A lane is taken to emit subcarrier i at its RB start plus a fixed offset
-# and 4 i, lane 1 one cycle later; the partition allows S + 330 at most.
+# and 4 i, lane 1 one cycle later. The partition allows S + 330 at most.
 CASES = {
     "full_late":    (lambda: ingress.symbols([16, 16, 16, 17]), 285, 1),
     "full_early":   (lambda: ingress.symbols([16, 16, 16, 17]), 40, 2),

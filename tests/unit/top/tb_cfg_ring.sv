@@ -206,8 +206,8 @@ module tb_cfg_ring;
     ring_cycles(3);
     expect_core(first, "shift without update");
 
-    // an odd number of updates leaves the toggle at one; a ring reset alone
-    // then clears it
+    // An odd number of updates leaves the toggle at one, and a ring reset
+    // alone then clears it.
     configure(third, 1'b1);
     configure(second, 1'b1);
     ring_cycles(3);

@@ -303,8 +303,8 @@ module tb_rxv_ingress #(
     $finish;
   endtask
 
-  // Everything of cycle t is stable at the falling edge: it is checked there,
-  // and the inputs of cycle t + 1 are driven just after the next rising edge.
+  // Everything of cycle t is stable at the falling edge and is checked there.
+  // The inputs of cycle t + 1 are driven just after the next rising edge.
   always @(negedge clk) begin
     if (t == reset_at) begin
       reset_in_traffic();
