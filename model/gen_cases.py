@@ -667,7 +667,7 @@ def check_workload(run):
     accepts = segment.rxv_accepts
     spacing = slot_spacing(run.lanes)
 
-    # every slot taken: one RB per slot, its subcarriers back to back
+    # every slot taken, one RB per slot with its subcarriers back to back
     expected = [accepts[0] + spacing * (n // model.SUBCARRIERS) + n % model.SUBCARRIERS
                 for n in range(len(accepts))]
     assert accepts == expected, "workload does not fill every slot"
@@ -850,7 +850,7 @@ def build_protocol(run):
     # symbol A
     seg.rxv.symbol(8)
 
-    # symbol B: RB 2 stops after five subcarriers
+    # symbol B, where RB 2 stops after five subcarriers
     seg.rxv.rb(0)
     seg.rxv.rb(1)
     seg.rxv.rb(2, count=5)
@@ -862,12 +862,12 @@ def build_protocol(run):
     # symbol C
     seg.rxv.symbol(8)
 
-    # symbol D: rxv_last on the seventh subcarrier of RB 3
+    # symbol D with rxv_last on the seventh subcarrier of RB 3
     for index in range(3):
         seg.rxv.rb(index)
     seg.rxv.rb(3, count=7, last=True)
 
-    # symbol E: rxv_last on the first subcarrier of RB 0
+    # symbol E with rxv_last on the first subcarrier of RB 0
     seg.rxv.rb(0, count=1, last=True)
 
     # symbol F reads the RBs marked in D and E again
@@ -878,7 +878,7 @@ def build_protocol(run):
     last_error = max(b.closed for b in seg.preview() if b.padded)
     seg.read_status(last_error + STATUS_GUARD + 20)
 
-    # Symbol H: RB 0 closes short at its moved target, so every RB of the
+    # In symbol H, RB 0 closes short at its moved target, so every RB of the
     # symbol is marked, three in a row in each partition. Symbol I reads them
     # all again and shows any write-back that should have been dropped.
     seg.rxv.rb(0, count=5)
@@ -996,7 +996,7 @@ def build_est_race(run):
     for beat in range(3, model.BEATS):
         seg.chest.put(begin + 10 + beat, 6, beat, data6[beat])
 
-    # repeated beat number: the second beat 4 counts
+    # repeated beat number, where the second beat 4 counts
     data1 = model.split_beats(seg.channel.estimate(1))
     spare = model.split_beats(seg.channel.estimate(1))
     late = starts[1][2] - 30
@@ -1058,7 +1058,7 @@ def build_small_symbols(run):
     seg.rxv.idle(1180)
     seg.chest.load_all(range(8), earliest=1000)
 
-    # first use of RB 4: every subcarrier at the edge of metric saturation
+    # first use of RB 4, every subcarrier at the edge of metric saturation
     h = arith.unpack_matrix(loaded_word(seg.chest, SATURATION_RB))
     tuning = Draw(SATURATION_SEED)
     lists = model.load_lists()

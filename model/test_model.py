@@ -67,7 +67,7 @@ def test_full_rate_and_half_rate():
     _, accepts = model.play_rxv(back_to_back(48), 2)
     assert accepts == list(range(48))
 
-    # one lane: RB 1 waits for partition 1 at phase 24 (t = 48)
+    # one lane, RB 1 waiting for partition 1 at phase 24 (t = 48)
     ingress, accepts = model.play_rxv(back_to_back(24), 1)
     assert accepts[12] == 24 and accepts[-1] == 35
     assert [b.start for b in ingress.blocks] == [24, 48]
@@ -83,7 +83,7 @@ def test_opening_window():
     assert accepts[12] == 60 and ingress.blocks[1].start == 84
     assert 25 not in ingress.ready_cycles and 59 not in ingress.ready_cycles and 60 in ingress.ready_cycles
 
-    # one lane: RB 1 makes the slot at 48 when presented at t = 36, not at t = 37
+    # one lane, RB 1 making the slot at 48 when presented at t = 36 but not at t = 37
     ingress, accepts = model.play_rxv(items([0] + [1] * 11 + [25] + [1] * 11), 1)
     assert accepts[12] == 36 and ingress.blocks[1].start == 48
     ingress, accepts = model.play_rxv(items([0] + [1] * 11 + [26] + [1] * 11), 1)
@@ -130,7 +130,7 @@ def test_in_flight_wait():
     assert accepts[12] == 192
     assert [b.seq_base for b in ingress.blocks] == [0, 12]
 
-    # one lane, symbols of two RBs: RB 0 skips the slot at 120, RB 1 follows it
+    # one lane, symbols of two RBs, RB 0 skipping the slot at 120 and RB 1 following it
     ingress, accepts = model.play_rxv(back_to_back(48, lasts=(23, 47)), 1)
     assert [b.start for b in ingress.blocks] == [24, 48, 216, 240]
     assert accepts[24] == 192
