@@ -21,7 +21,7 @@ proc cell_snapshot {} {
     return $cells
 }
 
-# The fill goes and the global routes open once, before the first repair.
+# Fill removed and global routes opened, once
 proc open_eco {} {
     global before
     if {[info exists before]} return
@@ -73,7 +73,7 @@ if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
     }
 }
 
-# Nets that the router left with markers are routed again.
+# Nets with router markers
 set marked [dict create]
 set report [open $results/reports/7_route_drc.rpt]
 foreach line [split [read $report] \n] {
@@ -85,8 +85,7 @@ if {[dict size $marked]} {
     open_eco
 }
 
-# A routed database that meets every check passes through unchanged, with
-# the router's own report.
+# Nothing to repair
 if {![info exists before]} {
     file copy -force $results/7_route.odb $results/7_eco.odb
     file copy -force $results/7_route.def $results/7_eco.def
@@ -113,7 +112,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell are routed again.
+# Nets to route again
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -49,7 +49,7 @@ with_output_to_variable annotation { report_parasitic_annotation }
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The mode's SDC of the timed level, as sign-off reads it, behind a built tree.
+# Mode SDC behind a built tree
 set ::clock_tree_built 1
 read_sdc constraints/$top.$mode.sdc
 set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ source flow/flat_load.tcl
 set out $::env(FLAT_OUT)
 file mkdir $out
 
-# Setup is judged at SS and hold at FF.
+# Setup at SS, hold at FF
 set side  [dict get {SS max FF min} $CORNER]
 set check [dict get {max setup min hold} $side]
 

@@ -36,7 +36,7 @@ foreach corner {SS FF} {
 
 set_thread_count $NUM_CORES
 
-# Settings that only the layout tool knows come from its own folder.
+# Settings of the layout tool
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Clock domains
 # ----------------------------------------------------------------------------
-# A flop's domain is the net that feeds its clock pin through clock gates and
-# buffers; before the clock tree these are few.
+# Clock domain of a flop
+# The domain is the net that feeds the clock pin through clock gates and
+# buffers. Before the clock tree these are few.
 proc clock_root {net} {
     while {1} {
         set driver ""
@@ -29,7 +30,7 @@ proc clock_root {net} {
     }
 }
 
-# Order by y bands of 5 um, alternating in x, from the bottom up or the top down.
+# Bands of 5 um in y, alternating in x
 proc serpentine {insts upward} {
     set keyed {}
     foreach inst $insts {
@@ -40,8 +41,8 @@ proc serpentine {insts upward} {
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# A chain from the bottom up through the west half of its flops and down
-# through the east half, so that both ends lie near the spine edge.
+# Up the west half and down the east half
+# Both ends of the chain then lie near the spine edge.
 proc chain_order {insts} {
     set by_x [lsort -integer -index 0 [lmap inst $insts { list [lindex [$inst getLocation] 0] $inst }]]
     set half [expr {[llength $by_x] / 2}]
@@ -149,7 +150,7 @@ proc output_net {iterm} {
     $iterm getNet
 }
 
-# The port's constant driver goes, and the chain's end drives the port net.
+# Chain end onto the port net
 proc drive_from {target source_net} {
     if {$target eq $source_net} return
     foreach iterm [$target getITerms] {

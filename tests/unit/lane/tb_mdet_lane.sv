@@ -14,8 +14,9 @@ module tb_mdet_lane;
   localparam int LLR_OFFSET  = 234;
   localparam int LLR_SPACING = 4;
 
-  // A reset in traffic: RBs in flight at that time give no output, and the
-  // lane must run the RBs that start after it exactly.
+  // Reset in traffic
+  // RBs in flight at the reset give no output, and the lane must run the RBs
+  // that start after it exactly.
   localparam int RESET_AT     = FIRST_START + FRAME * 15 + 100;
   localparam int RESET_CYCLES = 6;
 

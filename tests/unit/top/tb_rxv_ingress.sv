@@ -272,8 +272,9 @@ module tb_rxv_ingress #(
     t = 0;
   end
 
-  // A reset in mid traffic: ready must fall before the next edge and rise on
-  // the fifth rising edge after the pin is released.
+  // Reset in mid traffic
+  // Ready must fall before the next edge and rise on the fifth rising edge
+  // after the pin is released.
   task automatic reset_in_traffic();
     #0.2;
     reset_pin_n = 1'b0;
