@@ -270,7 +270,7 @@ def kbest_blocks(draw):
         blocks.append((r, [[(draw.extreme(22), draw.extreme(22)) for _ in range(4)]
                            for _ in range(draw.between(1, 6))]))
 
-    # zero diagonals: every threshold is zero, every increment alike
+    # zero diagonals, so every threshold is zero and every increment alike
     for _ in range(4):
         r = random_r(draw, 16, lambda k: 0 if draw.chance(0.7) else draw.between(1, 3000))
         blocks.append((r, [[(draw.signed(22) >> draw.between(0, 12), draw.signed(22) >> draw.between(0, 12))
@@ -278,7 +278,7 @@ def kbest_blocks(draw):
     r = empty_r()
     blocks.append((r, [[(0, 0)] * 4, [(2097151, -2097152)] * 4, [(-5000, 64)] * 4]))
 
-    # ties: symmetric points with no coupling give equal metrics
+    # ties, from symmetric points with no coupling
     for diagonal in (64, 256, 1000, 4096):
         r = empty_r()
         for k in range(4):
@@ -298,7 +298,7 @@ def kbest_blocks(draw):
                    for _ in range(6)]
         blocks.append((r, vectors))
 
-    # all four lists of one value: a large diagonal far from the point
+    # all four lists of one value, from a large diagonal far from the point
     for _ in range(2):
         r = empty_r()
         for k in range(4):
@@ -406,7 +406,7 @@ def llr_cases(draw, detected):
     cases.append(([(0, {u: (3, 3) for u in range(4)})] + [((1 << 24) - 1, {u: (-3, -3) for u in range(4)})] * 3, 0))
     cases.append(([((1 << 24) - 1, {u: (1, -1) for u in range(4)})] * 4, 15))
 
-    # bits shared by all survivors: only one value present
+    # bits shared by all survivors, with only one value present
     for _ in range(30):
         common = {u: draw.symbol() for u in range(4)}
         metrics = sorted(draw.between(0, 1 << 22) for _ in range(4))
