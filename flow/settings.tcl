@@ -32,7 +32,7 @@ set IO_PLACER_V           M5
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# DFFHQNxN takes SDFHxN of the same flavour; both have QN only.
+# DFFHQNxN takes SDFHxN of the same flavour. Both have QN only.
 set SCAN_FLOP_MAP         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_ENABLE_PORT      scan_en
 

@@ -72,7 +72,7 @@ RSQRT = rsqrt_table()
 
 
 def rsqrt_parts(norm):
-    """Table value and shift for 1/sqrt(norm); (0, 0) for a zero norm."""
+    """Table value and shift for 1/sqrt(norm), or (0, 0) for a zero norm."""
     if norm == 0:
         return 0, 0
     length = norm.bit_length()
@@ -209,7 +209,7 @@ def layer_increment(z, diagonal, symbol):
 
 
 def cancel(yt, r, k, decided):
-    """z = yt_k - sum over j > k of R_kj x_j; decided maps layer j to (re, im)."""
+    """z = yt_k - sum over j > k of R_kj x_j. decided maps layer j to (re, im)."""
     z_re, z_im = yt[k]
     for j in range(k + 1, USERS):
         r_re, r_im = r[k][j]

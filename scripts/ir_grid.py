@@ -424,7 +424,7 @@ class Network:
         self.loads = defaultdict(float)
 
     def add_rect(self, layers, box, conductance):
-        """A wire on one or more stacked layers; conductance is per square."""
+        """A wire on one or more stacked layers. Conductance is per square."""
         number = len(self.rects)
         axis = 0 if box[2] - box[0] >= box[3] - box[1] else 1
         self.rects.append((layers, box, axis, conductance))
