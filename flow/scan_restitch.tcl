@@ -5,6 +5,9 @@
 set block [ord::get_db_block]
 lassign $SCAN_SYNC_STAGES first_stage second_stage
 
+# ----------------------------------------------------------------------------
+# Chain tracing
+# ----------------------------------------------------------------------------
 # Next flop of a chain
 # Repair may have put buffers and inverters between a net and the scan input.
 proc scan_load {net} {
@@ -34,6 +37,9 @@ set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
     $bterm getName
 }]]
 
+# ----------------------------------------------------------------------------
+# Reordering
+# ----------------------------------------------------------------------------
 set cross_before 0
 set cross_after  0
 set old_nets     {}
@@ -109,7 +115,10 @@ foreach port $ports {
         error "scan: chain from $port ends on [$previous_net getName], not [$tail_net getName]"
     }
 }
-# Buffers that fed only a scan input before go
+
+# ----------------------------------------------------------------------------
+# Buffers that fed only a scan input
+# ----------------------------------------------------------------------------
 set removed 0
 while {[llength $old_nets]} {
     set old_nets [lassign $old_nets name]
