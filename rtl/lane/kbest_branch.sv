@@ -178,7 +178,8 @@ module kbest_branch
     end
   end
 
-  // Next layer's point, yt_(k-1) less the known layers above k
+  // partial sums of the point of the next layer: yt_(k-1) less the known
+  // layers above k
   point_t partial_first [2];
   point_t partial_second [2];
 
@@ -213,7 +214,7 @@ module kbest_branch
   // Stage 3: candidate metrics and the point of the next layer
   // ==========================================================================
 
-  // Metrics stay unsaturated here at 25 bits. The selection saturates them.
+  // Metrics stay unsaturated here, 25 bits; the selection saturates them.
   logic [4*SUM_BITS-1:0]  metric_sum;
   logic [SQUARE_BITS-1:0] chosen_square [2][4];
 

@@ -145,7 +145,7 @@ module kbest_det (
   // A subcarrier passes the shared layer pipeline four times, five cycles
   // apart. Starting every subcarrier on the same phase of four keeps the
   // passes of different subcarriers in different cycles for any input
-  // spacing of four or more. The wait of one to four cycles is made up at
+  // spacing of four or more; the wait of one to four cycles is made up at
   // the output, so the latency stays fixed. The pass of layer k holds the
   // survivor registers in the cycle with phase 3 - k, so every layer
   // constant is selected by the phase alone.
@@ -352,7 +352,7 @@ module kbest_det (
   logic [191:0] survivor_point;
   logic [319:0] survivor_cancel;
 
-  // The root fills all four parents alike. Only parent 0 is read back,
+  // The root fills all four parents alike; only parent 0 is read back,
   // because the first layer keeps the list order.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SURVIVORS; s++) begin
@@ -443,7 +443,7 @@ module kbest_det (
   );
 
   // A subcarrier that arrives while another one still waits for its phase
-  // would overwrite the held yt. The spacing of four cycles rules that out.
+  // overwrites the held yt; the spacing of four cycles rules that out.
   input_spacing : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
     in_valid |-> !pending

@@ -82,7 +82,7 @@ module lane_sched #(
 
   // Buffer A is read two cycles ahead of each rotation and LMS iteration. The
   // LMS waits one cycle for its decision when both reads would fall on the
-  // same phase. The detector holds the decision until the next one.
+  // same phase; the decision is held by the detector until the next one.
   localparam int ROT_READ_PHASE = (ROT1_FIRST - 2) % SPACING;
   localparam int LMS_DELAY      = ((DECISION_FIRST - 2) % SPACING == ROT_READ_PHASE) ? 1 : 0;
   localparam int LMS_FIRST      = DECISION_FIRST + LMS_DELAY;
@@ -91,7 +91,7 @@ module lane_sched #(
   localparam int LMS_DONE       = LMS_FIRST + PASS_SPAN + LMS_LATENCY;
 
   // Vectors land in buffer B in cycles 1..12 and are copied to buffer A, which
-  // serves every read. A takes the copies on a phase of its own.
+  // serves every read; A takes the copies on a phase of its own.
   localparam int WRITE_LAST     = SUBCARRIERS;
   localparam int COPY_FIRST     = copy_first();
   localparam int LAST_CYCLE     = LLR_TAKE_FIRST + PASS_SPAN;
@@ -146,7 +146,7 @@ module lane_sched #(
   // Frame phase and RB contexts
   // ==========================================================================
 
-  // Context a belongs to the RB that started a frames ago. All contexts age
+  // Context a belongs to the RB that started a frames ago; all contexts age
   // together at the end of phase 95.
   logic [6:0]       phase;
   logic [1:0]       next_slot;

@@ -97,7 +97,7 @@ module llr_unit (
   logic [LLRS-1:0]             single;
   logic [LLRS-1:0]             first_bit;
 
-  // Entry 0 is never picked. It is zero so that every index reads a value.
+  // entry 0 is never picked; it is zero so that every index reads a value
   always_comb begin
     rise[0] = '0;
     fall[0] = '0;
@@ -156,8 +156,7 @@ module llr_unit (
     return value[5:0];
   endfunction
 
-  // LLR = (M0 - M1) >>> shift, where a one in survivor 0 takes rise and a
-  // zero takes fall
+  // LLR = (M0 - M1) >>> shift: a one in survivor 0 takes rise, a zero fall
   logic [5:0]  rise_llr [SURVIVORS];
   logic [5:0]  fall_llr [SURVIVORS];
   logic [95:0] llr_word;

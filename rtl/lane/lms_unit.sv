@@ -162,7 +162,7 @@ module lms_unit (
 
   // Antenna rows are independent recurrences, so an iteration takes one pair
   // of rows per cycle in the four cycles after its decision. The accumulator
-  // is a ring of four pair slots that turns once per cycle. Stage 1 always
+  // is a ring of four pair slots that turns once per cycle: stage 1 always
   // reads slot 0, and stage 4 reads slot 1 and writes slot 0.
   logic       turning;
   logic [5:0] turn_count;

@@ -40,8 +40,8 @@ module mdet_lane (
   // Unit latencies and lane offsets
   // ==========================================================================
 
-  // These repeat the LATENCY of each unit, and the assertions at the end of
-  // this file check the units against them.
+  // These repeat the LATENCY of each unit; the assertions at the end of this
+  // file check the units against them.
   localparam int QR_LATENCY    = 51;
   localparam int ROT_LATENCY   = 7;
   localparam int KBEST_LATENCY = 25;
@@ -313,7 +313,7 @@ module mdet_lane (
 
   logic [10:0] take_tags;
 
-  // The index never passes 11. The guard only keeps the read defined.
+  // The index never passes 11; the guard only keeps the read defined.
   assign take_tags = (llr_index < 4'd12) ? tags[llr_index] : '0;
 
   always_ff @(posedge clk) begin

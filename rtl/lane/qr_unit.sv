@@ -188,7 +188,7 @@ module qr_unit (
   logic [1:0]         scale_shift;
 
   // ==========================================================================
-  // Fetch into operand registers
+  // Fetch: operand registers
   // ==========================================================================
 
   // Operands per kind (X = ax * bx, Y = ay * by, the result is X + Y):

@@ -58,7 +58,7 @@ module rot_unit (
   // Rows of one product, digit d at index d. The sign bit of every row is
   // inverted, which adds 2^15 at the row weight, and the offset constant takes
   // that back. The carry-in of a negated digit sits in the next row, below its
-  // first bit. The last one is returned in carry.
+  // first bit; the last one is returned in carry.
   function automatic logic [DIGITS-1:0][SUM_BITS-1:0] product_rows(
     input  logic [13:0]         factor,
     input  logic [15:0]         factor3,

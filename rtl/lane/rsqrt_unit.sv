@@ -82,8 +82,8 @@ module rsqrt_unit
   assign norm_scaled = 72'({norm, 6'b000000});
   assign table_index = norm_scaled[2*stage_pair +: 8];
 
-  // The result is not registered here, because the multiplier's operand
-  // registers take it in the cycle after norm_valid.
+  // Not registered here: the result is taken into the multiplier operand
+  // registers in the cycle after norm_valid.
   assign scale_factor = stage_zero ? 17'd0 : (17'(rsqrt_lut(table_index)) << stage_lift);
   assign scale_shift  = stage_shift;
 

@@ -129,9 +129,8 @@ module cfg_ring (
   // Status to the ring
   // ==========================================================================
 
-  // Two-phase handshake
-  // The core offers a new snapshot whenever the ring has taken the previous
-  // one, and changes it only then.
+  // Two-phase handshake: the core offers a new snapshot whenever the ring has
+  // taken the previous one, and changes it only then.
   logic [STATUS_BITS-1:0] status_held;
   logic                   status_toggle;
   logic                   status_ack;

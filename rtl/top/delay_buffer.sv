@@ -81,8 +81,8 @@ module delay_buffer #(
   // ==========================================================================
 
   // Reads hold fixed cycles, so a write takes a cycle without a read. Each
-  // half serves the partitions round robin, taking the first request above
-  // the last one served, else the first request.
+  // half serves the partitions round robin: the first request above the last
+  // one served, else the first request.
   function automatic logic [3:0] first_one(input logic [3:0] bits);
     logic [3:0] result;
     result = '0;
@@ -254,7 +254,7 @@ module delay_buffer #(
   // Checks
   // ==========================================================================
 
-  // Words from the last read onwards are still to be released. A write
+  // Words from the last read onwards are still to be released; a write
   // behind it came too late for its release.
   logic [7:0] last_read;
 

@@ -30,8 +30,8 @@ module llr_egress #(
   // Acceptance line
   // ==========================================================================
 
-  // One flag pair per cycle (accepted, first subcarrier of its RB). The line
-  // has no reset, so the tap is ignored until the line has refilled.
+  // One flag per cycle: accepted, and first subcarrier of its RB. The line
+  // has no reset; the tap is ignored until the line has refilled.
   logic [LINE-1:0] line_accept;
   logic [LINE-1:0] line_first;
   logic [8:0]      refill;

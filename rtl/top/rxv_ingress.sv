@@ -257,8 +257,8 @@ module rxv_ingress #(
     end
   end
 
-  // The newest target is that of the open or newest RB (newest_target), or
-  // of the RB opening now, whose target is the slot of candidate rb_next.
+  // Newest target: the open or newest RB (newest_target), or the RB opening
+  // now, whose target is the slot of candidate rb_next.
   logic [6:0] newest_target;
   logic       same_after_newest;
   logic       next_after_newest;
@@ -321,7 +321,7 @@ module rxv_ingress #(
     end
   end
 
-  // The outcome of the transfer now at the pins selects the next ready. This
+  // The outcome of the transfer now at the pins selects the next ready; this
   // is the only logic between an input pin and a register.
   always_comb begin
     if (rxv_valid && ready_q) begin

@@ -42,8 +42,8 @@ module shrike_mdet #(
 
   localparam int LATENCY = 480;
 
-  // The flow stitches the chains. Chain 4p + c enters chain c of partition p
-  // from scan_in and leaves through top registers to scan_out.
+  // Chains are stitched by the flow: chain 4p + c enters chain c of
+  // partition p from scan_in and leaves through top registers to scan_out.
   assign scan_out = '0;
 
   // ==========================================================================
