@@ -262,6 +262,6 @@ top, bench and coverage                    /var/cache/shrike-h1/top_bench
 top, design                                /var/cache/shrike-h1/top_design
 top, gatesim on the final build            /var/cache/shrike-h1/top_gatesim
 binding tried, with its mutant run         /var/cache/shrike-h1/old
-scratch copies and simulator logs          /var/cache/shrike-h1/dev, /var/cache/shrike-h1/poppy,
+scratch copies and simulator logs          /var/cache/shrike-h1/dev, the simulator's folder,
                                            /var/cache/shrike-h1/icg_patch
 =========================================  =====================================
