@@ -13,6 +13,8 @@ counted from the mean clock arrival at the port registers.
 1.1 Received vectors (west edge)
 --------------------------------
 
+The ports of the received vectors are listed in the following table.
+
 ==============  ===  =====  ===============================================
 port            dir  width  function
 ==============  ===  =====  ===============================================
@@ -29,6 +31,8 @@ budget is 250 ps on the inputs and on ``rxv_ready``.
 1.2 Channel estimates (west edge)
 ---------------------------------
 
+The ports of the channel estimates are listed in the following table.
+
 ================  ===  =====  ===========================================
 port              dir  width  function
 ================  ===  =====  ===========================================
@@ -44,6 +48,8 @@ The budget is 280 ps on the inputs and on ``chest_ready``.
 1.3 Soft bits (east edge)
 -------------------------
 
+The ports of the soft bits are listed in the following table.
+
 ==============  ===  =====  ===============================================
 port            dir  width  function
 ==============  ===  =====  ===============================================
@@ -56,6 +62,8 @@ The port has no ready. The budget is 355 ps.
 
 1.4 Clocks, resets and ring (south edge)
 ----------------------------------------
+
+The clocks, resets and register ring ports are listed in the following table.
 
 ================  ===  =====  ===============================================
 port              dir  width  function
@@ -74,6 +82,8 @@ The ring ports have a budget of half the ring period.
 
 1.5 Test (south edge)
 ---------------------
+
+The test ports are listed in the following table.
 
 ================  ===  =====  ===============================================
 port              dir  width  function
