@@ -518,7 +518,7 @@ IR_RUN_shrike_mdet  ?= build/signoff/shrike_mdet
 IR_BIN_mdet_part     = 1
 IR_BIN_shrike_mdet   = 2
 IR_BUMPS_shrike_mdet = --bumps signoff/shrike_mdet.bumps.toml
-IR_DOC_MAPS         ?= $(foreach level,$(IR_MAP_LEVELS),ir_$(level)_VDD ir_$(level)_VSS) bump_map
+IR_DOC_MAPS         ?= ir_mdet_part_VDD ir_mdet_part_VSS bump_map
 ir_map_drop = $(PYTHON) scripts/ir_map.py drop $(IR_RUN_$1)/ir/$2.voltage.csv $(IR_MAPS)/ir_$1_$2.png --bin $(IR_BIN_$1) $(IR_BUMPS_$1)
 .PHONY: ir-maps ir-maps-doc
 
@@ -527,9 +527,10 @@ ir-maps:
 	$(foreach level,$(IR_MAP_LEVELS),$(foreach rail,VDD VSS,$(call ir_map_drop,$(level),$(rail));))
 	$(PYTHON) scripts/ir_map.py bumps signoff/shrike_mdet.bumps.toml $(IR_MAPS)/bump_map.png
 
-ir-maps-doc: ir-maps
+ir-maps-doc: ir-maps ir-grid-maps
 	cp $(foreach map,$(IR_DOC_MAPS),$(IR_MAPS)/$(map).png) doc/images/
-	@echo "doc/images: $(IR_DOC_MAPS) from $(foreach level,$(IR_MAP_LEVELS),$(IR_RUN_$(level)))"
+	cp $(IR_GRID)/ir_grid_VDD.png $(IR_GRID)/ir_grid_VSS.png doc/images/
+	@echo "doc/images: $(IR_DOC_MAPS) from $(IR_RUN_mdet_part), ir_grid_VDD ir_grid_VSS from $(IR_GRID)/pins"
 
 # Utilization, channels and SLVT share
 check-final:

@@ -53,69 +53,70 @@ resistances are nominal and the sources are ideal.
 2.1 Runs
 --------
 
-Both levels' figures come from their whole sign-off runs: the partition's
-on commit f6a8e79 and the top's on commit 8c08294, on one build of the
-partition's layout and the top's layout of the grid of section 12.1 of the
-specification (run records r17 and r21). Each run takes its activity over
-the workload's full-load window, from 387.5 to 1,127.0 ns of the run (1,043
-clock cycles), where the partition draws 157.7 mW at TT in total, 51.6 mW
-of it in its eight macros.
+Every figure of this report comes from the release run of commit d3bab88
+(run record r25): the partition's whole sign-off run, the top's whole
+sign-off run and the project's stand-in for the top, ``make ir-grid``, on
+that build. Each run takes its activity over the workload's full-load
+window, from 387.5 to 1,127.0 ns of the run (1,043 clock cycles), where the
+partition draws 159.1 mW at TT in total, 51.5 mW of it in its eight macros,
+and the top's own cells and macros 48.2 mW.
+
+The sign-off check draws each partition's whole current into the top's grid
+at one node, the partition's centre on one of its M6 pin shapes, so up to
+9 mA climb each V6 array next to the four centres. The partition's cells
+draw that current over its 29 pin shapes a rail and their 841 crossings
+with the top's M7. The check's top figure is therefore held as a fault of
+the check, and the top is judged by the stand-in, which solves the top's
+grid from its final DEF with the resistances of the specification,
+section 12.1. In the stand-in the top's cells and macros draw their power
+per instance from the top's power analysis, and each partition copy draws
+its current at the 1,856 points where its own ir run drew it through V5,
+placed through the copy's origin and orientation. With each partition drawn
+at the check's one node it gives the check's figures within 0.05 points on
+both rails (run record r25, section 6), and with the partitions drawing
+nothing it did so on the candidate build (run record r22, section 5).
 
 3. Results
 ==========
 
 The worst drop of each rail and level at the workload's power is listed in
 the following table, with its place in the level's own coordinates. The
-top is given twice: as its whole run judged it, with each partition's
-current drawn at one point, and with its own cells and macros alone, from
-its ``--only ir`` run on the same layout before the partition's run existed
-(run record r21, section 3), where the top draws 48.1 mW at TT.
+top is given twice, as the stand-in solves it and as the sign-off check
+reads it with each partition's current at one node.
 
-=====  ===============  =================  =====  ===================================
-rail   level            worst drop         limit  place
-=====  ===============  =================  =====  ===================================
-VDD    partition        0.500% (3.50 mV)   0.8%   ``clkbuf_leaf_314_clk``
-                                                  at (297.54, 97.47) um
-VSS    partition        0.469% (3.29 mV)   0.8%   ``rebuffer12639``
-                                                  at (264.924, 76.68) um
-VDD    top, whole run   5.547% (38.8 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
-VSS    top, whole run   5.327% (37.3 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
-VDD    top, own         0.989% (6.92 mV)   1.6%   ``u_delay_buffer.u_sram3.u_macro``
-                                                  at (691.568, 244.752) um
-VSS    top, own         1.199% (8.39 mV)   1.6%   ``hold10687`` at (680.859, 173.34) um
-=====  ===============  =================  =====  ===================================
+=====  =================  =================  =====  ===================================
+rail   level              worst drop         limit  place
+=====  =================  =================  =====  ===================================
+VDD    partition          0.510% (3.57 mV)   0.8%   ``clkbuf_leaf_344_clk``
+                                                    at (49.464, 82.35) um
+VSS    partition          0.491% (3.43 mV)   0.8%   ``clkbuf_leaf_78_clk``
+                                                    at (215.46, 54.0) um
+VDD    top, stand-in      1.112% (7.78 mV)   1.6%   ``u_delay_buffer.u_sram3.u_macro``
+                                                    at (691.568, 244.752) um
+VSS    top, stand-in      1.175% (8.22 mV)   1.6%   ``_25390_`` at (680.967, 178.2) um
+VDD    top, check         5.596% (39.2 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
+VSS    top, check         5.375% (37.6 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
+=====  =================  =================  =====  ===================================
 
-Both of the partition's worst pins lie in the lane's K-best search
-(``u_lane0.u_kbest``), away from the row ends at the macro halos, which
-held the worst drop of the partition's first whole run (0.94% VDD, 1.11%
-VSS, in run record r12).
-
-In the top's whole run each partition draws its 157.7 mW, and the check
-puts all of it into the top's grid at one node, the partition's centre on
-one of its M6 pin shapes. The V6 cuts next to the four centres carry 285
-to 289 mA, where the partition's cells draw the current over its 29 pin
-shapes a rail and their 841 crossings with the top's M7, and the drop of
-the whole run lies in the M6 and V6 around those points (run record r21,
-section 5.1). That figure is held as a fault of the check, and an own check
-that spreads each partition's current over its pin shapes is not yet
-written. The top's own drop lies at the east column's delay-buffer macros
-and the hold buffers beside them, within the top's share with the grid of
-alternating M8 and M9 straps (specification, section 12.1).
+The top's worst points in the stand-in lie at the east column, at the
+delay-buffer macro ``u_sram3`` and beside ``u_sram1``, between bump rows.
+Each partition copy's pins see at most 7.4 mV, and its current spreads
+over the 841 V6 arrays with at most 0.71 mA in one.
 
 The sum per rail at 1.25 times the workload's power is given in the
-following table against the limit of 3%, from ``make ir-sum`` on the two
-whole runs and, in the last columns, with the top's own drop.
+following table against the limit of 3% (``make ir-sum``). The check's top
+figure at 1.25 times is given beside it and is not judged.
 
-=====  ================  ============  =====  ======  ============  =====  ======
-rail   partition x 1.25  top x 1.25    sum    result  top, own      sum    result
-                         (whole run)                  x 1.25
-=====  ================  ============  =====  ======  ============  =====  ======
-VDD    0.625%            6.934%        7.56%  fails   1.236%        1.86%  met
-VSS    0.587%            6.659%        7.25%  fails   1.499%        2.09%  met
-=====  ================  ============  =====  ======  ============  =====  ======
+=====  ================  ============  ======  =====  ======  =============
+rail   partition x 1.25  top x 1.25    sum     limit  result  check's top
+                         (stand-in)                           x 1.25
+=====  ================  ============  ======  =====  ======  =============
+VDD    0.638%            1.390%        2.028%  3%     met     6.995%
+VSS    0.613%            1.469%        2.082%  3%     met     6.719%
+=====  ================  ============  ======  =====  ======  =============
 
-The partition stays within its 1.0% share, with 0.38% (VDD) and 0.41%
-(VSS) to spare.
+The partition stays within its 1.0% share and the top within its 2.0%,
+with about 0.9 points of the sum to spare on each rail.
 
 4. Drop maps
 ============
@@ -126,77 +127,46 @@ The colour scale is fixed from 0 to 1.5 times the level's limit. It runs
 from dark blue to yellow up to the limit, which is the black line across
 the bar, and from red to dark red above it. The worst pin is ringed on the
 map, and the arrow beside the bar points at its value. Grey bins hold no
-supply pin, which shows the macros with their halos and a few spots
-between wide cells. On the top's maps the pads of the rail's bumps are
-drawn as white squares.
+supply pin. On the top's maps the pads of the rail's bumps are drawn as
+white squares, and the dots over the partitions are the points at which
+each copy draws its current.
 
-The maps are rendered by ``make ir-maps`` and copied here by
-``make ir-maps-doc``. Each picture also carries the name of its voltage
-file in its text chunk.
+The partition's maps are rendered by ``make ir-maps`` and the top's by
+``make ir-grid-maps``, and both are copied here by ``make ir-maps-doc``.
+Each picture also carries the name of its voltage file in its text chunk.
 
 .. figure:: images/ir_mdet_part_VDD.png
    :width: 100%
 
-   Static VDD drop of the partition (estimate), from the partition's whole
-   run on commit f6a8e79. Worst 0.500% at ``clkbuf_leaf_314_clk``, limit 0.8%.
+   Static VDD drop of the partition (estimate), from its whole run in the
+   release run. Worst 0.510% at ``clkbuf_leaf_344_clk``, limit 0.8%.
 
 .. figure:: images/ir_mdet_part_VSS.png
    :width: 100%
 
    Static VSS drop of the partition (estimate), from the same run. Worst
-   0.469% at ``rebuffer12639``, limit 0.8%.
+   0.491% at ``clkbuf_leaf_78_clk``, limit 0.8%.
 
-.. figure:: images/ir_shrike_mdet_VDD.png
+.. figure:: images/ir_grid_VDD.png
    :width: 100%
 
-   Static VDD drop of the top's own cells and macros (estimate), from the
-   top's ``--only ir`` run on commit 989fce1, with the VDD bumps. Worst
-   0.989% at the delay-buffer macro ``u_sram3``, limit 1.6%.
+   Static VDD drop of the top with the four partitions drawing at their
+   pins (stand-in, estimate), on the release build, with the VDD bumps.
+   Worst 1.112% at the delay-buffer macro ``u_sram3``, limit 1.6%.
 
-.. figure:: images/ir_shrike_mdet_VSS.png
+.. figure:: images/ir_grid_VSS.png
    :width: 100%
 
-   Static VSS drop of the top's own cells and macros (estimate), from the
-   same run, with the VSS bumps. Worst 1.199% at the hold buffer
-   ``hold10687`` beside ``u_sram1``, limit 1.6%.
+   Static VSS drop of the top with the four partitions drawing at their
+   pins (stand-in, estimate), on the release build, with the VSS bumps.
+   Worst 1.175% at ``_25390_`` beside ``u_sram1``, limit 1.6%.
 
-5. The top with the partitions at their pins
-============================================
-
-The project's own stand-in for the top, ``make ir-grid``
-(``scripts/ir_grid.py``), solves the top's grid from its final DEF with the
-resistances of the specification, section 12.1. The top's cells and macros
-draw their power per instance from the top's power analysis, and each
-partition copy draws its current at the 1,856 points where its own ir run
-drew it through V5, placed through the copy's origin and orientation. With
-the partitions drawing nothing, or each drawing its whole current at the
-check's one node, it gives the check's figures within 0.05 points on both
-rails (run record r22, section 5). The following table gives its figures
-on the candidate build of commit ef09b37 (run record r24), next to the
-check's and the partition's; all are estimates.
-
-=====  ===============================  ==============  ===============  =====
-rail   level, check                     at workload     x 1.25           limit
-=====  ===============================  ==============  ===============  =====
-VDD    partition, sign-off ir           0.510%          0.638%           1.0%
-VSS    partition, sign-off ir           0.491%          0.613%           1.0%
-VDD    top, stand-in                    1.112%          1.390%           2.0%
-VSS    top, stand-in                    1.175%          1.469%           2.0%
-VDD    top, sign-off ir (one point)     5.596%          6.995%           -
-VSS    top, sign-off ir (one point)     5.375%          6.719%           -
-VDD    sum                              -               2.03%            3%
-VSS    sum                              -               2.08%            3%
-=====  ===============================  ==============  ===============  =====
-
-The stand-in's worst points lie at the east column, at the delay-buffer
-macro ``u_sram3`` (VDD) and at ``_25390_`` beside ``u_sram1`` (VSS), as in
-the top's own drop of section 3. Its maps are rendered by
-``make ir-grid-maps``; they were not rendered for this report. The figures
-of sections 2.1 to 4 are those of the earlier build of the whole runs.
-
-6. Open
+5. Open
 =======
 
 The sign-off check's top figure draws each partition's current at one
-point and stays a fault of the check. The stand-in's figure judges the
-top's share and the sum.
+point and stays a fault of the check, so the top is not signed off on IR
+drop. The stand-in's figure judges the top's share and the sum. The
+stand-in does not model the check's merged V1 nodes, and a case at a row
+end may differ from the check by up to 0.13 points (run record r22,
+section 8).
