@@ -160,10 +160,17 @@ $(VIEWS) &: $(BUILD)/mdet_part/views.sig
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call logged,$(@D)/picture.log,QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $(@D)) STAGE=$(basename $(@F)) RESULTS_DIR=$(@D) $(OPENROAD) -no_splash -exit flow/picture.tcl)
 
+# Placed and routed pictures of the current build, copied into doc/images
+pictures-doc: pictures
+	for level in $(LEVELS); do \
+	    cp $(BUILD)/$$level/4_place.png doc/images/$${level}_placed.png; \
+	    cp $(BUILD)/$$level/final.png doc/images/$${level}_routed.png; \
+	done
+
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv handoff handoff-fault
+.PHONY: all synth place views gds route route-part pictures pictures-doc bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv handoff handoff-fault
 
 all: gds views
 
