@@ -186,22 +186,22 @@ shift reads them out. The bit map follows.
 The ring is 66 bits long. Bit 0 is next to ``ring_si`` and bit 65 drives
 ``ring_so``, so a configuration is shifted in with bit 0 last.
 
-=============  ======================  =======================================
-bits           field                   access
-=============  ======================  =======================================
-[3:0]          ``lms_shift``           write, reads back the held value
-[7:4]          ``llr_shift``           write, reads back the held value
-[8]            ``lms_enable``          write, reads back the held value
-[15:9]         reserved                write zero, reads zero
-[16]           ``rxv_last_error``      read, sticky
-[17]           ``rxv_gap_error``       read, sticky
-[18]           ``chest_partial_error`` read, sticky
-[19]           ``unloaded_error``      read, sticky
-[20]           ``mbist_done``          read
-[21]           ``mbist_fail``          read, any macro
-[22+10p+k]     partition *p* macro *k* read, MBIST fail flag
-[62+m]         delay-buffer macro *m*  read, MBIST fail flag
-=============  ======================  =======================================
+=============  ==========================  =======================================
+bits           field                       access
+=============  ==========================  =======================================
+[3:0]          ``lms_shift``               write, reads back the held value
+[7:4]          ``llr_shift``               write, reads back the held value
+[8]            ``lms_enable``              write, reads back the held value
+[15:9]         reserved                    write zero, reads zero
+[16]           ``rxv_last_error``          read, sticky
+[17]           ``rxv_gap_error``           read, sticky
+[18]           ``chest_partial_error``     read, sticky
+[19]           ``unloaded_error``          read, sticky
+[20]           ``mbist_done``              read
+[21]           ``mbist_fail``              read, any macro
+[22+10p+k]     partition *p* macro *k*     read, MBIST fail flag
+[62+m]         delay-buffer macro *m*      read, MBIST fail flag
+=============  ==========================  =======================================
 
 In a partition, macro *k* = 0 to 5 is channel-memory macro *k* and
 *k* = 6 + 2l + m is buffer *m* of lane *l*. The sticky errors are cleared by

@@ -132,7 +132,7 @@ and then Q level.
 
 The first layer keeps its four list symbols in list order. In every other
 layer each of the four survivors is extended by its four list symbols, the
-metric increment |z - R\ :sub:`kk` x|\ :sup:`2` (after the scaling of section 2)
+metric increment \|z - R\ :sub:`kk` x\|\ :sup:`2` (after the scaling of section 2)
 is added, and the four smallest of the 16 candidates survive in ascending
 order of metric. Ties go to the lower candidate index (survivor x 4 + list
 position).

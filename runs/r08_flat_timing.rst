@@ -346,17 +346,17 @@ in ``signoff/pending`` under ``flat_timing``. The clock latency of ``clk``
 on the same build is given in the following table (ps, mean of early and
 late at each pin).
 
-=====  ==============================  =========  ==========  =======
-corner group                           sinks      min - max   mean
-=====  ==============================  =========  ==========  =======
-SS     top registers                   10,842     586.6-627.2 606.5
-SS     top SRAMs                       4          605.4-608.8 606.5
-SS     partition registers, each copy  22,663     557.6-610.2 572-581
-SS     all sinks                       101,530    557.6-627.2 579.3
-FF     top registers                   10,842     359.1-384.0 370.0
-FF     partition registers, each copy  22,663     339.3-380.0 350-355
-FF     all sinks                       101,530    339.3-384.0 353.8
-=====  ==============================  =========  ==========  =======
+======  ==============================  =========  ============  =======
+corner  group                           sinks      min - max     mean
+======  ==============================  =========  ============  =======
+SS      top registers                   10,842     586.6-627.2   606.5
+SS      top SRAMs                       4          605.4-608.8   606.5
+SS      partition registers, each copy  22,663     557.6-610.2   572-581
+SS      all sinks                       101,530    557.6-627.2   579.3
+FF      top registers                   10,842     359.1-384.0   370.0
+FF      partition registers, each copy  22,663     339.3-380.0   350-355
+FF      all sinks                       101,530    339.3-384.0   353.8
+======  ==============================  =========  ============  =======
 
 From the top's registers into a partition the capture clock is 18 to 51 ps
 earlier than the launch at SS (mean 26 to 40), and from a partition into

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 r10 Both levels to GDS, and the top's timing modes
-=================================================
+==================================================
 
 1. What was run
 ===============
@@ -12,9 +12,9 @@ exactly, so its figures are given once. Figures are the flow's after
 extraction, under the functional constraints as sign-off reads them, and the
 flat timing of the project's own check (``make flat-timing``, record r08).
 
-=====  ==========  ==========================================================
+=====  =========== ==========================================================
 run    commit      change
-=====  ==========  ==========================================================
+=====  =========== ==========================================================
 A      ``75ee468`` a register copy for each partition, south pins off the
                    straps, the ECO stage, scan inputs false for setup in the
                    flow
@@ -29,7 +29,7 @@ E      ``a2356f3`` shift hold mended endpoint by endpoint at global route and
                    in the ECO stage; the top times its scan inputs for setup
 F      ``61e8a39`` bump gaps under the bump lines, a port buffer on
                    ``scan_clk`` (both from the top's whole sign-off run, r12)
-=====  ==========  ==========================================================
+=====  =========== ==========================================================
 
 2. Partition
 ============

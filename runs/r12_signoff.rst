@@ -1,6 +1,6 @@
-===============================================
+================================================
 r12 Whole sign-off runs of the partition and top
-===============================================
+================================================
 
 1. What was run
 ===============
@@ -92,7 +92,8 @@ clocks         PASS    21 of 21
 gatesim        FAIL    0 of 24: the lane's assertion ``qr_timing`` fires from
                        random starts
 drc, mutants,  -       not ended
-goals, levels,
+goals,
+levels,
 record
 =============  ======  ==========================================================
 

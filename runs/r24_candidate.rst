@@ -89,14 +89,14 @@ Both levels were run with the eleven checks that the layout decides. The
 results are listed in the following table; a level's run ends PARTIAL
 because the other checks were not run.
 
-===========  =====================  ==========  ============  ======================================
-level        checks passed          wall        peak (GNU)    figures
-===========  =====================  ==========  ============  ======================================
-mdet_part    11 of 11               48 min 13 s 11.7 GB       setup +5.59 ps, hold +11.75 ps,
-                                                              159.09 mW, ir 0.51% / 0.49%
-shrike_mdet  10 of 11, ir open      30 min 38 s 12.6 GB       setup +32.2 ps, hold +12.5 ps,
-                                                              684.54 mW, ir 5.60% / 5.38%
-===========  =====================  ==========  ============  ======================================
+===========  =====================  ===========  ============  ======================================
+level        checks passed          wall         peak (GNU)    figures
+===========  =====================  ===========  ============  ======================================
+mdet_part    11 of 11               48 min 13 s  11.7 GB       setup +5.59 ps, hold +11.75 ps,
+                                                               159.09 mW, ir 0.51% / 0.49%
+shrike_mdet  10 of 11, ir open      30 min 38 s  12.6 GB       setup +32.2 ps, hold +12.5 ps,
+                                                               684.54 mW, ir 5.60% / 5.38%
+===========  =====================  ===========  ============  ======================================
 
 The top's ir check read 5.596% (VDD) at ``u_part3`` and 5.375% (VSS) at
 ``u_part2``, the partitions' centres, where it draws each partition's
