@@ -42,6 +42,8 @@ r22   shrike_mdet    IR stand-in  -          -             -            -       
 r23   shrike_mdet    scan inputs  -          -             -            -       -         -          r23_scan_inputs
 r24   mdet_part      final        +0.2       0             +11.8        -       0         -          r24_candidate
 r24   shrike_mdet    final        +30.8      0             +13.9        -       0         -          r24_candidate
+r25   mdet_part      release      +5.59      0             +11.75       -       0         -          r25_release
+r25   shrike_mdet    release      +32.18     0             +12.55       -       0         -          r25_release
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
