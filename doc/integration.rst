@@ -205,11 +205,12 @@ as follows, with ``$block`` the block's instance.
 The 828 ps are the 1,418 ps less the largest excess of the model's slack
 over flat timing under the block's bound, 589.6 ps (``ring_rst_n`` at SS),
 rounded down. The model then shows no more slack than the block has at any
-corner. The figures of the candidate build of commit ef09b37 are listed in
-the following table, the model's taken from its slack under the block's
+corner. The figures of the candidate build of commit ef09b37, which the
+release build repeats byte for byte (run record r25), are listed in the
+following table, the model's taken from its slack under the block's
 bound less the 590 ps by which the bound is lowered (``soc_bound.txt``, run
 record r24). The final build of commit dde9661 gave 879 ps (run record
-r20): on the candidate the flat slack of ``ring_rst_n`` at SS is 31.6 ps
+r20). On the candidate the flat slack of ``ring_rst_n`` at SS is 31.6 ps
 smaller and the model's 19.0 ps larger.
 
 =======  ==========  =================  ==================

@@ -54,8 +54,8 @@ resistances are nominal and the sources are ideal.
 --------
 
 Every figure of this report comes from the release run of commit d3bab88
-(run record r25): the partition's whole sign-off run, the top's whole
-sign-off run and the project's stand-in for the top, ``make ir-grid``, on
+(run record r25), namely the partition's whole sign-off run, the top's
+whole sign-off run and the project's stand-in for the top, ``make ir-grid``, on
 that build. Each run takes its activity over the workload's full-load
 window, from 387.5 to 1,127.0 ns of the run (1,043 clock cycles), where the
 partition draws 159.1 mW at TT in total, 51.5 mW of it in its eight macros,

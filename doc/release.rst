@@ -10,7 +10,7 @@ antennas, 4 users and 16-QAM, built in ASAP7 for a core clock of 1.41 GHz
 (709 ps) at the SS corner as one hard block, ``shrike_mdet``, with four
 copies of the hardened partition ``mdet_part``. The partition is signed off
 (SIGNOFF PASS in its whole run and under the release bars). The top is not
-signed off: its sign-off ended SIGNOFF OPEN and its release run ended
+signed off. Its sign-off ended SIGNOFF OPEN and its release run ended
 SIGNOFF FAIL, because the sign-off's ir check draws each partition's whole
 current at one point of the top's grid and reads 5.60% (VDD) and 5.38% (VSS)
 against the top's share of 1.6%. The project's own solution of the top's

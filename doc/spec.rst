@@ -400,9 +400,9 @@ overwrite state, so both resets must follow either.
 10. Test
 ========
 
-Scan covers every register but those with an asynchronous reset: the two
-stages of each reset synchronizer and the ``llr_valid`` and ``llr_last``
-output registers. The scan ports stand in the RTL with their
+Scan covers every register except those with an asynchronous reset, which
+are the two stages of each reset synchronizer and the ``llr_valid`` and
+``llr_last`` output registers. The scan ports stand in the RTL with their
 outputs tied low, and the flow replaces the flops by scan flops and stitches
 the chains by location: 16 chains at the block's pins, 4 in each partition.
 ASAP7's scan flop has no asynchronous reset, so registers use synchronous
@@ -594,8 +594,8 @@ left the VSS strap at x = 682.4 um unconnected, so all 7.9 mA of
 which puts ``scan_clk`` on the net in scan mode. The core clock feeds the
 top's registers and the four partitions' clock pins, which sit at the middle
 of each partition's pin edge, facing the spine. Clock gates are instantiated
-through the ``clock_gate`` wrapper for register banks that load rarely: the
-ingress storage entries, the QR unit's column, Q and R stores, the detector's
+through the ``clock_gate`` wrapper for the register banks that load rarely,
+which are the ingress storage entries, the QR unit's column, Q and R stores, the detector's
 two R banks and the lane's R register, and the estimate assembly. Every
 register that crosses between ``clk`` and ``ring_clk`` is a two-flop
 synchronizer or held data qualified by a synchronized toggle.

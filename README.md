@@ -8,8 +8,8 @@ at the SS corner, as four hardened partitions (`mdet_part`) and a top
 (`shrike_mdet`). At the built size of one lane per partition it holds 36
 SRAM macros (44 at two lanes). Every subcarrier's soft bits leave exactly
 480 cycles after it was accepted. Release 1.0 is built and judged. The
-partition is signed off (**SIGNOFF PASS**). The top is **not signed off**:
-its sign-off ended **SIGNOFF OPEN** with 28 checks passed and ir open, and
+partition is signed off (**SIGNOFF PASS**). The top is **not signed off**.
+Its sign-off ended **SIGNOFF OPEN** with 28 checks passed and ir open, and
 its run with the release bars ended SIGNOFF FAIL, because the sign-off's ir check
 draws each partition's whole current at one point of the top's grid (5.60%
 VDD, 5.38% VSS against 1.6%). That row stays in `signoff/pending` as a fault
