@@ -20,8 +20,9 @@ grid, with each partition drawing its current at its pins, gives 1.11% and
 The release was built and judged by one ``make signoff`` from a clean
 checkout of commit d3bab88 with an empty build folder, in 1 h 25 min 38 s.
 Every figure in this note comes from that build (run record r25). The
-commits after d3bab88 change comments, documents, the IR report's maps and
-run records, and no input of the flow's results.
+commits after d3bab88 change comments, documents, pictures, run records
+and the Makefile's targets that copy pictures into the documents, and no
+input of the flow's results.
 
 2. Contents
 ===========

@@ -28,7 +28,8 @@ Every figure below comes from the release run, one `make signoff` from a
 clean checkout of commit `d3bab88` with an empty build folder, which took
 1 h 25 min 38 s on 15 cores (`runs/r25_release.rst`), unless the last
 column names another run. The later commits change comments, documents,
-the IR report's maps and run records. The final DEFs of both levels are
+pictures, run records and the Makefile's targets that copy pictures into
+the documents. The final DEFs of both levels are
 identical byte for byte to those of the candidate build and of CI's build
 (`runs/r24_candidate.rst`). The RTL is frozen (`runs/r11_rtl_freeze.rst`),
 and the changes after the freeze name their reasons in their commits.
