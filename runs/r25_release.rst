@@ -188,7 +188,9 @@ check             wall        result
 ``xcheck``        1 s         no control output unknown in 500 cycles after reset
 ``flat-timing``   2 min 35 s  func setup +0.21 ps (SS), hold +11.82 ps (FF); shift setup
                               +3,950.58 ps, hold +5.77 ps; mbist as func
-``clock-skew``    49 s        passed
+``clock-skew``    49 s        flat latency of the core clock's 101,530 sinks at SS from 566.2
+                              (early) to 699.1 ps (late), mean 629.6 ps, spread of the means
+                              47.2 ps; at FF mean 383.9 ps; partition alone at SS mean 329.4 ps
 ``ir-sum``        1 min 11 s  the stand-in's top 1.112% (VDD) and 1.175% (VSS) against 1.6%;
                               sums at 1.25 times 2.03% and 2.08% against 3%
 ================  ==========  =====================================================================
