@@ -252,8 +252,19 @@ from earlier runs in r24. The partition reached its GDS and views in
 and the IR sum 71 seconds. The whole runs of r17 and r21 took 81 and 91
 minutes, each sharing the machine with other runs.
 
-9. What failed or went unchecked
-================================
+9. CI
+=====
+
+A CI trial (``.ci/run``) from a clean clone of commit 5754e9b, which holds
+the release's pictures and the Makefile's copy targets, passed in 12 min
+43 s after the release runs had ended, with the machine to itself. Its
+final DEFs were again identical byte for byte to the release's. The later
+commits change only documents, records and the reason text of the top's
+pending row, and ``make check-route`` and the lock and design checks
+passed on the last of them.
+
+10. What failed or went unchecked
+=================================
 
 * The top's ir check fails on its drawing of the partitions' current, so
   the top is not signed off. Its row stays in ``signoff/pending``, and the
