@@ -150,12 +150,13 @@ module rxv_buffer (
     logic [WORD_BITS-1:0] word;
 
     sram_64x256 u_sram (
-      .clk   (clk),
-      .ce    (macro_ce[m]),
-      .we    (macro_we[m]),
-      .addr  (macro_addr[m]),
-      .wdata (macro_wdata[m]),
-      .rdata (macro_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce[m]),
+      .we      (macro_we[m]),
+      .addr    (macro_addr[m]),
+      .wdata   (macro_wdata[m]),
+      .rdata   (macro_rdata[m])
     );
 
     clock_gate u_out_gate (

@@ -258,12 +258,13 @@ module chan_mem #(
     assign wdata = mbist_run ? mbist_wdata[m] : func_wdata[128*m +: 128];
 
     sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (macro_rdata[128*m +: 128])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    (addr),
+      .wdata   (wdata),
+      .rdata   (macro_rdata[128*m +: 128])
     );
   end
 

@@ -7,6 +7,7 @@ module delay_buffer #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [3:0]        in_valid,
   input  logic [3:0][95:0]  in_data,
@@ -192,39 +193,43 @@ module delay_buffer #(
   end
 
   sram_256x64 u_sram0 (
-    .clk   (clk),
-    .ce    (macro_ce[0]),
-    .we    (macro_we[0]),
-    .addr  (macro_addr[0]),
-    .wdata (macro_wdata[0]),
-    .rdata (macro_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_ce[0]),
+    .we      (macro_we[0]),
+    .addr    (macro_addr[0]),
+    .wdata   (macro_wdata[0]),
+    .rdata   (macro_rdata[0])
   );
 
   sram_256x64 u_sram1 (
-    .clk   (clk),
-    .ce    (macro_ce[1]),
-    .we    (macro_we[1]),
-    .addr  (macro_addr[1]),
-    .wdata (macro_wdata[1]),
-    .rdata (macro_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_ce[1]),
+    .we      (macro_we[1]),
+    .addr    (macro_addr[1]),
+    .wdata   (macro_wdata[1]),
+    .rdata   (macro_rdata[1])
   );
 
   sram_256x64 u_sram2 (
-    .clk   (clk),
-    .ce    (macro_ce[2]),
-    .we    (macro_we[2]),
-    .addr  (macro_addr[2]),
-    .wdata (macro_wdata[2]),
-    .rdata (macro_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_ce[2]),
+    .we      (macro_we[2]),
+    .addr    (macro_addr[2]),
+    .wdata   (macro_wdata[2]),
+    .rdata   (macro_rdata[2])
   );
 
   sram_256x64 u_sram3 (
-    .clk   (clk),
-    .ce    (macro_ce[3]),
-    .we    (macro_we[3]),
-    .addr  (macro_addr[3]),
-    .wdata (macro_wdata[3]),
-    .rdata (macro_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_ce[3]),
+    .we      (macro_we[3]),
+    .addr    (macro_addr[3]),
+    .wdata   (macro_wdata[3]),
+    .rdata   (macro_rdata[3])
   );
 
   // ==========================================================================

@@ -487,6 +487,7 @@ module shrike_mdet #(
   delay_buffer u_delay_buffer (
     .clk         (core_clk),
     .rst_n       (east_reset_n),
+    .scan_en     (scan_en),
     .in_valid    (collect_valid),
     .in_data     (collect_data),
     .in_seq      (collect_seq),

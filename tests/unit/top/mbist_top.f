@@ -1,7 +1,9 @@
 tb/mdet_fault_pkg.sv
 rtl/lib/reset_seen.sv
 rtl/lib/sync_2ff.sv
+rtl/lib/clock_gate.sv
 rtl/lib/sram_256x64.sv
+tests/models/ICGx1_ASAP7_75t_R.v
 tests/models/fakeram_256x64.v
 rtl/part/mbist_march.sv
 rtl/top/delay_buffer.sv

@@ -62,6 +62,7 @@ module tb_llr_release;
   delay_buffer u_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (collect_valid),
     .in_data     (collect_data),
     .in_seq      (collect_seq),

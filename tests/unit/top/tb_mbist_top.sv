@@ -46,6 +46,7 @@ module tb_mbist_top;
   delay_buffer u_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (4'd0),
     .in_data     ('0),
     .in_seq      ('0),
