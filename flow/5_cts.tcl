@@ -11,13 +11,16 @@ set block [ord::get_db_block]
 # Macros off the tree
 # ----------------------------------------------------------------------------
 # Left on it, the SRAM clock pins get a macro tree of their own, clocked well
-# ahead of the registers, and hold repair pays for the gap.
+# ahead of the registers, and hold repair pays for the gap. A macro behind
+# its own clock gate stays on the gate, which the tree clocks as a register.
 set detached {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $CTS_DETACHED_MACROS} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ne $CTS_MACRO_CLOCK_PIN} continue
         if {[set net [$iterm getNet]] eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
         lappend detached [list $iterm [$net getName]]
         $iterm disconnect
     }
