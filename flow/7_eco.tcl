@@ -43,7 +43,7 @@ if {$setup < 0 || $hold < $HOLD_MARGIN} {
     if {$hold < $HOLD_MARGIN} {
         repair_timing -hold -hold_margin $HOLD_MARGIN
     }
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 }
 
 # Sign-off holds the test ports that the flow frees, which moves the

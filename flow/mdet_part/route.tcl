@@ -25,6 +25,10 @@ set CTS_MACRO_CLOCK_PIN  clk
 set HOLD_MARGIN          10
 set SETUP_MARGIN         0
 
+# The routed ECO repairs setup to 3 ps above zero, because routing the
+# changed nets again took back up to 2.6 ps of it.
+set ECO_SETUP_MARGIN     3
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -36,6 +36,10 @@ set CTS_PARTITION_LEAF_SIZES {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP
 set HOLD_MARGIN          5
 set SETUP_MARGIN         0
 
+# The routed ECO repairs setup to 3 ps above zero, because routing the
+# changed nets again took back up to 2.6 ps of it.
+set ECO_SETUP_MARGIN     3
+
 # The ring and core trees both carry scan_clk in scan shift, where paths
 # between them and from the ring reset pin need hold of their own.
 set SHIFT_HOLD_REPAIR    1
