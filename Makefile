@@ -170,7 +170,7 @@ pictures-doc: pictures
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures pictures-doc bumps model unit check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv handoff handoff-fault
+.PHONY: all synth place views gds route route-part pictures pictures-doc bumps model unit gate-fault check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv handoff handoff-fault
 
 all: gds views
 
@@ -209,6 +209,23 @@ unit:
 	    fi; \
 	done; \
 	exit $$failed
+
+# SRAM clock gates stuck open and stuck closed
+# Each run must fail, and every wrapper's own assertion must report the gate.
+# $(call gate_stuck,STATE,MESSAGE)
+gate_stuck = log=$(BUILD)/unit/gate_stuck_$1.log; status=0; mkdir -p $(BUILD)/unit; \
+    $(call simulate,tests/unit/sram/sram.f) +gate_stuck=$1 > $$log 2>&1 || status=$$?; \
+    missed=$$(for macro in sram_256x128 sram_64x256 sram_256x64; do \
+        grep -q "$$macro: $2" $$log || printf ' %s' $$macro; done); \
+    if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ -z "$$missed" ]; then \
+        echo "PASS  $$log: every gate stuck $1 was reported"; \
+    else \
+        echo "FAIL  $$log: gate stuck $1 went unreported (exit $$status, no report from:$${missed:- none})"; exit 1; \
+    fi
+
+gate-fault:
+	@$(call gate_stuck,open,the gate passed a clock edge in an idle cycle)
+	@$(call gate_stuck,closed,the gate held back the clock of an access)
 
 # Floorplan and scan targets
 check: place
