@@ -532,6 +532,35 @@ ir-sum:
 	    --top $(IR_SIGNOFF)/shrike_mdet/report.json --grid $(IR_GRID)/pins/summary.json | tee $(IR_SUM_OUT)/ir_sum.txt || status=1; \
 	exit $$status
 
+# Workload power by unit
+# POWER_RUN_<level> names another power run; POWER_UNITS_OTHER, a build folder
+# to compare with (its signoff/<level>/power/instances.tsv and <level>/final.v).
+# The report's power_mw counts power.macro_mw and each partition copy's own run.
+POWER_UNITS_OUT       ?= $(BUILD)/power_units
+POWER_RUN_mdet_part   ?= $(BUILD)/signoff/mdet_part
+POWER_RUN_shrike_mdet ?= $(BUILD)/signoff/shrike_mdet
+POWER_NET_mdet_part   ?= $(BUILD)/mdet_part/final.v
+POWER_NET_shrike_mdet ?= $(BUILD)/shrike_mdet/final.v
+POWER_UNITS_OTHER     ?=
+POWER_BLOCKS_shrike_mdet = --block mdet_part=$(POWER_RUN_mdet_part)/report.json
+power_units = $(PYTHON) scripts/power_units.py
+.PHONY: power-units power-units-fault
+power-units:
+	@status=0; mkdir -p $(POWER_UNITS_OUT); \
+	$(foreach level,$(LEVELS),$(power_units) $(POWER_RUN_$(level))/power/instances.tsv $(POWER_NET_$(level)) \
+	    --report $(POWER_RUN_$(level))/report.json --limits signoff/$(level).limits.toml $(POWER_BLOCKS_$(level)) \
+	    $(if $(POWER_UNITS_OTHER),--compare $(POWER_UNITS_OTHER)/signoff/$(level)/power/instances.tsv $(POWER_UNITS_OTHER)/$(level)/final.v) \
+	    | tee $(POWER_UNITS_OUT)/$(level).rst || status=1;) \
+	exit $$status
+
+# One power figure of the partition's table made unreadable: the script must fail on it.
+power-units-fault:
+	@mkdir -p $(POWER_UNITS_OUT)
+	awk -F'\t' -v OFS='\t' 'NR > 1 && !done && $$6 > 0 { $$6 = "n/a"; done = 1 } 1' \
+	    $(POWER_RUN_mdet_part)/power/instances.tsv > $(POWER_UNITS_OUT)/fault_instances.tsv
+	! $(power_units) $(POWER_UNITS_OUT)/fault_instances.tsv $(POWER_NET_mdet_part) > /dev/null 2> $(POWER_UNITS_OUT)/fault.txt
+	grep "fault_instances.tsv:[0-9]*: not an instance, a cell and 4 numbers" $(POWER_UNITS_OUT)/fault.txt
+
 # Drop maps and bump map
 # ir-maps-doc copies the maps into doc/images, and the document must name the
 # run that made them.
