@@ -46,6 +46,20 @@ if {$setup < 0 || $hold < $HOLD_MARGIN} {
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 }
 
+# Slew of the nets under case analysis
+# The functional view holds scan_mode at the top, so its nets carry no slew
+# here while sign-off judges them, and one reached 367 ps against the 320 ps
+# limit. The repair runs once with those ports free.
+if {[info exists SLEW_FREE_PORTS]} {
+    foreach port $SLEW_FREE_PORTS { unset_case_analysis [get_ports $port] }
+    set misses [sta::max_slew_violation_count]
+    puts "ECO: $misses slew misses with $SLEW_FREE_PORTS free"
+    if {$misses > 0} {
+        open_eco
+        repair_design
+    }
+}
+
 # Sign-off holds the test ports that the flow frees, which moves the
 # registers' mean latency and with it the port budgets, so hold is mended in
 # that view too. The repair command put 1,569 buffers on 92 endpoints here, so

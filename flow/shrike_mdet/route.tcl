@@ -40,6 +40,9 @@ set SETUP_MARGIN         0
 # changed nets again took back up to 2.6 ps of it.
 set ECO_SETUP_MARGIN     3
 
+# Ports held by case analysis whose nets the routed ECO repairs for slew
+set SLEW_FREE_PORTS      {scan_mode}
+
 # The ring and core trees both carry scan_clk in scan shift, where paths
 # between them and from the ring reset pin need hold of their own.
 set SHIFT_HOLD_REPAIR    1
