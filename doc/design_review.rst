@@ -155,3 +155,62 @@ the rule that the specification now carries.
      - RBs are numbered consecutively through the three sectors, with
        ``rxv_last`` after the last sector only (specification section 4.7).
      - specification rule; not testable at the ports
+
+3. Review of the power recovery
+===============================
+
+The plan of release 1.1, which gates the macro clocks to bring the block's
+workload power 15% below release 1.0, was reviewed by reading before the
+work began. Its findings are entered in the following table with the fix and
+the run that exercises it. Run records are those of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - A macro gate opened on the lane's schedule loses estimate writes,
+       which take any free cycle, and delay-buffer writes, which take any
+       cycle without a read. MBIST holds ``scan_en`` low, so a gate opened
+       only by its test enable would block every March access.
+     - high
+     - Each macro's gate opens on that macro's own chip enable after the
+       MBIST multiplexer, with the test enable on ``scan_en``.
+     - assertions ``access_passed`` and ``idle_held`` in every bench run;
+       unit bench ``tests/unit/sram``; MBIST on both final netlists
+       (``make netsim``, r26)
+   * - DR-13
+     - The mutant draw reads the RTL's lines, so the gating draws again with
+       the bench locked, and release 1.0 stood one above each bar.
+     - high
+     - Mutants run at both levels on the first RTL candidate. Each gate has
+       an assertion in each direction, seen to fire on a broken enable.
+     - mutants of both levels (r26); ``make gate-fault``
+   * - DR-14
+     - The top's power counts the partitions only beside a passing
+       partition run of the same build, and reads about 48 mW without one.
+     - medium
+     - A candidate's block figure is four partitions plus the top's own
+       cells and macros. The released figure comes from a top run that
+       counted the partitions, checked to add up.
+     - candidate (r26); release run (r27)
+   * - DR-15
+     - The QR, rotation and detector hold live data in every cycle at full
+       load, so gates on their valid bits would drop data and save little.
+     - medium
+     - Power is read by unit, with the macro models apart from the cells,
+       and the figures are marked as estimates.
+     - ``make power-units`` on release 1.0 and the candidate (r26)
+   * - DR-16
+     - The binding setup margins of release 1.0 are +0.2 ps in the flow and
+       +0.21 ps in flat timing, and a path that leaves a gated clock loses
+       the common path below the gate.
+     - medium
+     - The macro paths across each new gate are listed with their release
+       1.0 slack before the change, and every candidate is timed flat.
+     - macro path table and ``make flat-timing`` (r26)

@@ -372,6 +372,20 @@ from a register, because the clock-to-output time is about a third of the
 period. The kit's models are not used in simulation. The project has its own
 models of the three macros in ``tests/models``.
 
+Each macro's clock passes a clock gate in its wrapper, which opens on that
+macro's own chip enable as it leaves the MBIST multiplexer, and on
+``scan_en``. The macro models draw a whole access's energy (1.345 pJ) on every
+clock edge, whatever the chip enable, and the macros are idle in most cycles:
+the channel memories outside the lanes' matrix reads, write-backs and
+estimate writes, buffer A in about half of the cycles and buffer B in about
+three quarters. An enable taken from the lane's schedule would lose estimate
+writes, which take any free cycle, delay-buffer writes, which take any cycle
+without a read, and every MBIST access, so the gate follows the enable that
+the macro itself sees. Two assertions in each wrapper fail if the gate holds
+back the edge of an access or passes one in an idle cycle. The gate moves
+the macro's clock pin one cell below the register tree's leaf, and every
+macro path had at least 20 ps of setup and of hold at release 1.0.
+
 9. Clocks, resets and modes
 ===========================
 
@@ -596,7 +610,8 @@ top's registers and the four partitions' clock pins, which sit at the middle
 of each partition's pin edge, facing the spine. Clock gates are instantiated
 through the ``clock_gate`` wrapper for the register banks that load rarely,
 which are the ingress storage entries, the QR unit's column, Q and R stores, the detector's
-two R banks and the lane's R register, and the estimate assembly. Every
+two R banks and the lane's R register, and the estimate assembly, and for
+every SRAM macro (section 8). Every
 register that crosses between ``clk`` and ``ring_clk`` is a two-flop
 synchronizer or held data qualified by a synchronized toggle.
 
