@@ -44,6 +44,9 @@ r24   mdet_part      final        +0.2       0             +11.8        -       
 r24   shrike_mdet    final        +30.8      0             +13.9        -       0         -          r24_candidate
 r25   mdet_part      release      +5.59      0             +11.75       -       0         -          r25_release
 r25   shrike_mdet    release      +32.18     0             +12.55       -       0         -          r25_release
+r26   mdet_part      final        +0.4       0             +10.3        -       0         -          r26_power_candidate
+r26   shrike_mdet    final        +21.5      0             +14.8        -       0         -          r26_power_candidate
+r26   both           flat, func   +0.35      0             +10.27       -       -         -          r26_power_candidate
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
