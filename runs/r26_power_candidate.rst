@@ -129,6 +129,39 @@ clock_power_mw              11.54         10.32         5.67          5.99
 leakage_power_mw            1.44          1.42          0.56          0.57
 ==========================  ============  ============  ============  ============
 
+The per-unit tables of ``make power-units`` on the candidate follow, in
+the units of section 2 and in mW. The partition's table adds up to
+110.31 mW and the top's to 34.82 mW, to which the stated figures of 20.0 mW
+and 6.4 mW are added, and both equal their report's ``power_mw``.
+
+=====================  =======  =========  =====  =====  =======  ==========
+mdet_part unit         macro    registers  clock  other  total    1.0 total
+=====================  =======  =========  =====  =====  =======  ==========
+``u_lane0.u_kbest``    -        19.28      4.35   21.25  44.88    45.24
+``u_lane0.u_qr``       -        7.34       1.69   16.75  25.78    26.77
+``u_lane0.u_rot``      -        5.63       1.35   9.95   16.93    16.93
+``u_lane0.u_lms``      -        4.35       1.14   5.35   10.84    11.05
+``u_lane0.u_buffer``   3.21     0.72       0.32   0.17   4.41     9.12
+six channel memories   1.30     0.02       0.11   0.08   1.51     23.66
+``u_chan_mem``         -        0.67       0.23   0.82   1.71     1.78
+rest                   -        2.60       0.92   0.72   4.25     4.54
+total                  4.51     40.61      10.11  55.08  110.31   139.09
+=====================  =======  =========  =====  =====  =======  ==========
+
+==========================  =======  =========  =====  =====  =======  ==========
+shrike_mdet unit            macro    registers  clock  other  total    1.0 total
+==========================  =======  =========  =====  =====  =======  ==========
+four delay-buffer macros    8.25     0.01       0.20   0.42   8.88     16.24
+``u_delay_buffer``          -        4.21       1.88   1.01   7.10     7.05
+``u_rxv_bcast``             -        2.05       0.85   3.02   5.93     5.50
+``u_rxv_ingress``           -        2.60       1.03   1.60   5.22     5.17
+``u_llr_egress``            -        2.03       0.81   0.32   3.15     3.39
+``u_chest_ingress``         -        1.21       0.79   0.30   2.31     2.13
+``u_llr_collect``           -        0.95       0.21   0.44   1.61     1.66
+rest                        -        0.47       0.14   0.02   0.63     0.61
+total                       8.25     13.53      5.92   7.12   34.82    41.76
+==========================  =======  =========  =====  =====  =======  ==========
+
 The block's estimate is 4 x 130.31 + 41.22 = 562.46 mW against 684.54 mW,
 17.8% less, and the partition's 130.31 mW is 18.1% below 159.09 mW. The
 targets are 581.9 mW and 135.2 mW. By unit the partition saved 22.14 mW in
