@@ -47,6 +47,8 @@ r25   shrike_mdet    release      +32.18     0             +12.55       -       
 r26   mdet_part      final        +0.4       0             +10.3        -       0         -          r26_power_candidate
 r26   shrike_mdet    final        +21.5      0             +14.8        -       0         -          r26_power_candidate
 r26   both           flat, func   +0.35      0             +10.27       -       -         -          r26_power_candidate
+r27   mdet_part      release 1.1  +5.35      0             +10.06       -       0         -          r27_release_1_1
+r27   shrike_mdet    release 1.1  +48.95     0             +9.52        -       0         -          r27_release_1_1
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
