@@ -152,9 +152,10 @@ SoC's bound on these pins (section 2.5). Bounds between ``clk`` and
 ``ring_clk`` are read as written.
 
 The check compares about 950 rows in each mode and corner, and counts the
-rows untimed on both sides without comparing them. On the candidate build
-of commit ef09b37 every compared row lies within 3.7 ps, and no row fails
-(run record r24). The rows of ``scan_in[3]``, ``[8]`` and ``[11]`` in
+rows untimed on both sides without comparing them. On the release 1.1
+build every compared row lies within 4.4 ps, and no row fails (run record
+r27). On release 1.0's candidate build of commit ef09b37 the largest
+difference was 3.7 ps (run record r24). The rows of ``scan_in[3]``, ``[8]`` and ``[11]`` in
 ``shift`` at SS, which failed by 8.2 to 9.0 ps while the first cell of each
 chain stood 72 to 147 um from its pin (run record r20), now differ by
 0.03 ps at most, with a buffer within 1.5 um of every ``scan_in`` pin (run
@@ -203,25 +204,24 @@ as follows, with ``$block`` the block's instance.
    set_false_path -hold -to $reset_pins
 
 The 828 ps are the 1,418 ps less the largest excess of the model's slack
-over flat timing under the block's bound, 589.6 ps (``ring_rst_n`` at SS),
-rounded down. The model then shows no more slack than the block has at any
-corner. The figures of the candidate build of commit ef09b37, which the
-release build repeats byte for byte (run record r25), are listed in the
-following table, the model's taken from its slack under the block's
+over flat timing under the block's bound, 589.6 ps (``ring_rst_n`` at SS)
+on release 1.0's build, rounded down. The model then shows no more slack
+than the block has at any corner. On the release 1.1 build the largest
+excess is 558.1 ps (``ring_rst_n`` at SS), which would allow 859 ps, so the
+stated 828 ps holds with 31 ps to spare. That build's figures are listed in
+the following table, the model's taken from its slack under the block's
 bound less the 590 ps by which the bound is lowered (``soc_bound.txt``, run
-record r24). The final build of commit dde9661 gave 879 ps (run record
-r20). On the candidate the flat slack of ``ring_rst_n`` at SS is 31.6 ps
-smaller and the model's 19.0 ps larger.
+record r27).
 
 =======  ==========  =================  ==================
 corner   pin         model, 828 ps      flat, 1,418 ps
 =======  ==========  =================  ==================
-ss       rst_n       822.4 ps           845.3 ps
-ss       ring_rst_n  1,195.2 ps         1,195.6 ps
-tt       rst_n       875.2 ps           1,038.1 ps
-tt       ring_rst_n  1,114.5 ps         1,262.8 ps
-ff       rst_n       902.5 ps           1,144.2 ps
-ff       ring_rst_n  1,067.8 ps         1,303.1 ps
+ss       rst_n       1,020.0 ps         1,079.1 ps
+ss       ring_rst_n  1,192.9 ps         1,224.7 ps
+tt       rst_n       1,008.0 ps         1,196.0 ps
+tt       ring_rst_n  1,110.9 ps         1,282.8 ps
+ff       rst_n       1,000.0 ps         1,261.3 ps
+ff       ring_rst_n  1,062.9 ps         1,316.8 ps
 =======  ==========  =================  ==================
 
 The bound counts from the SoC's reset source, so the SoC's own reset wiring
@@ -521,14 +521,14 @@ uses M1 to M7 for signals and M8 and M9 for supply only.
 8.2 Supply current
 ------------------
 
-The current of the workload's full-load window has not yet been measured on
-either level, because the power check over that window has not been run
-(run record r13, section 7). The only figure is the partition's average over
-the whole workload run of 2.02 us on the layout of commit ``a1927ab``,
-146.2 mW (about 209 mA at 0.7 V), of which 51.5 mW is in its eight macros
-(shrike-mdet IR drop report, section 2.1). The start-up and the drain are
-included in that average, so full load draws more. The top's current and
-the block's total wait for the top's ir run.
+The block's power over the workload's full-load window, at TT, is 562.45 mW
+in release 1.1, about 804 mA from each rail at 0.7 V: 130.31 mW (186 mA)
+in each partition and 41.22 mW in the top's own cells and macros (run
+record r27). The figures are estimates, because the macro models charge a
+whole access on every clock edge and each macro carries the power that the
+specification states for it. Every macro's clock is gated on its own chip
+enable, so the current follows the traffic: an idle block draws mostly its
+registers' clocks, its clock tree and leakage.
 
 8.3 IR drop
 -----------
@@ -537,22 +537,22 @@ The static IR drop limit is 3% per rail at 1.25 times the workload's power,
 shared as 1.0% for the partition and 2.0% for the top, which is 0.8% and
 1.6% at the workload's power. The analysis takes the supply as ideal at
 the bump pads, so the package and the bumps are outside the block's 3% and
-must be budgeted by the SoC. The figures of the IR drop report are listed
-below.
+must be budgeted by the SoC. The figures of the release 1.1 build (run
+record r27) are listed below.
 
-=====  =========  ======================  =====  ================================
+=====  =========  ======================  =====  ====================================
 rail   level      worst drop              limit  source
-=====  =========  ======================  =====  ================================
-VDD    partition  0.500% (3.50 mV)        0.8%   whole run on ``f6a8e79``
-VSS    partition  0.469% (3.29 mV)        0.8%   whole run on ``f6a8e79``
-VDD    top        0.989% (6.92 mV)        1.6%   own cells and macros, ``989fce1``
-VSS    top        1.199% (8.39 mV)        1.6%   own cells and macros, ``989fce1``
-=====  =========  ======================  =====  ================================
+=====  =========  ======================  =====  ====================================
+VDD    partition  0.549% (3.84 mV)        0.8%   the partition's sign-off ir check
+VSS    partition  0.600% (4.20 mV)        0.8%   the partition's sign-off ir check
+VDD    top        1.052% (7.36 mV)        1.6%   the grid stand-in, ``make ir-grid``
+VSS    top        1.262% (8.84 mV)        1.6%   the grid stand-in, ``make ir-grid``
+=====  =========  ======================  =====  ====================================
 
-With the top's own drop the sums per rail at 1.25 times the workload's
-power are 1.86% (VDD) and 2.09% (VSS), within 3%. The top's whole run read
-5.55% and 5.33%, because its check draws each partition's whole current at
-one point of one pin shape (section 10).
+The sums per rail at 1.25 times the workload's power are 2.00% (VDD) and
+2.33% (VSS), within 3%. The top's sign-off check reads 4.58% and 4.40%,
+because it draws each partition's whole current at one point of one pin
+shape (section 10).
 
 9. Placement
 ============
@@ -621,12 +621,14 @@ The items below are still open, each with its latest figure.
    * - item
      - state
    * - Top static IR drop
-     - The sign-off check reads 5.60% (VDD) and 5.38% (VSS) on the
-       candidate build, drawing each partition's whole current at one
-       point. The project's stand-in, which draws it at the partition's
-       pins and agrees with the check in the check's own cases, gives
-       1.11% and 1.18% against 1.6% (run records r22 and r24).
+     - The sign-off check reads 4.58% (VDD) and 4.40% (VSS) on the release
+       1.1 build, drawing each partition's whole current at one point. The
+       project's stand-in, which draws it at the partition's pins and
+       agreed with the check in the check's own cases on release 1.0's
+       builds, gives 1.05% and 1.26% against 1.6% (run records r22 and
+       r27).
    * - Model check
-     - Every compared row lies within 3.7 ps on the candidate build (run
-       record r24). The arcs between
-       ``clk`` and ``ring_clk`` may be too tight (section 2.4).
+     - Every compared row lies within 4.4 ps on the release 1.1 build, and
+       the SoC reset bound derived from it is 859 ps, above the 828 ps
+       stated (run record r27). The arcs between ``clk`` and ``ring_clk``
+       may be too tight (section 2.4).

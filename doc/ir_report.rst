@@ -53,13 +53,15 @@ resistances are nominal and the sources are ideal.
 2.1 Runs
 --------
 
-Every figure of this report comes from the release run of commit d3bab88
-(run record r25), namely the partition's whole sign-off run, the top's
-whole sign-off run and the project's stand-in for the top, ``make ir-grid``, on
-that build. Each run takes its activity over the workload's full-load
-window, from 387.5 to 1,127.0 ns of the run (1,043 clock cycles), where the
-partition draws 159.1 mW at TT in total, 51.5 mW of it in its eight macros,
-and the top's own cells and macros 48.2 mW.
+Every figure of this report comes from the release 1.1 run of commit
+71cf398 (run record r27), namely the partition's whole sign-off run, the
+top's whole sign-off run and the project's stand-in for the top,
+``make ir-grid``, on that build. Each run takes its activity over the
+workload's full-load window, from 387.5 to 1,127.0 ns of the run (1,043
+clock cycles), where the partition draws 130.3 mW at TT in total, 24.5 mW
+of it in its eight macros, and the top's own cells and macros 41.2 mW.
+Release 1.0 drew 159.1 mW and 48.2 mW (run record r25), before the macro
+clocks were gated.
 
 The sign-off check draws each partition's whole current into the top's grid
 at one node, the partition's centre on one of its M6 pin shapes, so up to
@@ -73,8 +75,10 @@ per instance from the top's power analysis, and each partition copy draws
 its current at the 1,856 points where its own ir run drew it through V5,
 placed through the copy's origin and orientation. With each partition drawn
 at the check's one node it gives the check's figures within 0.05 points on
-both rails (run record r25, section 6), and with the partitions drawing
-nothing it did so on the candidate build (run record r22, section 5).
+both rails (-0.040 points on VDD and +0.008 on VSS on the release 1.1
+build, run record r27), and with the partitions drawing nothing it did so
+on release 1.0's candidate build (run record r22, section 5), a case that
+was not run again.
 
 3. Results
 ==========
@@ -87,21 +91,24 @@ reads it with each partition's current at one node.
 =====  =================  =================  =====  ===================================
 rail   level              worst drop         limit  place
 =====  =================  =================  =====  ===================================
-VDD    partition          0.510% (3.57 mV)   0.8%   ``clkbuf_leaf_344_clk``
-                                                    at (49.464, 82.35) um
-VSS    partition          0.491% (3.43 mV)   0.8%   ``clkbuf_leaf_78_clk``
-                                                    at (215.46, 54.0) um
-VDD    top, stand-in      1.112% (7.78 mV)   1.6%   ``u_delay_buffer.u_sram3.u_macro``
-                                                    at (691.568, 244.752) um
-VSS    top, stand-in      1.175% (8.22 mV)   1.6%   ``_25390_`` at (680.967, 178.2) um
-VDD    top, check         5.596% (39.2 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
-VSS    top, check         5.375% (37.6 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
+VDD    partition          0.549% (3.84 mV)   0.8%   ``clkbuf_leaf_140_clk``
+                                                    at (54.216, 113.13) um
+VSS    partition          0.600% (4.20 mV)   0.8%   a rotation register
+                                                    at (48.33, 93.42) um
+VDD    top, stand-in      1.052% (7.36 mV)   1.6%   ``hold7353`` at (680.373, 216.27) um
+VSS    top, stand-in      1.262% (8.84 mV)   1.6%   ``hold10556`` at (680.913, 171.72) um
+VDD    top, check         4.583% (32.1 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
+VSS    top, check         4.404% (30.8 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
 =====  =================  =================  =====  ===================================
 
-The top's worst points in the stand-in lie at the east column, at the
-delay-buffer macro ``u_sram3`` and beside ``u_sram1``, between bump rows.
-Each partition copy's pins see at most 7.4 mV, and its current spreads
-over the 841 V6 arrays with at most 0.71 mA in one.
+The top's worst points in the stand-in lie in the east column, at hold
+buffers beside the delay-buffer macros, between bump rows. Each partition
+copy's pins see at most 7.0 mV, and its current spreads over the 841 V6
+arrays with at most 0.71 mA in one. The partition's worst points lie near
+its west edge, in the rotation unit and at a clock leaf buffer. With the
+macro clocks gated the macros draw less, and the partition's drop moved to
+those cells, so it rose from 0.510% and 0.491% in release 1.0 although the
+partition's power fell.
 
 The sum per rail at 1.25 times the workload's power is given in the
 following table against the limit of 3% (``make ir-sum``). The check's top
@@ -111,12 +118,12 @@ figure at 1.25 times is given beside it and is not judged.
 rail   partition x 1.25  top x 1.25    sum     limit  result  check's top
                          (stand-in)                           x 1.25
 =====  ================  ============  ======  =====  ======  =============
-VDD    0.638%            1.390%        2.028%  3%     met     6.995%
-VSS    0.613%            1.469%        2.082%  3%     met     6.719%
+VDD    0.686%            1.314%        2.001%  3%     met     5.729%
+VSS    0.750%            1.578%        2.328%  3%     met     5.505%
 =====  ================  ============  ======  =====  ======  =============
 
 The partition stays within its 1.0% share and the top within its 2.0%,
-with about 0.9 points of the sum to spare on each rail.
+with 1.0 points of the sum to spare on VDD and 0.67 on VSS.
 
 4. Drop maps
 ============
@@ -139,27 +146,27 @@ Each picture also carries the name of its voltage file in its text chunk.
    :width: 100%
 
    Static VDD drop of the partition (estimate), from its whole run in the
-   release run. Worst 0.510% at ``clkbuf_leaf_344_clk``, limit 0.8%.
+   release 1.1 run. Worst 0.549% at ``clkbuf_leaf_140_clk``, limit 0.8%.
 
 .. figure:: images/ir_mdet_part_VSS.png
    :width: 100%
 
    Static VSS drop of the partition (estimate), from the same run. Worst
-   0.491% at ``clkbuf_leaf_78_clk``, limit 0.8%.
+   0.600% at a rotation register, limit 0.8%.
 
 .. figure:: images/ir_grid_VDD.png
    :width: 100%
 
    Static VDD drop of the top with the four partitions drawing at their
-   pins (stand-in, estimate), on the release build, with the VDD bumps.
-   Worst 1.112% at the delay-buffer macro ``u_sram3``, limit 1.6%.
+   pins (stand-in, estimate), on the release 1.1 build, with the VDD bumps.
+   Worst 1.052% at ``hold7353`` in the east column, limit 1.6%.
 
 .. figure:: images/ir_grid_VSS.png
    :width: 100%
 
    Static VSS drop of the top with the four partitions drawing at their
-   pins (stand-in, estimate), on the release build, with the VSS bumps.
-   Worst 1.175% at ``_25390_`` beside ``u_sram1``, limit 1.6%.
+   pins (stand-in, estimate), on the release 1.1 build, with the VSS bumps.
+   Worst 1.262% at ``hold10556`` in the east column, limit 1.6%.
 
 5. Open
 =======
