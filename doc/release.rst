@@ -1,9 +1,139 @@
 ==========================================
-shrike-mdet release 1.0
+shrike-mdet releases
 ==========================================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 lowers the block's workload power by gating the clock of every
+SRAM macro on that macro's own chip enable. Nothing else in the function,
+the ports, the outline or the floorplan changes. The block's workload power falls
+from 684.54 mW to 562.45 mW (17.8% less) and the partition's from
+159.09 mW to 130.31 mW, and every target of release 1.0 is held. The
+partition is signed off (SIGNOFF PASS in its whole run and
+under the release bars). The top is not signed off. Its sign-off ended
+SIGNOFF OPEN and its release run ended SIGNOFF FAIL, because the sign-off's ir
+check still draws each partition's whole current at one point of the top's
+grid and reads 4.58% (VDD) and 4.40% (VSS) against 1.6%. The project's own
+solution of the top's grid gives 1.05% and 1.26%.
+
+The release was built and judged by one ``make signoff`` from a clean
+checkout of commit 71cf398 with an empty build folder, in 1 h 24 min 37 s. Every
+figure of this section comes from that build (run record r27), unless it
+names another run. The commits after 71cf398 change documents, run records
+and the pending list's text, and no input of the flow's results. Release
+1.0 is rebuilt from commit d3bab88.
+
+1.2 Changes
+-----------
+
+The changes of release 1.1 are listed in the following table.
+
+===============================  ==================================================================
+change                           effect
+===============================  ==================================================================
+macro clock gates (RTL)          each of the 36 macros is clocked only in cycles that access it,
+                                 or with ``scan_en`` high (specification, sections 8 and 13)
+macros behind their gates        the clock tree takes each gate as a register sink, and no macro
+(flow)                           is detached from the tree any more
+routed ECO setup margin          setup is repaired to 3 ps above zero, since routing the ECO's
+                                 nets again took back up to 2.6 ps
+routed ECO slew repair           the top's ``scan_mode`` nets, held by case analysis in the
+                                 flow's view, are repaired for slew once with the port free
+unit bench and fault target      ``tests/unit/sram`` and ``make gate-fault`` for the gates'
+                                 assertions
+power by unit                    ``make power-units`` sums the power check's instance table by
+                                 unit
+===============================  ==================================================================
+
+1.3 Power
+---------
+
+The power figures of both releases are listed in the following table. They
+are the sign-off's power check at TT over the workload's full-load window,
+with extracted parasitics, and they are estimates: the macro models charge
+a whole access on each clock edge, and each macro carries the power that
+the specification states for it on top of its model. A compiled SRAM would
+save less in an idle cycle than the models show.
+
+=============================  =========  =========  ===========  ===========
+figure (mW)                    mdet_part  mdet_part  shrike_mdet  shrike_mdet
+                               1.0        1.1        1.0          1.1
+=============================  =========  =========  ===========  ===========
+power                          159.09     130.31     684.54       562.45
+four partition copies          -          -          636.38       521.23
+top's own cells and macros     -          -          48.16        41.22
+macro models                   31.49      4.51       15.82        8.25
+stated macro figures           20.00      20.00      6.40         6.40
+cells                          107.60     105.80     25.94        26.57
+=============================  =========  =========  ===========  ===========
+
+The saving lies almost entirely in the macro models. Each channel memory
+fell from 3.94 mW to about 0.25 mW, the two vector buffers from 9.12 mW to
+4.41 mW with their logic, and each delay-buffer macro from 4.0 mW to
+2.2 mW. The block figure counts each partition with the power of its own
+passing run and adds up to the top's report (run record r27, section 4).
+
+1.4 Targets
+-----------
+
+The targets of release 1.0 that release 1.1 holds are listed in the
+following table with their figures, release 1.0's beside them.
+
+=======================================  ===================================  ===================================
+target                                   release 1.1                          release 1.0
+=======================================  ===================================  ===================================
+core clock at SS, routed (sign-off)      partition +5.35 / +10.06 ps, top     partition +5.59 / +11.75 ps, top
+                                         +48.95 / +9.52 ps                    +32.18 / +12.55 ps
+flat timing across the hierarchy         func +0.35 / +10.27 ps, shift hold   func +0.21 / +11.82 ps, shift hold
+                                         +6.00 ps                             +5.77 ps
+latency and throughput                   480 cycles, 0.5039                   480 cycles, 0.5039
+die area                                 50,658 um2, 245,814 um2              50,658 um2, 245,814 um2
+SLVT share                               20.4%, 7.6%, block 19.7%             20.9%, 6.6%, block 20.1%
+utilization at the floorplan             63.2%                                63.1%
+channel between partitions               11.958 um                            11.958 um
+static IR drop, partition                0.549% / 0.600%                      0.510% / 0.491%
+static IR drop, top (stand-in)           1.052% / 1.262%                      1.112% / 1.175%
+IR drop summed at 1.25 times             2.00% / 2.33%                        2.03% / 2.08%
+drc                                      none beyond stock rules              none beyond stock rules
+equivalence with the RTL (own job)       proved at both levels                proved at both levels
+gate-level simulation                    24 of 24 at each level               24 of 24 at each level
+scan shift and MBIST, final netlists     every chain and macro                every chain and macro
+coverage                                 100% / 99.47%, 100% / 99.64%         100% / 99.47%, 100% / 99.64%
+bench mutants                            27 and 19, 27 and 16                 27 and 19, 27 and 16
+timing model against flat timing         4.39 ps, SoC reset bound 859 ps      3.63 ps, SoC reset bound 828 ps
+synthesized cells of the partition       127,107                              126,122
+=======================================  ===================================  ===================================
+
+1.5 Open items
+--------------
+
+The items that stay open are listed in the following table.
+
+=================================  ==============================  ==================================================
+item                               best figure                     cause
+=================================  ==============================  ==================================================
+the top's sign-off ir check        4.583% (VDD), 4.404% (VSS)      the check draws each partition's current at one
+                                   against 1.6%                    node; the stand-in reads 1.052% and 1.262%
+sign-off of the top                SIGNOFF OPEN, 28 checks         the ir check above, which is the only open item
+                                   passed, ir open
+release bars of the top            SIGNOFF FAIL, 29 checks         the ir check above
+                                   passed, ir failed
+=================================  ==============================  ==================================================
+
+The power figures are estimates. The macro models charge a whole access on
+every clock edge, so an idle edge that the gates now remove was charged as
+an access in release 1.0, and a compiled SRAM would save less. The stated
+per-macro figures of the specification stay as in release 1.0.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of shrike-mdet is the soft-output MIMO detector for 8 receive
 antennas, 4 users and 16-QAM, built in ASAP7 for a core clock of 1.41 GHz
@@ -24,11 +154,11 @@ commits after d3bab88 change comments, documents, pictures, run records
 and the Makefile's targets that copy pictures into the documents, and no
 input of the flow's results.
 
-2. Contents
-===========
+2.2 Contents
+------------
 
-2.1 Design
-----------
+2.2.1 Design
+~~~~~~~~~~~~
 
 The release holds the RTL of both levels, frozen since run record r11 with
 the later changes named in their commits, its testbenches and reference
@@ -37,8 +167,8 @@ and the layout flow that builds both levels from them. The design is
 described in the specification (shrike-mdet soft-output MIMO detector), and
 its ports in the interface document (shrike-mdet interface).
 
-2.2 Views
----------
+2.2.2 Views
+~~~~~~~~~~~
 
 ``make handoff`` writes the views of the released layout into
 ``build/handoff``. They are listed in the following table and described in
@@ -61,15 +191,15 @@ model check and SoC reset bound        ``model_check.txt``, ``soc_bound.txt``
 The GDS holds no layout for the 36 SRAM macros, because the kit has none,
 and their cells are black boxes to LVS.
 
-2.3 Documents
--------------
+2.2.3 Documents
+~~~~~~~~~~~~~~~
 
 The release's documents are the specification, the interface document, the
 integration notes, the IR drop report and the design review, in ``doc/``,
 with the run records in ``runs/``.
 
-3. Targets met
-==============
+2.3 Targets met
+---------------
 
 The targets that the release meets are listed in the following table with
 their figures.
@@ -103,8 +233,8 @@ sign-off of the partition                SIGNOFF PASS                       SIGN
                                                                             bars
 =======================================  =================================  ==================================================
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 The items that stay open are listed in the following table with their best
 figures and causes.
@@ -125,8 +255,8 @@ both cases that the check draws itself, but it is the project's own
 check. It does not model the check's merged V1 nodes, and a case at a row
 end may differ from the check by up to 0.13 points (run record r22).
 
-5. Reproducing the release
-==========================
+2.5 Reproducing the release
+---------------------------
 
 A clean checkout of commit d3bab88 with an empty build folder, built with
 ``make signoff``, gives final DEFs of both levels identical byte for byte

@@ -7,58 +7,73 @@ with redetection for every resource block. It is built in ASAP7 for 1.41 GHz
 at the SS corner, as four hardened partitions (`mdet_part`) and a top
 (`shrike_mdet`). At the built size of one lane per partition it holds 36
 SRAM macros (44 at two lanes). Every subcarrier's soft bits leave exactly
-480 cycles after it was accepted. Release 1.0 is built and judged. The
-partition is signed off (**SIGNOFF PASS**). The top is **not signed off**.
-Its sign-off ended **SIGNOFF OPEN** with 28 checks passed and ir open, and
-its run with the release bars ended SIGNOFF FAIL, because the sign-off's ir check
-draws each partition's whole current at one point of the top's grid (5.60%
-VDD, 5.38% VSS against 1.6%). That row stays in `signoff/pending` as a fault
-of the check. The project's stand-in, `make ir-grid`, draws each partition's
-current at its pins and gives the top 1.11% and 1.18%. The release note is
+480 cycles after it was accepted.
+
+Release 1.1 is built and judged. It gates every SRAM macro's clock on the
+macro's own chip enable, which brings the block's workload power from
+684.54 mW to 562.45 mW (17.8% less) and the partition's from 159.09 mW to
+130.31 mW, and it holds every target of release 1.0. The partition is
+signed off (**SIGNOFF PASS**). The top is **not signed off**. Its sign-off
+ended **SIGNOFF OPEN** with 28 checks passed and ir open, and its run with
+the release bars ended SIGNOFF FAIL, because the sign-off's ir check draws
+each partition's whole current at one point of the top's grid (4.58% VDD,
+4.40% VSS against 1.6%). That row stays in `signoff/pending` as a fault of
+the check. The project's stand-in, `make ir-grid`, draws each partition's
+current at its pins and gives the top 1.05% and 1.26%. The release note is
 `doc/release.rst`.
 
 ![Routed top level: four partitions as abstracts, the spine and the columns with their wires, delay-buffer macros in the east column](doc/images/shrike_mdet_routed.png)
 
-The picture is the routed top of the release build (`make pictures-doc`);
+The picture is the routed top of the release 1.1 build (`make pictures-doc`);
 `doc/images/mdet_part_routed.png` shows the routed partition.
+
+## Releases
+
+| release | commit that rebuilds it | record | change |
+|---|---|---|---|
+| 1.1 | `71cf398` | `runs/r27_release_1_1.rst` | macro clocks gated on each macro's chip enable; block power 562.45 mW |
+| 1.0 | `d3bab88` | `runs/r25_release.rst` | first release; block power 684.54 mW |
+
+Main builds release 1.1: the commits after `71cf398` change documents, run
+records, pictures and the pending list's text, and no input of the flow.
 
 ## Status
 
-Every figure below comes from the release run, one `make signoff` from a
-clean checkout of commit `d3bab88` with an empty build folder, which took
-1 h 25 min 38 s on 15 cores (`runs/r25_release.rst`), unless the last
-column names another run. The later commits change comments, documents,
-pictures, run records and the Makefile's targets that copy pictures into
-the documents. The final DEFs of both levels are
-identical byte for byte to those of the candidate build and of CI's build
-(`runs/r24_candidate.rst`). The RTL is frozen (`runs/r11_rtl_freeze.rst`),
-and the changes after the freeze name their reasons in their commits.
+Every figure below comes from the release 1.1 run, one `make signoff` from
+a clean checkout of commit `71cf398` with an empty build folder, which took
+1 h 24 min 37 s on 15 cores (`runs/r27_release_1_1.rst`), unless the last
+column names another run. The final DEFs of both levels are identical byte
+for byte to those of the clean candidate build of `e5a6131`
+(`runs/r26_power_candidate.rst`). The RTL was frozen at run record r11, and
+the changes after the freeze name their reasons and, for release 1.1, the
+power figure that calls for them in their commits.
 
 The targets and their status are listed in the following table.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, routed | 709 ps, setup and hold met | sign-off's slack: partition +5.59 ps / +11.75 ps (54 of 54 items), top +32.18 ps / +12.55 ps (72 of 72 items); flow's extraction: partition +0.2 / +11.8 ps, top +30.8 / +13.9 ps | met | release |
-| flat timing across the hierarchy | no negative slack in any mode at SS and FF | func setup +0.21 ps, hold +11.82 ps; shift hold +5.77 ps; mbist as func | met | release, `make flat-timing` |
+| workload power, sign-off's power check at TT (estimates) | block at most 581.9 mW and partition at most 135.2 mW, 15% below release 1.0 | block 562.45 mW (684.54 mW in 1.0), partition 130.31 mW (159.09 mW); macro models 4.51 mW a partition (31.49 mW), the top's own 41.22 mW (48.16 mW) | met | release |
+| core clock at SS, routed | 709 ps, setup and hold met | sign-off's slack: partition +5.35 ps / +10.06 ps (54 of 54 items), top +48.95 ps / +9.52 ps (72 of 72 items); flow's extraction: partition +0.4 / +10.3 ps, top +21.5 / +14.8 ps | met | release |
+| flat timing across the hierarchy | no negative slack in any mode at SS and FF | func setup +0.35 ps, hold +10.27 ps; shift hold +6.00 ps; mbist as func | met | release, `make flat-timing` |
 | router markers, unrouted nets, unconnected supplies | none | 0 at both levels | met | release, flow |
 | drc | no rule class beyond a stock block's | none at either level (103 and 512 windows) | met | release |
 | latency, equal for every subcarrier | at most 512 cycles | 480 in every bench run | met | release, bench |
 | throughput (locked goal at one lane) | at least 0.5 subcarriers per cycle | 0.5039 | met | release, bench workload |
 | die area (locked goals) | 50,659 um2 partition, 245,815 um2 block | 317.466 x 159.570 um (50,658), 701.946 x 350.190 um (245,814) | met | release |
-| SLVT share | at most 28% per level and for the block | partition 20.9%, top 6.6%, block 20.1% | met | release, `make check-final` |
-| partition utilization | 63% | 63.1% at the floorplan; 67.0% final with hold and clock buffers | met at the floorplan | `make check` (CI), release |
+| SLVT share | at most 28% per level and for the block | partition 20.4%, top 7.6%, block 19.7% | met | release, `make check-final` |
+| partition utilization | 63% | 63.2% at the floorplan | met at the floorplan | `make check` on the candidate build (r26) |
 | channel between partitions | at most 12 um | 11.958 um | met | release, `make check-final` |
-| static IR drop at the workload's power, per rail (estimates) | 0.8% partition, 1.6% top; 3% summed at 1.25 times | partition 0.510% / 0.491%; top 1.112% / 1.175% from the stand-in `make ir-grid` (the check reads 5.596% / 5.375%, drawing each partition's current at one point); summed at 1.25 times 2.03% / 2.08% (VDD / VSS) | met by the stand-in; the check's top row stays open as a tool fault | release, `make ir-sum` |
-| equivalence of the final netlists with the RTL | proved | proved at both levels (own job, sign-off's equiv and rtl) | met | release, `make equiv` |
+| static IR drop at the workload's power, per rail (estimates) | 0.8% partition, 1.6% top; 3% summed at 1.25 times | partition 0.549% / 0.600%; top 1.052% / 1.262% from the stand-in `make ir-grid` (the check reads 4.583% / 4.404%, drawing each partition's current at one point); summed at 1.25 times 2.00% / 2.33% (VDD / VSS) | met by the stand-in; the check's top row stays open as a tool fault | release, `make ir-sum` |
+| equivalence of the final netlists with the RTL | proved | the own job (`make equiv`) proves both final netlists equal to the RTL (certificates accepted); the sign-off's equiv proves each final netlist equal to its synthesized one; the sign-off's rtl check compares the synthesized netlists with the RTL, and at the partition 1,173 of its 70,368 compare points rest on 20,000 random cycles, so it is not a full proof | met by the own job | release |
 | gate-level simulation from random starts | every run on both netlists | 24 of 24 at each level | met | release |
 | scan shift and MBIST on the final netlists | every chain, all 36 macros | 4 + 16 chains and every macro pass, a stuck cell is found at each level | met | release, `make netsim` |
+| macro clock gates | no access held back, no edge in an idle cycle | assertions in every bench run; unit bench and both faults caught (`make gate-fault`) | met | release, r26 |
 | no control output unknown after reset (four states) | none | none in 500 cycles | met | release, `make xcheck` |
 | coverage | 90% of lines and branches | 100% / 99.47% partition, 100% / 99.64% top | met | release |
 | bench mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19; top 27 of 30 and 16 | met | release |
-| hand-off model against flat timing | every arc within 8 ps | largest difference 3.63 ps, no row beyond 8 ps; SoC reset bound 828 ps found and stated | met | release, `make handoff` |
-| hold buffers in the partition | as few as the clock allows | 6,876 (15,066 before the chains followed the clock leaves) | - | `runs/r15_closure_layout.rst` |
-| cells | partition ceiling 144,000 synthesized | 126,122 | met | release |
-| sign-off | SIGNOFF PASS at every level from one `make signoff` | partition PASS; top OPEN on ir alone, 28 checks passed; release bars: partition PASS, top FAIL on ir alone | open | release |
+| hand-off model against flat timing | every arc within 8 ps | largest difference 4.39 ps, no row beyond 8 ps; SoC reset bound 859 ps found, 828 ps stated | met | release, `make handoff` |
+| cells | partition ceiling 144,000 synthesized | 127,107 | met | release |
+| sign-off | SIGNOFF PASS at every level from one `make signoff` | partition PASS; top OPEN on ir alone, 28 checks passed; release bars: partition PASS (29 checks), top FAIL on ir alone (29 passed) | open | release |
 
 ## Building and testing
 
@@ -84,16 +99,19 @@ the machine to itself (`runs/r25_release.rst`).
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of each level, and then the project's own checks: final-layout
-targets, the top's IR drop from the project's grid stand-in and the IR drop of both levels summed per rail next to the bump map,
-equivalence, netlist simulations, flat timing across the hierarchy and clock
-latency. The partition's sign-off (`-j 8`) starts once its GDS and views
-exist, beside the top's flow; the top's (`-j 10`) follows, beside the own
-checks. The release run took 1 h 25 min 38 s on 15 cores and 48 GB: 4
-minutes to the partition's GDS and views, 43 minutes of partition sign-off,
-38 minutes of top sign-off, of which drc over 512 windows is the longest
-part, and 71 seconds of IR sum. The machine's memory in use peaked at
-28 GB during the partition's run and 33 GB during the top's
-(`runs/r25_release.rst`).
+targets, equivalence, netlist simulations, flat timing across the hierarchy
+and clock latency, and last the top's IR drop from the project's grid
+stand-in with the IR drop of both levels summed per rail next to the bump
+map. The partition's sign-off (`-j 8`) starts once its GDS and views exist,
+beside the top's flow; the top's (`-j 10`) follows, beside the own checks.
+The release 1.1 run took 1 h 24 min 37 s on 15 cores and 48 GB: 4 min 21 s
+to the partition's GDS and views, 43 min 49 s of partition sign-off and
+35 min 28 s of top sign-off, of which drc over 512 windows is the longest
+part. The machine's memory in use peaked at 38.8 GB during the partition's
+run and 30.1 GB during the top's (`runs/r27_release_1_1.rst`). Give every
+make call on one build folder the same `NUM_CORES`, because the synthesis
+command carries the thread count and a new count builds both levels again
+from synthesis.
 
 Other targets: `make model` (reference model and bench vectors),
 `make unit` (unit testbenches), `make synth`, `make place`, `make views`,
@@ -104,7 +122,11 @@ timing, `doc/integration.rst`), `make ir-maps` and `make ir-grid-maps`
 copied into `doc/images` by `make ir-maps-doc`, `doc/ir_report.rst`), and each own check by name
 (`check-final`, `ir-sum`, `equiv`, `netsim`, `xcheck`, `flat-timing`,
 `clock-skew`) with its fault test (`check-fault`, `netsim-fault`,
-`xcheck-fault`, `flat-fault`). Build outputs go to `build/`.
+`xcheck-fault`, `flat-fault`). `make gate-fault` breaks the macro clock
+gates' enables in the unit bench, where each gate's assertions must report
+it, and `make power-units` sums a power run's instance table by unit and
+checks it against the report (`make power-units-fault` feeds it a broken
+row). Build outputs go to `build/`.
 
 ## Layout of the repository
 
@@ -122,4 +144,4 @@ The folders of the repository hold what the following table lists.
 | `signoff/` | sign-off configurations, locked limits, bump map, open items |
 | `doc/` | specification, interface, design review, integration notes, IR drop report, release note |
 | `runs/` | run table, records and sign-off excerpts |
-| `scripts/` | floorplan, scan, routed-layout and final-layout checks, bump map, IR sum, GDS merge |
+| `scripts/` | floorplan, scan, routed-layout and final-layout checks, bump map, IR sum, power by unit, GDS merge |
