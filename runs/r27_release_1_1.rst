@@ -218,7 +218,19 @@ The hand-off copied the IR drop report of commit 71cf398, which still gave
 release 1.0's figures. The report with this build's figures is committed
 after it.
 
-7. Unchecked and open
+7. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of commit 8da2c99, with the shared folder
+beside it and an empty HOME, passed in 781 s with the machine to itself::
+
+    ci: passed in 12 minutes
+
+Its final DEFs are identical byte for byte to the release's (md5
+ebb92505... for the partition, bca36553... for the top). The later commits
+change this record and the README.
+
+8. Unchecked and open
 =====================
 
 The top's sign-off ir check stays open as a fault of the check, so the top

@@ -94,8 +94,9 @@ macros, unconnected supplies, unrouted nets, router markers and negative
 slack not listed in `signoff/pending`), the final-layout targets, the
 equivalence proof of both final netlists, scan shift and MBIST on the final
 netlists, and the four-state reset run. The front checks run beside the
-flow. A trial from a clean clone of `5754e9b` passed in 13 minutes with
-the machine to itself (`runs/r25_release.rst`).
+flow. A trial from a clean clone of `8da2c99` passed in 13 minutes with
+the machine to itself, and its final DEFs are identical byte for byte to
+those of release 1.1 (`runs/r27_release_1_1.rst`).
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 whole sign-off of each level, and then the project's own checks: final-layout
