@@ -78,7 +78,7 @@ $(BUILD)/%/3_pdn.sig: $(BUILD)/%/2_scan_swap.odb FORCE
 	@$(call signature,$@,$< $(FLOW_COMMON) flow/3_pdn.tcl flow/$*/settings.tcl flow/$*/grid.tcl flow/row_end_straps.tcl $(wildcard flow/$*/pins.tcl),$(call layout,flow/3_pdn.tcl))
 
 $(BUILD)/%/4_place.sig: $(BUILD)/%/3_pdn.odb FORCE
-	@$(call signature,$@,$< $(FLOW_COMMON) flow/4_place.tcl flow/scan_stitch.tcl flow/$*/settings.tcl constraints/$*.func.sdc,$(call layout,flow/4_place.tcl))
+	@$(call signature,$@,$< $(FLOW_COMMON) flow/4_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/$*/settings.tcl constraints/$*.func.sdc,$(call layout,flow/4_place.tcl))
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.sig
 	$(call logged,$(@D)/1_floorplan.log,LEVEL=$* RESULTS_DIR=$(@D) NETLIST=$(@D)/synth.v $(call layout,flow/1_floorplan.tcl))
@@ -170,7 +170,7 @@ pictures-doc: pictures
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures pictures-doc bumps model unit gate-fault check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final ir-sum equiv handoff handoff-fault
+.PHONY: all synth place views gds route route-part pictures pictures-doc bumps model unit gate-fault check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final spare-fault ir-sum equiv handoff handoff-fault
 
 all: gds views
 
@@ -585,10 +585,33 @@ ir-maps-doc: ir-maps ir-grid-maps
 	cp $(IR_GRID)/ir_grid_VDD.png $(IR_GRID)/ir_grid_VSS.png doc/images/
 	@echo "doc/images: $(IR_DOC_MAPS) from $(IR_RUN_mdet_part), ir_grid_VDD ir_grid_VSS from $(IR_GRID)/pins"
 
-# Utilization, channels and SLVT share
+# Utilization, channels and SLVT share; spare cells of each level
+# SPARE_DEF_<level> names another DEF than the level's final.def. Every check
+# runs before the target fails.
+spare_check = $(PYTHON) scripts/spare_check.py $1 --build $(BUILD) $(if $(SPARE_DEF_$1),--def $(SPARE_DEF_$1))
 check-final:
-	mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/check_final.py --build $(BUILD) | tee $(BUILD)/checks/final_targets.txt
+	@status=0; mkdir -p $(BUILD)/checks; \
+	$(PYTHON) scripts/check_final.py --build $(BUILD) | tee $(BUILD)/checks/final_targets.txt || status=1; \
+	$(foreach level,$(LEVELS),$(call spare_check,$(level)) 2>&1 | tee $(BUILD)/checks/spares_$(level).txt || status=1;) \
+	exit $$status
+
+# Spare faults of the partition
+# Without the modules nearest the worst site, every module at that distance,
+# the check must fail on the reach. With a spare flop's scan input cut from
+# its net, it must fail on the flops.
+SPARE_FAULT = $(BUILD)/checks/spare_fault
+SPARE_FAULT_DEF = $(or $(SPARE_DEF_mdet_part),$(BUILD)/mdet_part/final.def)
+spare-fault:
+	mkdir -p $(SPARE_FAULT)
+	$(call spare_check,mdet_part) --nearest-worst > $(SPARE_FAULT)/nearest.txt
+	awk 'NR == FNR { drop[$$1 "_"]; next } /^COMPONENTS /{ c = 1 } /^END COMPONENTS/{ c = 0 } \
+	    c && $$1 == "-" { for (p in drop) if (index($$2, p) == 1) next } 1' \
+	    $(SPARE_FAULT)/nearest.txt $(SPARE_FAULT_DEF) > $(SPARE_FAULT)/far.def
+	! $(PYTHON) scripts/spare_check.py mdet_part --build $(BUILD) --def $(SPARE_FAULT)/far.def > $(SPARE_FAULT)/far.txt 2>&1
+	grep '^FAIL  reach ' $(SPARE_FAULT)/far.txt
+	sed -E '0,/ \( spare_[a-z0-9_]+_flop_[0-9]+ SI \)/s///' $(SPARE_FAULT_DEF) > $(SPARE_FAULT)/open_si.def
+	! $(PYTHON) scripts/spare_check.py mdet_part --build $(BUILD) --def $(SPARE_FAULT)/open_si.def > $(SPARE_FAULT)/open_si.txt 2>&1
+	grep '^FAIL  flops connected .*/SI' $(SPARE_FAULT)/open_si.txt
 
 # ----------------------------------------------------------------------------
 # Equivalence

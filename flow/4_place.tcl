@@ -15,6 +15,13 @@ set_routing_layers -clock  $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 global_placement -density $PLACE_DENSITY -skip_io
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The modules take fixed spots before the flops are stitched, so that the
+# spare flops join the chains by location.
+source flow/spare_cells.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/scan_stitch.tcl

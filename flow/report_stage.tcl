@@ -26,5 +26,14 @@ proc report_stage {stage} {
         puts "== $stage: $command\n$text"
         puts $report "== $command\n$text"
     }
+    set spares 0
+    set spare_flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        incr spares
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr spare_flops }
+    }
+    puts "== $stage: spare cells $spares, spare flops $spare_flops"
+    puts $report "== spare cells $spares, spare flops $spare_flops"
     close $report
 }

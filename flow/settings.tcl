@@ -48,3 +48,38 @@ set SCAN_SYNC_STAGES      {.meta .data_out}
 set MIN_ROUTING_LAYER     M2
 set MIN_CLK_ROUTING_LAYER M4
 set PLACE_DENSITY         0.70
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One module by role and cell, in RVT like the registers. The 2:1 select is
+# ao22 with inv_0 on its select. The hold buffers are named here because the
+# list of cells not to use bars them elsewhere.
+set SPARE_CELLS {
+    tie_lo  TIELOx1_ASAP7_75t_R
+    inv_0   INVx2_ASAP7_75t_R
+    inv_1   INVx2_ASAP7_75t_R
+    buf     BUFx2_ASAP7_75t_R
+    nand2   NAND2x1_ASAP7_75t_R
+    nor2    NOR2x1_ASAP7_75t_R
+    aoi21   AOI21x1_ASAP7_75t_R
+    oai21   OAI21x1_ASAP7_75t_R
+    ao32    AO32x1_ASAP7_75t_R
+    ao22    AO22x1_ASAP7_75t_R
+    xor2    XOR2x2_ASAP7_75t_R
+    hold_0  HB1xp67_ASAP7_75t_R
+    hold_1  HB1xp67_ASAP7_75t_R
+    flop_0  SDFHx1_ASAP7_75t_R
+    flop_1  SDFHx1_ASAP7_75t_R
+    tie_hi  TIEHIx1_ASAP7_75t_R
+}
+set SPARE_REACH           30.0
+set SPARE_REACH_MARGIN    1.0
+set SPARE_PITCH           28.0
+set SPARE_SEARCH          10.0
+
+# The band along the core's edge holds the port registers. It is narrow,
+# because rows 8 um tall run under the input buffer's macros and the top's
+# west column is 20 um wide.
+set SPARE_EDGE_KEEPOUT    4.0
+set SPARE_CORE_FLOPS      *

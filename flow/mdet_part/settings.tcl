@@ -43,3 +43,10 @@ set SCAN_CHAINS       4
 # ----------------------------------------------------------------------------
 set MAX_ROUTING_LAYER M6
 set SUPPLY_PIN_LAYER  M6
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Room beside the macros' pin edges is left to their hold buffers.
+set SPARE_MACRO_KEEPOUT   3.0
+set SPARE_CLOCK_FLOPS     {}

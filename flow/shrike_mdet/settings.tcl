@@ -58,3 +58,13 @@ set SCAN_CHAINS       16
 # ----------------------------------------------------------------------------
 set MAX_ROUTING_LAYER M7
 set SUPPLY_TOP_LAYER  M9
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The rows in the 12 um channel between the partition columns are 8 um
+# wide inside the halos, so a module keeps no more than the halo from a
+# partition. Two spare flops sit beside the ring's registers on the ring
+# clock.
+set SPARE_MACRO_KEEPOUT   2.0
+set SPARE_CLOCK_FLOPS     {ring u_cfg_ring.* 2}
