@@ -26,10 +26,14 @@ SLVT_LIMIT_PCT = 28.0
 def read_settings(paths):
     settings = {}
     for path in paths:
-        for line in open(path):
+        lines = iter(open(path))
+        for line in lines:
             match = re.match(r"^set\s+([A-Z][A-Z0-9_]*)\s+(.*?)\s*$", line)
             if match:
                 value = match.group(2)
+                # A braced list may run over lines.
+                while value.startswith("{") and value.count("{") > value.count("}"):
+                    value += " " + next(lines, "}").strip()
                 if value.startswith("{") and value.endswith("}"):
                     value = value[1:-1]
                 settings[match.group(1)] = value
@@ -42,7 +46,8 @@ def read_lef_sizes(paths):
         macro = None
         for line in open(path):
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            # Sites are read like macros, by their own name.
+            if (len(words) >= 2 and words[0] == "MACRO") or (words[:1] == ["SITE"] and len(words) == 2):
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))

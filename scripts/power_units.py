@@ -12,6 +12,7 @@ OUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 NUMBER = re.compile(r"[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?")
 SEQ = re.compile(r"(DFF|SDF|ICG|DHL|DLL|ASYNC_DFF)")
 COPIES = "(partition copies)"
+SPARES = "(spares)"
 FIGURES = {"power_mw": "total", "macro_power_mw": "macro", "sequential_power_mw": "registers", "clock_power_mw": "clock",
            "combinational_power_mw": "other", "leakage_power_mw": "leakage"}
 COLS = ["macro", "registers", "clock", "other", "leakage", "total"]
@@ -29,11 +30,13 @@ def read_table(path):
     return [(row[0], row[1], float(row[4]), float(row[5])) for row in rows]
 
 
-# A named cell belongs to its first DEPTH levels of hierarchy. An anonymous
-# cell takes the majority unit of the mapped loads on its outputs, else of any
-# cell on its nets, breadth first from the named ones. A clock-tree cell is
-# neither register nor macro, and is named clkbuf* or clkload* or drives a
-# clknet* net or a clock pin.
+# A named cell belongs to its first DEPTH levels of hierarchy, and a spare
+# cell (spare_*) to the spares, before any vote. An anonymous cell takes the
+# majority unit of the mapped loads on its outputs, else of any cell on its
+# nets, breadth first from the named ones. A clock or hold buffer that serves
+# mainly spare flops is thus counted with the spares, as their cost. A clock-tree cell is neither
+# register nor macro, and is named clkbuf* or clkload* or drives a clknet*
+# net or a clock pin.
 def read_netlist(path, depth):
     """{instance: unit}, the clock-tree cells, the cells without signal pins."""
     cells, on_net, clock_nets = {}, collections.defaultdict(list), set()
@@ -46,6 +49,7 @@ def read_netlist(path, depth):
             cells[name] = (master, pins)
     unit = {n: ".".join(n.split(".")[:-1][:depth]) or "(own logic)" for n in cells if "." in n or "$" in n}
     unit |= {n: COPIES for n, (m, _) in cells.items() if not re.search(r"_ASAP7_|^fakeram", m)}
+    unit |= {n: SPARES for n in cells if n.startswith("spare_")}
     clock = {n for n, (m, pins) in cells.items() if not SEQ.match(m) and not m.startswith("fakeram")
              and (n.startswith(("clkbuf", "clkload")) or any(p in OUTS and net in clock_nets for p, net in pins))}
     todo = {n for n, (_, pins) in cells.items() if n not in unit and pins}
