@@ -580,10 +580,28 @@ ir-maps:
 	$(foreach level,$(IR_MAP_LEVELS),$(foreach rail,VDD VSS,$(call ir_map_drop,$(level),$(rail));))
 	$(PYTHON) scripts/ir_map.py bumps signoff/shrike_mdet.bumps.toml $(IR_MAPS)/bump_map.png
 
-ir-maps-doc: ir-maps ir-grid-maps
+ir-maps-doc: ir-maps ir-grid-maps ir-report-build
 	cp $(foreach map,$(IR_DOC_MAPS),$(IR_MAPS)/$(map).png) doc/images/
 	cp $(IR_GRID)/ir_grid_VDD.png $(IR_GRID)/ir_grid_VSS.png doc/images/
 	@echo "doc/images: $(IR_DOC_MAPS) from $(IR_RUN_mdet_part), ir_grid_VDD ir_grid_VSS from $(IR_GRID)/pins"
+
+# Build named in the IR report
+# The report's field of each level takes the sha256 of the build's final DEF,
+# and only when the level's IR run read that DEF. The hand-off compares it
+# with the build that it packages.
+ir_run_def = $(PYTHON) -c 'import json, sys; print(*[digest for name, digest in json.load(open(sys.argv[1]))["inputs"].items() \
+    if name.endswith(sys.argv[2])])' $(IR_RUN_$1)/report.json /$1/final.def
+.PHONY: ir-report-build
+
+ir-report-build:
+	@$(foreach level,$(LEVELS),\
+	    sum=$$(sha256sum < $(BUILD)/$(level)/final.def | cut -d' ' -f1); \
+	    test "$$($(call ir_run_def,$(level)))" = "$$sum" || \
+	        { echo "FAIL  ir-report-build: $(IR_RUN_$(level)) did not read $(BUILD)/$(level)/final.def"; exit 1; }; \
+	    sed -i "s/^:$(level): .*/:$(level): $$sum/" $(IR_REPORT); \
+	    grep -qx ":$(level): $$sum" $(IR_REPORT) || \
+	        { echo "FAIL  ir-report-build: $(IR_REPORT) has no field :$(level):"; exit 1; };)
+	@grep -E '^:[a-z_]+: [0-9a-f]{64}$$' $(IR_REPORT)
 
 # Utilization, channels and SLVT share; spare cells of each level
 # SPARE_DEF_<level> names another DEF than the level's final.def. Every check

@@ -63,6 +63,14 @@ of it in its eight macros, and the top's own cells and macros 41.2 mW.
 Release 1.0 drew 159.1 mW and 48.2 mW (run record r25), before the macro
 clocks were gated.
 
+The build is named by the sha256 of each level's final DEF in the following
+fields. ``make ir-maps-doc`` writes them once it has found that each level's
+IR run read that DEF, and the hand-off delivers this report only with the
+build that it names.
+
+:shrike_mdet: 5712cb512d725ce53128b43c070e54d6dc8c398c03c1987eb447a2637c663c3a
+:mdet_part: bb31fe60c47ced9b539b7ae502f036ee26a52c255f13e556f37420c3d65b3052
+
 The sign-off check draws each partition's whole current into the top's grid
 at one node, the partition's centre on one of its M6 pin shapes, so up to
 9 mA climb each V6 array next to the four centres. The partition's cells

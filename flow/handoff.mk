@@ -71,7 +71,16 @@ $(HANDOFF)/shrike_mdet.lef: $(BUILD)/shrike_mdet/final.odb $(HANDOFF)/shrike_mde
 
 # The IR report comes with the grid's sign-off record, and its figures with
 # it. Without the report the hand-off is incomplete, and the target stops here.
-$(HANDOFF)/ir_report.rst: $(IR_REPORT)
+# The report must name the final DEFs of the build that it is delivered with.
+# The DEFs are read in the recipe and the rule runs every time, because their
+# own rule would start the flow.
+$(HANDOFF)/ir_report.rst: $(IR_REPORT) FORCE
+	rm -f $@
+	@$(foreach level,mdet_part shrike_mdet,\
+	    built=$$(sha256sum < $(BUILD)/$(level)/final.def | cut -d' ' -f1); \
+	    named=$$(sed -n 's/^:$(level): *//p' $<); \
+	    test "$$named" = "$$built" || { echo "handoff: $< is not of this build:" \
+	        "$(level) final.def $${named:-not named} in the report, $$built in $(BUILD)"; exit 1; };)
 	mkdir -p $(@D)
 	cp $< $@
 	for figure in $$(sed -n 's/^\.\. \(figure\|image\):: *//p' $<); do \
@@ -162,3 +171,20 @@ handoff-fault: $(HANDOFF_WORK)/check/func_ss.flat.txt $(HANDOFF_WORK)/check/func
 	! $(PYTHON) scripts/soc_bound.py --cases func_ss --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
 	    --stated 1418 --out $(HANDOFF_FAULT)/soc_bound.txt
 	grep -m1 -E '^result: FAIL' $(HANDOFF_FAULT)/soc_bound.txt
+
+# Fault tests of the IR report
+# The true report must pass, and the rule must stop on a copy whose partition
+# field names another build, with its last digit changed, and on one without it.
+.PHONY: handoff-ir-fault
+handoff-ir-fault: $(HANDOFF)/ir_report.rst
+	mkdir -p $(HANDOFF_FAULT)
+	sed -E '/^:mdet_part: /{s/0$$/1/;t;s/[0-9a-f]$$/0/}' $(IR_REPORT) > $(HANDOFF_FAULT)/ir_other.rst
+	sed '/^:mdet_part: /d' $(IR_REPORT) > $(HANDOFF_FAULT)/ir_unnamed.rst
+	@$(foreach case,other unnamed,\
+	    if $(MAKE) --no-print-directory IR_REPORT=$(HANDOFF_FAULT)/ir_$(case).rst HANDOFF=$(HANDOFF_FAULT)/$(case) \
+	        $(HANDOFF_FAULT)/$(case)/ir_report.rst > $(HANDOFF_FAULT)/ir_$(case).log 2>&1; then \
+	        echo "FAIL  handoff-ir-fault: the report in ir_$(case).rst was delivered"; exit 1; fi; \
+	    grep "is not of this build: mdet_part final.def" $(HANDOFF_FAULT)/ir_$(case).log || \
+	        { echo "FAIL  handoff-ir-fault: ir_$(case).rst stopped on something else, see ir_$(case).log"; exit 1; }; \
+	    test ! -e $(HANDOFF_FAULT)/$(case)/ir_report.rst;)
+	@echo "PASS  handoff-ir-fault: the hand-off stopped on a report of another build and on one naming none"
