@@ -214,3 +214,72 @@ the run that exercises it. Run records are those of ``runs/``.
      - The macro paths across each new gate are listed with their release
        1.0 slack before the change, and every candidate is timed flat.
      - macro path table and ``make flat-timing`` (r26)
+
+4. Review of the spare cells
+============================
+
+The plan of release 1.2, which adds spare cells to the base layers of both
+levels, was reviewed by reading before the work began. Its findings are
+entered in the following table with the fix and the check or run of release
+1.2 that is to exercise it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - Release 1.1 ends with +0.4 ps of setup in the flow's extraction and
+       +0.35 ps in flat timing, on datapath paths in the partition where
+       modules are planned. A metal-only change that connects a module
+       there routes its nets again, which cost up to 2.6 ps on the 1.1
+       candidate (r26), and the base layers allow neither a resized cell nor
+       a new buffer.
+     - high
+     - The 1.2 base aims at a setup reserve of +3 ps in the flow's
+       extraction and in flat timing, with a second round of setup repair
+       once the routed ECO has routed its nets again. If three attempts
+       miss it, the best figure is listed, and the ECO keeps the wires of
+       every other net while it routes its own.
+     - the routed ECO stage and ``make flat-timing`` on the 1.2 candidate
+       and release runs
+   * - DR-18
+     - A change that drives a spare flop on its own ungated leaf from a flop
+       on another leaf needs hold padding, which the flow would insert as a
+       new buffer. The base layers forbid it, and gates sized for 30 um of
+       wire are too fast to pad with.
+     - medium
+     - Each module holds two HB1xp67 hold buffers, and the specification
+       states how a change pads hold with them.
+     - specification, section 15; the spare check's count by cell
+   * - DR-19
+     - The top's core is its whole die, so rows run through the 12 um
+       channel between the west and east partitions from the north edge to
+       the south edge. A site at the channel's north end is more than
+       150 um from any module in the spine or the columns.
+     - medium
+     - The reach is measured over every standard-cell site of each level,
+       and the top has modules in the spine, in both columns and in the
+       channel.
+     - ``scripts/spare_check.py`` in ``make check-final`` at both levels
+   * - DR-20
+     - On a square grid of pitch p the worst site is p from a module, and it
+       is still p when one interior module is removed, so a fault test that
+       removes one module could pass.
+     - medium
+     - The fault test removes every module nearest the worst site, and the
+       pitch is derived from the reach.
+     - ``make spare-fault``
+   * - DR-21
+     - Timing at placement and global route compared with release 1.1's
+       final +0.4 ps decides nothing, because that figure is taken after
+       the routed ECO's repair.
+     - medium
+     - Release 1.2 is compared with 1.1 stage by stage (placement, global
+       route and the routed ECO's cell count), against the stage reports of
+       1.1's release build.
+     - run record of the 1.2 candidate

@@ -632,3 +632,142 @@ down(r0,w1), down(r1,w0), down(r0) with all-zeros and all-ones data. A
 together when ``mbist_mode`` rises, and ``mbist_done`` rises when the last one
 has finished. While MBIST runs, the functional accesses to the macros are
 blocked and the matrix valid bits are cleared.
+
+15. Spare cells
+===============
+
+Both levels carry spare gates and flip-flops in their base layers, so that a
+later functional change needs new metal only. The spares are grouped in
+modules of one row, spread so that every standard-cell site has a module
+within reach.
+
+15.1 Module
+-----------
+
+A module holds the cells listed in the following table side by side in one
+row, 7.182 um wide (1.94 um2). Every cell is RVT, the threshold of the
+registers. SLVT cells would move the block's SLVT share, and LVT cells leak
+more. The gate kinds follow the control units of release 1.1's partition
+netlist (the lane schedule, the MBIST controllers and the channel-memory
+contexts), which are built mostly of INVx1, SDFHx1, AO32x1, AND2x2, NOR2x1,
+NAND2x1, OAI22x1, AO21x1 and four- and five-input ANDs and ORs.
+
+====================  =======  =====  ==============================================
+role                  cell     count  reason
+====================  =======  =====  ==============================================
+``inv_0``, ``inv_1``  INVx2    2      inversion, and ``inv_0`` inverts the select of
+                                      ``ao22``
+``buf``               BUFx2    1      a second drive for a net with more loads
+``nand2``             NAND2x1  1      two-input gate, as NAND2x1 and AND2x2 in the
+                                      control units
+``nor2``              NOR2x1   1      two-input gate, as NOR2x1
+``aoi21``             AOI21x1  1      AND-OR of three inputs, as AO21x1
+``oai21``             OAI21x1  1      OR-AND, as OAI22x1
+``ao32``              AO32x1   1      five-input AND-OR, the control units' most
+                                      common complex gate
+``ao22``              AO22x1   1      2:1 select
+``xor2``              XOR2x2   1      compare and parity
+``hold_0``,           HB1xp67  2      hold padding of a change (section 15.4)
+``hold_1``
+``flop_0``,           SDFHx1   2      the design's register cell
+``flop_1``
+``tie_lo``            TIELOx1  1      low tie of gate inputs and of the flops' D
+``tie_hi``            TIEHIx1  1      high tie of gate inputs
+====================  =======  =====  ==============================================
+
+The hold buffers are named in the flow's settings by cell, because the list
+of cells not to use bars every ``xp`` cell. Every other gate is sized to
+drive 30 um of wire, the reach of section 15.2, at the SS corner. The
+following table gives each gate's worst arc into 30 um of signal wire and
+one NAND2x1 input, from the RVT SS Liberty of the kit timed by static timing
+analysis. The wire counts 0.1733 fF/um (5.20 fF), the kit's figure for
+signal wires, and the input 0.92 fF, for 6.12 fF in all. The input
+transition is 100 ps, about what these gates give into that load. The
+wire's resistance of 0.0323 kohm/um adds about 3.4 ps at the far end.
+
+=======  ============  ========  =================
+gate     worst arc     delay     output transition
+=======  ============  ========  =================
+NAND2x1  A to Y, rise  84.9 ps   111.4 ps
+NOR2x1   B to Y, rise  75.7 ps   107.4 ps
+AOI21x1  B to Y, rise  78.9 ps   110.7 ps
+INVx2    A to Y, rise  54.8 ps   67.3 ps
+XOR2x2   B to Y, rise  90.8 ps   52.9 ps
+=======  ============  ========  =================
+
+Every transition stays well inside the library's limit of 320 ps.
+
+15.2 Placement
+--------------
+
+Every standard-cell site of a level must lie within 30 um of a module's
+centre, measured Manhattan. Module centres start from a checkerboard lattice
+with a pitch of 2p along the rows and p across them. The Manhattan cell of
+each lattice point is then a diamond of radius p, and the diamonds tile the
+core. With p = 28 um, 2 um of the reach is left for moving a module onto a
+free spot. A module takes the free spot nearest its lattice point within
+10 um, and a lattice point without one is left out. The sites that a moved
+or missing module leaves uncovered are found by a fill pass, which sweeps
+the rows upward and adds a module beside every site that still lies more
+than 29 um (the reach less a 1 um margin) from every centre. A site with no
+free spot within 29 um stops the flow.
+
+Modules keep the distances listed in the following table.
+
+=============================  ========  =============================================
+from                           distance  reason
+=============================  ========  =============================================
+macros in the partition        3 um      room for the macros' hold buffers at their
+                                         pin edges
+partitions and macros at the   2 um      the halo, because the channel's rows are 8 um
+top                                      wide inside the halos
+the core's edge                4 um      the port registers
+=============================  ========  =============================================
+
+Each module covers a diamond of 2p\ :sup:`2` = 1,568 um2, so on an open
+lattice it takes about 0.12% of the area that it covers. The core's edges,
+the macros and the top's narrow regions (the columns of 20 and 35 um, the
+spine of 31 um and the channel of 12 um) need more modules for their area.
+The module counts and their share of the sites at each level are given in
+the run record of release 1.2.
+
+15.3 Connections
+----------------
+
+Each gate's inputs are tied to the module's own tie cells, and its output is
+left open. ``nand2``, ``aoi21``, ``oai21``, ``ao32`` and ``ao22`` are tied
+high, and the other gates low. Gates, ties and tie nets are marked
+dont_touch, so that repair, buffer removal and resizing leave them alone.
+
+Each spare flop takes D from the low tie, its clock from the clock root
+ahead of every clock gate and buffer, so it is an ungated sink of the
+tree, and SE from the scan enable. The spare flops are stitched into the
+scan chains by location like every other flop, so scan shift tests them.
+They are not marked dont_touch, because the clock tree builder stops at a
+protected sink. At the top, two more spare flops with a low tie of their
+own sit beside the configuration ring's registers on the ring clock.
+
+15.4 Use in a change
+--------------------
+
+A change that uses a module disconnects the inputs that it needs from the
+tie net and connects them to its own nets, connects the gate's output to
+its loads, and routes the new nets. A spare flop is used by moving its D
+from the tie, and its clock and scan connections stay. A change must not
+resize or add cells.
+
+A new path into a spare flop from a flop on another clock leaf can be short
+enough to fail hold. It is padded by passing the data through one or both
+of the module's HB1xp67 in series, never by a new buffer. At the FF corner,
+with a 20 ps input transition and no wire, one HB1xp67 into a flop's D adds
+16 to 18 ps and two in series add 28 to 29 ps.
+
+15.5 Names
+----------
+
+Module cells are named ``spare_x<X>_y<Y>_<role>``, with X and Y the module's
+centre in um and the role of section 15.1 (``spare_x098_y130_nand2``). The
+tie nets are ``spare_x<X>_y<Y>_const0`` and ``spare_x<X>_y<Y>_const1``,
+since a net may not share its name with the tie cell that drives it. The
+ring's spare flops at the top are named ``spare_ring_x<X>_y<Y>_flop_0`` and
+``_flop_1``, with their tie ``spare_ring_x<X>_y<Y>_tie_lo``.
