@@ -21,7 +21,7 @@ proc cell_snapshot {} {
     return $cells
 }
 
-# Fill removed and global routes opened, once
+# Fill removed and global routes opened, once a round
 proc open_eco {} {
     global before
     if {[info exists before]} return
@@ -88,12 +88,16 @@ if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
 }
 
 # Nets with router markers
-set marked [dict create]
-set report [open $results/reports/7_route_drc.rpt]
-foreach line [split [read $report] \n] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set marked $name 1 }
+proc marked_nets {file} {
+    set marked [dict create]
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set marked $name 1 }
+    }
+    close $report
+    return $marked
 }
-close $report
+set marked [marked_nets $results/reports/7_route_drc.rpt]
 if {[dict size $marked]} {
     puts "ECO: [dict size $marked] nets with router markers"
     open_eco
@@ -112,50 +116,137 @@ if {![info exists before]} {
     exit
 }
 
+# ----------------------------------------------------------------------------
+# Legalize, fill and route a round
+# ----------------------------------------------------------------------------
 # Only new and resized cells may move. The rest are locked while the
-# placement is legalized, and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+# placement is legalized, and placed again after it. The nets of moved, new
+# and resized cells, and the marked ones, are routed again; with
+# resized_in_place 0, a cell that only changed its master in place leaves its
+# nets to the incremental global route. Returns the cells added.
+proc close_eco {marked {resized_in_place 1}} {
+    global before results FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 
-# Nets to route again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![[$inst getMaster] isCore]} continue
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![[$inst getMaster] isCore]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        if {!$resized_in_place && [dict exists $before $name]
+            && [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach name [dict keys $marked] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set added [expr {[dict size [cell_snapshot]] - [dict size $before]}]
+    puts "ECO: $added cells added, [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    filler_placement $FILL_CELLS
+    global_connect
+    detailed_route -output_drc $results/reports/7_eco_drc.rpt \
+                   -bottom_routing_layer $MIN_ROUTING_LAYER \
+                   -top_routing_layer $MAX_ROUTING_LAYER \
+                   -verbose 1
+    unset before
+    return $added
+}
+close_eco $marked
+
+# ----------------------------------------------------------------------------
+# Second round on the extracted wires
+# ----------------------------------------------------------------------------
+# Setup is timed on the extraction of the routed wires, in the flow's view
+# (test ports free) and in sign-off's (held). If either is short of
+# ECO_SETUP_RESERVE, setup is repaired once more and the changed nets are
+# routed again. The extraction would drop the router's patches, so the
+# layout tool's hooks extract into a file and keep the database as it was.
+proc extracted_slacks {} {
+    global results PLATFORM_DIR
+    extract_to_file $PLATFORM_DIR/rcx_patterns.rules $results/7_eco_round.spef
+    read_spef $results/7_eco_round.spef
+    file delete $results/7_eco_round.spef
+
+    set slacks [dict create]
+    foreach view {held free} {
+        read_view $view
+        set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+        set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+        puts [format "ECO: extracted setup %.1f ps, hold %.1f ps, test ports %s" $setup $hold $view]
+        dict set slacks $view $setup
+    }
+    return $slacks
+}
+
+proc read_view {view} {
+    global level
+    if {$view eq "free"} {
+        read_constraints
+    } else {
+        read_sdc constraints/$level.func.sdc
+        set_propagated_clock [all_clocks]
     }
 }
-foreach name [dict keys $marked] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set touched $name $net }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "ECO: [expr {[dict size [cell_snapshot]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental
 
-# ----------------------------------------------------------------------------
-# Fill and route
-# ----------------------------------------------------------------------------
-filler_placement $FILL_CELLS
-global_connect
-detailed_route -output_drc $results/reports/7_eco_drc.rpt \
-               -bottom_routing_layer $MIN_ROUTING_LAYER \
-               -top_routing_layer $MAX_ROUTING_LAYER \
-               -verbose 1
+# Sign-off's view read 1.8 ps below the flow's on release 1.1, where a case
+# on mbist_run picks slower arcs of a few gates, so it is repaired first.
+# The repair leaves a miss of under about 1.4 ps (0.2 % of the period) as
+# it is, so a second round aims ECO_RETRY_ALLOWANCE above the reserve, for
+# the wires to be routed again. Cells on clock nets keep their masters:
+# resizing a register had its clock net routed anew, which moved the
+# launch of its neighbours by 1 ps. For the same reason the nets of cells
+# resized in place are left to the incremental route, which routes again
+# those whose wires the repair took off: rerouting a whole net for one of
+# its 17 loads took 1.3 ps from another path.
+set ECO_RETRY_ALLOWANCE 1.0
+
+# The shift scene replaces the functional constraints of the session, so a
+# level that adds it (the top, 21.5 ps on release 1.1) gets no second round.
+set shift_scene [expr {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR}]
+set slacks [expr {$shift_scene ? {} : [extracted_slacks]}]
+if {!$shift_scene && ([dict get $slacks held] < $ECO_SETUP_RESERVE || [dict get $slacks free] < $ECO_SETUP_RESERVE)} {
+    set marked [marked_nets $results/reports/7_eco_drc.rpt]
+    open_eco
+    set clock_cells [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] { dict set clock_cells [[$iterm getInst] getName] 1 }
+    }
+    set clock_cells [lmap name [dict keys $clock_cells] { sta::find_instance $name }]
+    set_dont_touch $clock_cells
+
+    set aim [expr {$ECO_SETUP_RESERVE + $ECO_RETRY_ALLOWANCE}]
+    foreach view {held free} {
+        read_view $view
+        if {[sta::worst_slack_cmd max] * 1e12 < $aim - 0.1} {
+            repair_timing -setup -setup_margin $aim
+        }
+        puts [format "ECO: second round, estimated setup %.1f ps, hold %.1f ps, test ports %s" \
+                  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $view]
+    }
+    unset_dont_touch $clock_cells
+    close_eco $marked 0
+}
 
 # ----------------------------------------------------------------------------
 # Results

@@ -25,9 +25,17 @@ set CTS_MACRO_CLOCK_PIN  clk
 set HOLD_MARGIN          10
 set SETUP_MARGIN         0
 
-# The routed ECO repairs setup to 3 ps above zero, because routing the
-# changed nets again took back up to 2.6 ps of it.
+# The routed ECO repairs setup to 3 ps above zero. Routing the changed nets
+# again and the test ports that sign-off holds took back 2.6 ps of it on
+# release 1.1, so a second round on the extracted wires brings both views
+# up to the reserve below.
 set ECO_SETUP_MARGIN     3
+
+# A change made later in metal alone routes its nets again and may not
+# resize, so the routed base keeps a setup reserve on the extracted wires.
+# Flat timing read 0.05 ps below the flow here, so the reserve is aimed
+# 0.5 ps above the 3 ps asked for.
+set ECO_SETUP_RESERVE    3.5
 
 # ----------------------------------------------------------------------------
 # Global route
