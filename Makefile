@@ -260,7 +260,7 @@ ci:
 	@status=0; mkdir -p $(BUILD); \
 	echo "ci: front, beside the flow"; \
 	$(MAKE) --no-print-directory front > $(CI_FRONT_LOG) 2>&1 & front=$$!; \
-	for step in gds views early check check-fault check-route check-final equiv netsim xcheck; do \
+	for step in gds views early check check-fault check-route check-final spare-fault equiv netsim xcheck; do \
 	    echo "ci: $$step"; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
