@@ -170,7 +170,7 @@ pictures-doc: pictures
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth place views gds route route-part pictures pictures-doc bumps model unit gate-fault check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final spare-fault ir-sum equiv handoff handoff-fault
+.PHONY: all synth place views gds route route-part pictures pictures-doc bumps model unit gate-fault check check-fault check-route early front ci signoff clean rebuild flat-inputs flat-timing clock-skew flat-fault netsim netsim-part netsim-top netsim-fault xcheck xcheck-fault check-final spare-fault density-map ir-sum equiv handoff handoff-fault
 
 all: gds views
 
@@ -630,6 +630,16 @@ spare-fault:
 	sed -E '0,/ \( spare_[a-z0-9_]+_flop_[0-9]+ SI \)/s///' $(SPARE_FAULT_DEF) > $(SPARE_FAULT)/open_si.def
 	! $(PYTHON) scripts/spare_check.py mdet_part --build $(BUILD) --def $(SPARE_FAULT)/open_si.def > $(SPARE_FAULT)/open_si.txt 2>&1
 	grep '^FAIL  flops connected .*/SI' $(SPARE_FAULT)/open_si.txt
+
+# Placement density of each level in 10 um bins, and with DENSITY_OTHER
+# (another build folder on the same outlines) the difference bin by bin,
+# drawn into build/checks/density_LEVEL.png
+DENSITY_OTHER ?=
+density-map:
+	@mkdir -p $(BUILD)/checks
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/density_map.py $(level) $(BUILD)/$(level)/4_place.def --build $(BUILD) \
+	    $(if $(DENSITY_OTHER),--compare $(DENSITY_OTHER)/$(level)/4_place.def) --png $(BUILD)/checks/density_$(level).png \
+	    > $(BUILD)/checks/density_$(level).txt && cat $(BUILD)/checks/density_$(level).txt &&) true
 
 # ----------------------------------------------------------------------------
 # Equivalence
