@@ -771,3 +771,28 @@ tie nets are ``spare_x<X>_y<Y>_const0`` and ``spare_x<X>_y<Y>_const1``,
 since a net may not share its name with the tie cell that drives it. The
 ring's spare flops at the top are named ``spare_ring_x<X>_y<Y>_flop_0`` and
 ``_flop_1``, with their tie ``spare_ring_x<X>_y<Y>_tie_lo``.
+
+15.6 Checks
+-----------
+
+No check of the project leaves a spare cell out. Each accepts the spares
+for the following reasons, which follow from section 15.3.
+
+* Equivalence with the RTL holds the scan enable at 0 and takes the scan
+  outputs off both sides. A spare gate drives no net, and a spare flop's
+  output reaches only the next flop's scan input, which a held scan enable
+  does not select. No spare cell therefore reaches a compared point, and
+  every cell of the design is still compared.
+* The routed-layout gate counts endpoints without a clock or path
+  constraint and signal nets of two or more pins without wire. A spare
+  flop is clocked from the tree's root, so its data, scan input and scan
+  enable are clocked endpoints. A spare gate's output has no net, and its
+  input nets and the flops' pins are routed like any other net.
+* The scan check follows every chain through each flop, and the spare
+  flops are stitched in by location like the design's, so each chain's
+  length counts them.
+* The netlist simulations start from unknown states. A spare flop's D is
+  the low tie, so it holds 0 after its first clock edge, and in scan shift
+  it passes the chain's data on like every other flop, so the flush tests
+  it. The four-state reset run judges control outputs, which no spare
+  cell drives.
