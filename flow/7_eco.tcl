@@ -74,19 +74,6 @@ if {$hold < 0} {
     mend_hold func $HELD_HOLD_MARGIN 0
 }
 
-# Hold in scan shift comes last, since its scene replaces the functional
-# constraints of this session.
-if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
-    add_shift_scene
-    read_spef $results/7_route.spef
-    set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-    puts [format "ECO: routed shift hold %.1f ps" $shift_hold]
-    if {$shift_hold < $SHIFT_HOLD_MARGIN} {
-        open_eco
-        mend_hold shift $SHIFT_HOLD_MARGIN 0
-    }
-}
-
 # Nets with router markers
 proc marked_nets {file} {
     set marked [dict create]
@@ -102,6 +89,10 @@ if {[dict size $marked]} {
     puts "ECO: [dict size $marked] nets with router markers"
     open_eco
 }
+
+# A level with the shift scene always takes a round, since its shift hold
+# is judged only after the rounds.
+if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} { open_eco }
 
 # Nothing to repair
 if {![info exists before]} {
@@ -220,11 +211,8 @@ proc read_view {view} {
 # its 17 loads took 1.3 ps from another path.
 set ECO_RETRY_ALLOWANCE 1.0
 
-# The shift scene replaces the functional constraints of the session, so a
-# level that adds it (the top, 21.5 ps on release 1.1) gets no second round.
-set shift_scene [expr {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR}]
-set slacks [expr {$shift_scene ? {} : [extracted_slacks]}]
-if {!$shift_scene && ([dict get $slacks held] < $ECO_SETUP_RESERVE || [dict get $slacks free] < $ECO_SETUP_RESERVE)} {
+set slacks [extracted_slacks]
+if {[dict get $slacks held] < $ECO_SETUP_RESERVE || [dict get $slacks free] < $ECO_SETUP_RESERVE} {
     set marked [marked_nets $results/reports/7_eco_drc.rpt]
     open_eco
     set clock_cells [dict create]
@@ -246,6 +234,27 @@ if {!$shift_scene && ([dict get $slacks held] < $ECO_SETUP_RESERVE || [dict get 
     }
     unset_dont_touch $clock_cells
     close_eco $marked 0
+}
+
+# ----------------------------------------------------------------------------
+# Hold in scan shift, last
+# ----------------------------------------------------------------------------
+# Its scene replaces the functional constraints of the session, so it comes
+# after both rounds, on the extraction of their wires, and routes its own
+# buffers.
+if {[info exists SHIFT_HOLD_REPAIR] && $SHIFT_HOLD_REPAIR} {
+    extract_to_file $PLATFORM_DIR/rcx_patterns.rules $results/7_eco_round.spef
+    add_shift_scene
+    read_spef $results/7_eco_round.spef
+    file delete $results/7_eco_round.spef
+    set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "ECO: extracted shift hold %.1f ps" $shift_hold]
+    if {$shift_hold < $SHIFT_HOLD_MARGIN} {
+        set marked [marked_nets $results/reports/7_eco_drc.rpt]
+        open_eco
+        mend_hold shift $SHIFT_HOLD_MARGIN 0
+        close_eco $marked
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,13 @@ set SLEW_FREE_PORTS      {scan_mode}
 set SHIFT_HOLD_REPAIR    1
 set SHIFT_HOLD_MARGIN    6
 
+# Setup reserve of the routed ECO's second round. With spare modules the
+# top's routed ECO ended at -12.6 ps in sign-off's view, on llr_data outputs
+# whose registers sit on late leaves, since its one round repaired the
+# flow's view alone. The second round costs only resizes here: aimed at
+# 3.5 ps it ended at +2.9 ps in the flow's extraction, at 8 ps at +8.0 ps.
+set ECO_SETUP_RESERVE    8
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
