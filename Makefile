@@ -587,13 +587,16 @@ ir-maps-doc: ir-maps ir-grid-maps ir-report-build
 
 # Build named in the IR report
 # The report's field of each level takes the sha256 of the build's final DEF,
-# and only when the level's IR run read that DEF. The hand-off compares it
-# with the build that it packages.
+# and only when the level's IR run read that DEF and the report's table of
+# worst drops gives the figures of the build's runs. The hand-off compares
+# the fields with the build that it packages.
 ir_run_def = $(PYTHON) -c 'import json, sys; print(*[digest for name, digest in json.load(open(sys.argv[1]))["inputs"].items() \
     if name.endswith(sys.argv[2])])' $(IR_RUN_$1)/report.json /$1/final.def
 .PHONY: ir-report-build
 
 ir-report-build:
+	@$(PYTHON) scripts/ir_report_check.py $(IR_REPORT) --part-run $(IR_RUN_mdet_part) --top-run $(IR_RUN_shrike_mdet) \
+	    --grid $(IR_GRID)/pins/summary.json
 	@$(foreach level,$(LEVELS),\
 	    sum=$$(sha256sum < $(BUILD)/$(level)/final.def | cut -d' ' -f1); \
 	    test "$$($(call ir_run_def,$(level)))" = "$$sum" || \

@@ -187,4 +187,9 @@ handoff-ir-fault: $(HANDOFF)/ir_report.rst
 	    grep "is not of this build: mdet_part final.def" $(HANDOFF_FAULT)/ir_$(case).log || \
 	        { echo "FAIL  handoff-ir-fault: ir_$(case).rst stopped on something else, see ir_$(case).log"; exit 1; }; \
 	    test ! -e $(HANDOFF_FAULT)/$(case)/ir_report.rst;)
-	@echo "PASS  handoff-ir-fault: the hand-off stopped on a report of another build and on one naming none"
+	sed -E '0,/^VDD    partition          [0-9]/s/^(VDD    partition          )[0-9]/\19/' $(IR_REPORT) > $(HANDOFF_FAULT)/ir_figure.rst
+	@if $(MAKE) --no-print-directory IR_REPORT=$(HANDOFF_FAULT)/ir_figure.rst ir-report-build > $(HANDOFF_FAULT)/ir_figure.log 2>&1; then \
+	    echo "FAIL  handoff-ir-fault: a report with another figure was named after the build"; exit 1; fi; \
+	grep "FAIL  ir-report: VDD partition reads" $(HANDOFF_FAULT)/ir_figure.log || \
+	    { echo "FAIL  handoff-ir-fault: ir_figure.rst stopped on something else, see ir_figure.log"; exit 1; }
+	@echo "PASS  handoff-ir-fault: the hand-off stopped on a report of another build and on one naming none, and no build was named in a report with another figure"
