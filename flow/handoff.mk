@@ -18,7 +18,7 @@ RC_RULES         = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 MODEL_TOLERANCE ?= 8
 
 # The reset pins' bound that the integration notes give the SoC, in ps
-SOC_RESET_BOUND ?= 828
+SOC_RESET_BOUND ?= 803
 
 HANDOFF_CASES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_MODELS = $(HANDOFF_CASES:%=$(HANDOFF)/shrike_mdet_%.lib)
