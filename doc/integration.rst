@@ -526,7 +526,9 @@ The block's power over the workload's full-load window, at TT, is 571.20 mW
 in release 1.2, about 816 mA from each rail at 0.7 V: 132.12 mW (189 mA)
 in each partition and 42.73 mW in the top's own cells and macros (run
 record r29). Release 1.1 drew 562.45 mW (run record r27); the spare cells
-that release 1.2 adds draw SPARE_MW of it. The figures are estimates, because the macro models charge a
+that release 1.2 adds draw 1.79 mW of it
+(4 x 0.248 mW in the partitions and 0.801 mW at the top, with the clock
+buffers that serve mainly spare flops). The figures are estimates, because the macro models charge a
 whole access on every clock edge and each macro carries the power that the
 specification states for it. Every macro's clock is gated on its own chip
 enable, so the current follows the traffic: an idle block draws mostly its
