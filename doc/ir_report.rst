@@ -53,23 +53,24 @@ resistances are nominal and the sources are ideal.
 2.1 Runs
 --------
 
-Every figure of this report comes from the release 1.1 run of commit
-71cf398 (run record r27), namely the partition's whole sign-off run, the
+Every figure of this report comes from the release 1.2 run of commit
+b4bbb8e (run record r29), namely the partition's whole sign-off run, the
 top's whole sign-off run and the project's stand-in for the top,
 ``make ir-grid``, on that build. Each run takes its activity over the
 workload's full-load window, from 387.5 to 1,127.0 ns of the run (1,043
-clock cycles), where the partition draws 130.3 mW at TT in total, 24.5 mW
-of it in its eight macros, and the top's own cells and macros 41.2 mW.
-Release 1.0 drew 159.1 mW and 48.2 mW (run record r25), before the macro
-clocks were gated.
+clock cycles), where the partition draws 132.1 mW at TT in total, 24.5 mW
+of it in its eight macros, and the top's own cells and macros 42.7 mW.
+Release 1.1 drew 130.3 mW and 41.2 mW (run record r27), before the spare
+cells were added, and release 1.0 159.1 mW and 48.2 mW (run record r25),
+before the macro clocks were gated.
 
 The build is named by the sha256 of each level's final DEF in the following
 fields. ``make ir-maps-doc`` writes them once it has found that each level's
 IR run read that DEF, and the hand-off delivers this report only with the
 build that it names.
 
-:shrike_mdet: 5712cb512d725ce53128b43c070e54d6dc8c398c03c1987eb447a2637c663c3a
-:mdet_part: bb31fe60c47ced9b539b7ae502f036ee26a52c255f13e556f37420c3d65b3052
+:shrike_mdet: 05feb2077885118a3e6d3c77c366fac22f0a130e5e8751eccb952efccb1327cd
+:mdet_part: 409e19c8dce51ec6e19d3f67f09bb366f1c87ef0bf176d0e2db4731efa91e130
 
 The sign-off check draws each partition's whole current into the top's grid
 at one node, the partition's centre on one of its M6 pin shapes, so up to
@@ -83,10 +84,10 @@ per instance from the top's power analysis, and each partition copy draws
 its current at the 1,856 points where its own ir run drew it through V5,
 placed through the copy's origin and orientation. With each partition drawn
 at the check's one node it gives the check's figures within 0.05 points on
-both rails (-0.040 points on VDD and +0.008 on VSS on the release 1.1
-build, run record r27), and with the partitions drawing nothing it did so
-on release 1.0's candidate build (run record r22, section 5), a case that
-was not run again.
+both rails (run record r29, section 8, on the release 1.2 build), and
+with the partitions drawing nothing it did so on release 1.0's candidate
+build (run record r22, section 5) and on the release 1.2 build (run record
+r29, section 8).
 
 3. Results
 ==========
@@ -99,24 +100,24 @@ reads it with each partition's current at one node.
 =====  =================  =================  =====  ===================================
 rail   level              worst drop         limit  place
 =====  =================  =================  =====  ===================================
-VDD    partition          0.549% (3.84 mV)   0.8%   ``clkbuf_leaf_140_clk``
-                                                    at (54.216, 113.13) um
-VSS    partition          0.600% (4.20 mV)   0.8%   a rotation register
-                                                    at (48.33, 93.42) um
-VDD    top, stand-in      1.052% (7.36 mV)   1.6%   ``hold7353`` at (680.373, 216.27) um
-VSS    top, stand-in      1.262% (8.84 mV)   1.6%   ``hold10556`` at (680.913, 171.72) um
-VDD    top, check         4.583% (32.1 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
-VSS    top, check         4.404% (30.8 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
+VDD    partition          0.558% (3.91 mV)   0.8%   ``clkbuf_leaf_342_clk``
+                                                    at (264.816, 59.13) um
+VSS    partition          0.568% (3.98 mV)   0.8%   ``clkbuf_leaf_342_clk``
+                                                    at (264.816, 59.4) um
+VDD    top, stand-in      1.210% (8.47 mV)   1.6%   ``hold8749`` at (680.913, 214.65) um
+VSS    top, stand-in      1.569% (10.98 mV)  1.6%   ``_25052_`` at (680.967, 173.34) um
+VDD    top, check         4.647% (32.5 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
+VSS    top, check         4.465% (31.3 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
 =====  =================  =================  =====  ===================================
 
-The top's worst points in the stand-in lie in the east column, at hold
-buffers beside the delay-buffer macros, between bump rows. Each partition
-copy's pins see at most 7.0 mV, and its current spreads over the 841 V6
-arrays with at most 0.71 mA in one. The partition's worst points lie near
-its west edge, in the rotation unit and at a clock leaf buffer. With the
-macro clocks gated the macros draw less, and the partition's drop moved to
-those cells, so it rose from 0.510% and 0.491% in release 1.0 although the
-partition's power fell.
+The top's worst points in the stand-in lie in the east column beside the
+delay-buffer macros, between bump rows: a hold buffer on VDD and a gate on
+VSS. They rose from 1.052% and 1.262% in release 1.1; the VSS point has
+0.031 points of the top's limit to spare. Each partition copy's pins see
+at most 7.3 mV, and its current spreads over the 841 V6 arrays with at most
+0.71 mA in one. The partition's worst point on both rails is a clock leaf
+buffer at (264.8, 59.1) um; in release 1.1 it lay near the west edge, in
+the rotation unit and at another leaf buffer (0.549% and 0.600%).
 
 The sum per rail at 1.25 times the workload's power is given in the
 following table against the limit of 3% (``make ir-sum``). The check's top
@@ -126,12 +127,12 @@ figure at 1.25 times is given beside it and is not judged.
 rail   partition x 1.25  top x 1.25    sum     limit  result  check's top
                          (stand-in)                           x 1.25
 =====  ================  ============  ======  =====  ======  =============
-VDD    0.686%            1.314%        2.001%  3%     met     5.729%
-VSS    0.750%            1.578%        2.328%  3%     met     5.505%
+VDD    0.698%            1.513%        2.210%  3%     met     5.809%
+VSS    0.711%            1.961%        2.671%  3%     met     5.581%
 =====  ================  ============  ======  =====  ======  =============
 
 The partition stays within its 1.0% share and the top within its 2.0%,
-with 1.0 points of the sum to spare on VDD and 0.67 on VSS.
+with 0.79 points of the sum to spare on VDD and 0.33 on VSS.
 
 4. Drop maps
 ============
@@ -154,27 +155,27 @@ Each picture also carries the name of its voltage file in its text chunk.
    :width: 100%
 
    Static VDD drop of the partition (estimate), from its whole run in the
-   release 1.1 run. Worst 0.549% at ``clkbuf_leaf_140_clk``, limit 0.8%.
+   release 1.2 run. Worst 0.558% at ``clkbuf_leaf_342_clk``, limit 0.8%.
 
 .. figure:: images/ir_mdet_part_VSS.png
    :width: 100%
 
    Static VSS drop of the partition (estimate), from the same run. Worst
-   0.600% at a rotation register, limit 0.8%.
+   0.568% at ``clkbuf_leaf_342_clk``, limit 0.8%.
 
 .. figure:: images/ir_grid_VDD.png
    :width: 100%
 
    Static VDD drop of the top with the four partitions drawing at their
-   pins (stand-in, estimate), on the release 1.1 build, with the VDD bumps.
-   Worst 1.052% at ``hold7353`` in the east column, limit 1.6%.
+   pins (stand-in, estimate), on the release 1.2 build, with the VDD bumps.
+   Worst 1.210% at ``hold8749`` in the east column, limit 1.6%.
 
 .. figure:: images/ir_grid_VSS.png
    :width: 100%
 
    Static VSS drop of the top with the four partitions drawing at their
-   pins (stand-in, estimate), on the release 1.1 build, with the VSS bumps.
-   Worst 1.262% at ``hold10556`` in the east column, limit 1.6%.
+   pins (stand-in, estimate), on the release 1.2 build, with the VSS bumps.
+   Worst 1.569% at ``_25052_`` in the east column, limit 1.6%.
 
 5. Open
 =======
