@@ -49,6 +49,11 @@ r26   shrike_mdet    final        +21.5      0             +14.8        -       
 r26   both           flat, func   +0.35      0             +10.27       -       -         -          r26_power_candidate
 r27   mdet_part      release 1.1  +5.35      0             +10.06       -       0         -          r27_release_1_1
 r27   shrike_mdet    release 1.1  +48.95     0             +9.52        -       0         -          r27_release_1_1
+r28   mdet_part      final        +4.4       0             +12.0        -       0         -          r28_spare_candidate
+r28   shrike_mdet    final        +33.6      0             +10.2        -       0         -          r28_spare_candidate
+r29   mdet_part      release 1.2  +4.86      0             +11.81       -       0         -          r29_release_1_2
+r29   shrike_mdet    release 1.2  +22.32     0             +4.91        -       0         -          r29_release_1_2
+r29   both           flat, func   +4.44      0             +9.80        -       -         -          r29_release_1_2
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
