@@ -245,8 +245,9 @@ entered in the following table with the fix and the check or run of release
        once the routed ECO has routed its nets again. If three attempts
        miss it, the best figure is listed, and the ECO keeps the wires of
        every other net while it routes its own.
-     - the routed ECO stage and ``make flat-timing`` on the 1.2 candidate
-       and release runs
+     - the routed ECO's second round; run records r28 and r29: +4.4 ps in
+       the flow's extraction, +4.44 ps in flat timing at SS and +4.86 ps in
+       the partition's sign-off on the release 1.2 build
    * - DR-18
      - A change that drives a spare flop on its own ungated leaf from a flop
        on another leaf needs hold padding, which the flow would insert as a
@@ -255,7 +256,9 @@ entered in the following table with the fix and the check or run of release
      - medium
      - Each module holds two HB1xp67 hold buffers, and the specification
        states how a change pads hold with them.
-     - specification, section 15; the spare check's count by cell
+     - specification, sections 15.1 and 15.4; the spare check's count by
+       cell (118 and 154 HB1xp67 at the two levels, run record r29); no
+       change has used them yet
    * - DR-19
      - The top's core is its whole die, so rows run through the 12 um
        channel between the west and east partitions from the north edge to
@@ -265,7 +268,9 @@ entered in the following table with the fix and the check or run of release
      - The reach is measured over every standard-cell site of each level,
        and the top has modules in the spine, in both columns and in the
        channel.
-     - ``scripts/spare_check.py`` in ``make check-final`` at both levels
+     - ``scripts/spare_check.py`` in ``make check-final`` at both levels:
+       reach 28.944 um at the top with modules in the channel (run record
+       r29)
    * - DR-20
      - On a square grid of pitch p the worst site is p from a module, and it
        is still p when one interior module is removed, so a fault test that
@@ -273,7 +278,8 @@ entered in the following table with the fix and the check or run of release
      - medium
      - The fault test removes every module nearest the worst site, and the
        pitch is derived from the reach.
-     - ``make spare-fault``
+     - ``make spare-fault``: 56.052 um without the nearest modules, and a
+       cut scan input, each failed (run record r29, section 8)
    * - DR-21
      - Timing at placement and global route compared with release 1.1's
        final +0.4 ps decides nothing, because that figure is taken after
@@ -282,4 +288,5 @@ entered in the following table with the fix and the check or run of release
      - Release 1.2 is compared with 1.1 stage by stage (placement, global
        route and the routed ECO's cell count), against the stage reports of
        1.1's release build.
-     - run record of the 1.2 candidate
+     - run records r28 and r29 (section 9), against release 1.1 rebuilt
+       from 71cf398 in its own folder

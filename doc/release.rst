@@ -2,10 +2,185 @@
 shrike-mdet releases
 ==========================================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 puts spare gates and flip-flops into the base layers of both
+levels, so that a later functional change can be made in metal alone, and
+it holds every target of release 1.1. The partition ends with a setup
+reserve of +4.4 ps in the flow's extraction, +4.44 ps in flat timing at SS
+and +4.86 ps in its sign-off, for a metal-only change to spend. Nothing in
+the RTL, the testbench, the constraints, the outline or the floorplan
+changes. The partition is signed off (SIGNOFF PASS in its whole run and
+under the release bars). The top is not signed off. Its sign-off ended
+SIGNOFF OPEN and its release run ended SIGNOFF FAIL, because the sign-off's
+ir check still draws each partition's whole current at one point of the
+top's grid and reads 4.65% (VDD) and 4.46% (VSS) against 1.6%. The
+project's own solution of the top's grid gives 1.21% and 1.57%.
+
+The release was built and judged by one ``make signoff`` from a clean
+checkout of commit b4bbb8e with an empty build folder, in 1 h 14 min 49 s.
+Every figure of this section comes from that build (run record r29),
+unless it names another run. The commits after b4bbb8e change documents,
+run records, pictures, the IR report's check before the hand-off and the
+pending list's text, and no input of the flow's results. Release 1.1 is
+rebuilt from commit 71cf398 and release 1.0 from commit d3bab88.
+
+1.2 Changes
+-----------
+
+The changes of release 1.2 are listed in the following table.
+
+===============================  ==================================================================
+change                           effect
+===============================  ==================================================================
+spare modules (flow)             59 modules in the partition and 77 at the top, each of 16 RVT
+                                 cells: tie cells, two INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1,
+                                 OAI21x1, AO32x1, AO22x1, XOR2x2, two HB1xp67 and two SDFHx1
+                                 scan flops; two more flops on the ring clock at the top
+                                 (specification, section 15)
+spare check                      ``scripts/spare_check.py`` in ``make check-final`` gives the
+                                 count by kind, the area and share, and the largest distance from
+                                 a site to a complete module, which must be at most 30 um;
+                                 ``make spare-fault``
+routed ECO, second round         setup is timed on the extracted wires in the flow's view and in
+                                 sign-off's, and below a reserve (3.5 ps partition, 8 ps top)
+                                 repaired once more with clock cells kept; at the top scan-shift
+                                 hold is mended after it
+power by unit                    ``make power-units`` counts the spare cells as a unit of their
+                                 own
+hand-off IR report               the report names a build by the sha256 of its final DEFs only
+                                 when its IR runs read them and its table gives their figures,
+                                 and the hand-off delivers it only with the build it names
+placement density                ``make density-map`` gives the cell density in 10 um bins, and
+                                 its difference to another build
+===============================  ==================================================================
+
+1.3 Spare fabric
+----------------
+
+The spare fabric of each level, as the spare check measured it on the
+final DEFs, is listed in the following table.
+
+===========  ============  ======  =====  ==========  ==================  ==========
+level        modules       cells   flops  area        share of sites /    reach
+                                                      of logic
+===========  ============  ======  =====  ==========  ==================  ==========
+mdet_part    59            944     118    114.4 um2   0.314% / 0.527%     28.998 um
+shrike_mdet  77 and the    1,235   156    150.1 um2   0.442% / 2.438%     28.944 um
+             ring group
+block        -             5,011   628    607.7 um2   -                   -
+===========  ============  ======  =====  ==========  ==================  ==========
+
+Every standard-cell site of each level lies within 30 um (Manhattan) of a
+complete module. The spare flops are ungated sinks of the core clock and
+sit in the scan chains, so scan shift tests them. The specification,
+section 15, gives the module's content, the grid's pitch and how a change
+uses a module, and pads hold with the module's hold buffers.
+
+1.4 Targets
+-----------
+
+The targets of release 1.1 that release 1.2 holds are listed in the
+following table with their figures, release 1.1's beside them.
+
+=======================================  ===================================  ===================================
+target                                   release 1.2                          release 1.1
+=======================================  ===================================  ===================================
+core clock at SS, routed (sign-off)      partition +4.86 / +11.81 ps, top     partition +5.35 / +10.06 ps, top
+                                         +22.32 / +4.91 ps                    +48.95 / +9.52 ps
+partition setup reserve for a change     +4.4 ps flow, +4.44 ps flat          +0.4 ps flow, +0.35 ps flat
+(at least +3 ps)
+flat timing across the hierarchy         func +4.44 / +9.80 ps, shift hold    func +0.35 / +10.27 ps, shift hold
+                                         +6.06 ps                             +6.00 ps
+workload power                           block 571.20 mW, partition           block 562.45 mW, partition
+(at most 581.9 and 135.2 mW)             132.12 mW                            130.31 mW
+latency and throughput                   480 cycles, 0.5039                   480 cycles, 0.5039
+die area                                 50,658 um2, 245,814 um2              50,658 um2, 245,814 um2
+SLVT share                               19.8%, 4.3%, block 18.9%             20.4%, 7.6%, block 19.7%
+utilization at the floorplan             63.2%                                63.2%
+channel between partitions               11.958 um                            11.958 um
+static IR drop, partition                0.558% / 0.568%                      0.549% / 0.600%
+static IR drop, top (stand-in)           1.210% / 1.569%                      1.052% / 1.262%
+IR drop summed at 1.25 times             2.21% / 2.67%                        2.00% / 2.33%
+drc                                      none beyond stock rules              none beyond stock rules
+equivalence with the RTL (own job)       proved at both levels                proved at both levels
+gate-level simulation                    24 of 24 at each level               24 of 24 at each level
+scan shift and MBIST, final netlists     every chain and macro                every chain and macro
+coverage                                 100% / 99.47%, 100% / 99.64%         100% / 99.47%, 100% / 99.64%
+bench mutants                            27 and 19, 27 and 16                 27 and 19, 27 and 16
+timing model against flat timing         5.40 ps, SoC reset bound 803 ps      4.39 ps, SoC reset bound 859 ps
+synthesized cells of the partition       127,107                              127,107
+=======================================  ===================================  ===================================
+
+The top's setup fell from +48.95 ps to +22.32 ps and its hold from
++9.52 ps to +4.91 ps (scan shift between two ring registers at FF), both
+still met. The top's IR drop rose to within 0.031 points of its share on
+VSS. The block's power rose by 8.75 mW, of which the spare cells draw
+1.79 mW (section 1.5). The SoC reset bound that the integration notes
+state is now 803 ps, down from 828 ps, because the block's clock latency
+grew by about 50 ps and with it the excess of the timing model's slack
+over flat timing on the reset pins (integration notes, section 2.5).
+
+1.5 Cost of the spares
+----------------------
+
+The spares' cost, measured on the release build beside release 1.1's
+rebuilt build, is listed in the following table.
+
+====================================  ======================  ======================
+figure                                release 1.1             release 1.2
+====================================  ======================  ======================
+partition utilization, floorplan      63.2%                   63.2% (63.4% with the
+                                                              spares)
+partition utilization, final          66.5%                   67.2%
+partition hold buffers                6,399                   7,457
+partition clock buffers / sinks       890 / 22,671            1,323 / 22,789
+partition scan chains                 5,665 to 5,666 flops    5,695 to 5,696 flops
+partition latency alone at SS         272.8 to 319.1 ps       302.8 to 341.9 ps
+block latency at SS                   578.9 to 630.6 ps       625.1 to 689.0 ps
+spare flops' clock pins (block)       -                       1.07 mW
+other cells serving the spares        -                       0.72 mW
+spare cells' leakage (block, TT)      -                       0.55 uW
+====================================  ======================  ======================
+
+The spare flops are clocked in every cycle, so their clock pins and the
+buffers that serve them are the spares' whole cost (1.79 mW, 0.31% of the
+block's power); their leakage is negligible at TT. Run record r29 gives
+the power by unit and the stage-by-stage comparison.
+
+1.6 Open items
+--------------
+
+The items that stay open are listed in the following table.
+
+=================================  ==============================  ==================================================
+item                               best figure                     cause
+=================================  ==============================  ==================================================
+the top's sign-off ir check        4.647% (VDD), 4.465% (VSS)      the check draws each partition's current at one
+                                   against 1.6%                    node; the stand-in reads 1.210% and 1.569%
+sign-off of the top                SIGNOFF OPEN, 28 checks         the ir check above, which is the only open item
+                                   passed, ir open
+release bars of the top            SIGNOFF FAIL, 29 checks         the ir check above
+                                   passed, ir failed
+the stand-in's agreement without   +0.112 (VDD), +0.228 (VSS)      at ``_25052_`` in the east column the stand-in
+partition current                  points against 0.05             reads more drop than the check; the case with
+                                                                   each partition at the check's node agrees
+=================================  ==============================  ==================================================
+
+The top's IR share (1.569% on VSS against 1.6%) rests on the stand-in,
+which agreed with the check in one of its two cases on this build. The
+hand-off that passed was made on the release build from commit 69edb89,
+since the release run's own hand-off failed on the 828 ps SoC reset bound
+and carried release 1.1's IR figures (run record r29, section 6).
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 lowers the block's workload power by gating the clock of every
@@ -27,7 +202,7 @@ names another run. The commits after 71cf398 change documents, run records
 and the pending list's text, and no input of the flow's results. Release
 1.0 is rebuilt from commit d3bab88.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes of release 1.1 are listed in the following table.
@@ -49,7 +224,7 @@ power by unit                    ``make power-units`` sums the power check's ins
                                  unit
 ===============================  ==================================================================
 
-1.3 Power
+2.3 Power
 ---------
 
 The power figures of both releases are listed in the following table. They
@@ -77,7 +252,7 @@ fell from 3.94 mW to about 0.25 mW, the two vector buffers from 9.12 mW to
 2.2 mW. The block figure counts each partition with the power of its own
 passing run and adds up to the top's report (run record r27, section 4).
 
-1.4 Targets
+2.4 Targets
 -----------
 
 The targets of release 1.0 that release 1.1 holds are listed in the
@@ -108,7 +283,7 @@ timing model against flat timing         4.39 ps, SoC reset bound 859 ps      3.
 synthesized cells of the partition       127,107                              126,122
 =======================================  ===================================  ===================================
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items that stay open are listed in the following table.
@@ -129,10 +304,10 @@ every clock edge, so an idle edge that the gates now remove was charged as
 an access in release 1.0, and a compiled SRAM would save less. The stated
 per-macro figures of the specification stay as in release 1.0.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of shrike-mdet is the soft-output MIMO detector for 8 receive
@@ -154,10 +329,10 @@ commits after d3bab88 change comments, documents, pictures, run records
 and the Makefile's targets that copy pictures into the documents, and no
 input of the flow's results.
 
-2.2 Contents
+3.2 Contents
 ------------
 
-2.2.1 Design
+3.2.1 Design
 ~~~~~~~~~~~~
 
 The release holds the RTL of both levels, frozen since run record r11 with
@@ -167,7 +342,7 @@ and the layout flow that builds both levels from them. The design is
 described in the specification (shrike-mdet soft-output MIMO detector), and
 its ports in the interface document (shrike-mdet interface).
 
-2.2.2 Views
+3.2.2 Views
 ~~~~~~~~~~~
 
 ``make handoff`` writes the views of the released layout into
@@ -191,14 +366,14 @@ model check and SoC reset bound        ``model_check.txt``, ``soc_bound.txt``
 The GDS holds no layout for the 36 SRAM macros, because the kit has none,
 and their cells are black boxes to LVS.
 
-2.2.3 Documents
+3.2.3 Documents
 ~~~~~~~~~~~~~~~
 
 The release's documents are the specification, the interface document, the
 integration notes, the IR drop report and the design review, in ``doc/``,
 with the run records in ``runs/``.
 
-2.3 Targets met
+3.3 Targets met
 ---------------
 
 The targets that the release meets are listed in the following table with
@@ -233,7 +408,7 @@ sign-off of the partition                SIGNOFF PASS                       SIGN
                                                                             bars
 =======================================  =================================  ==================================================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items that stay open are listed in the following table with their best
@@ -255,7 +430,7 @@ both cases that the check draws itself, but it is the project's own
 check. It does not model the check's merged V1 nodes, and a case at a row
 end may differ from the check by up to 0.13 points (run record r22).
 
-2.5 Reproducing the release
+3.5 Reproducing the release
 ---------------------------
 
 A clean checkout of commit d3bab88 with an empty build folder, built with

@@ -729,7 +729,7 @@ lattice it takes about 0.12% of the area that it covers. The core's edges,
 the macros and the top's narrow regions (the columns of 20 and 35 um, the
 spine of 31 um and the channel of 12 um) need more modules for their area.
 The module counts and their share of the sites at each level are given in
-the run record of release 1.2.
+run record r29 (release 1.2).
 
 15.3 Connections
 ----------------
