@@ -23,8 +23,8 @@ the partition with ``-j 7`` and the top with ``-j 4``;
 ``xcheck``, ``flat-timing``, ``clock-skew``, ``check-route`` and
 ``check``, with the fault tests ``spare-fault``, ``check-fault``,
 ``gate-fault``, ``netsim-fault`` and ``xcheck-fault``. The top's power was
-not measured on the candidate. The candidate's build folder did not
-survive the session, so this record gives the figures as they were read
+not measured on the candidate. The candidate's build folder is no
+longer on the machine, so this record gives the figures as they were read
 during the runs.
 
 A clean build of commit c601b83, whose flow inputs are those of the
