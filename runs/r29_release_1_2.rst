@@ -371,8 +371,11 @@ also its worst point with the partitions drawing at their pins (1.569%).
 On release 1.0's candidate build the same case agreed within 0.05 points
 with the worst points elsewhere, and run record r22 (section 8) found that
 a point at a row end may differ by up to 0.13 points, because the
-stand-in does not merge V1 nodes as the check does. Whether ``_25052_``
-is such a point was not examined. The top's IR figure therefore rests on a
+stand-in does not merge V1 nodes as the check does. ``_25052_`` is such a
+point: an INVx1 placed at x = 680.886 um in a row that ends at
+x = 681.156 um, against the delay-buffer macros' column. Here the
+difference, 0.228 points on VSS, is larger than the 0.13 points seen
+there, and the stand-in's model of the row end was not examined further. The top's IR figure therefore rests on a
 stand-in that agreed with the check in one of its two cases on this
 build; it is listed as open in section 11.
 
