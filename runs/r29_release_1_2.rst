@@ -509,3 +509,8 @@ change documents and run records only.
   through the chains, but no change has used a module yet; the drive into
   30 um of wire and the hold padding rest on the specification's figures
   (section 15), not on a routed change.
+* The repeated-code listing shows the spare flops' walk to the clock root
+  (``flow/spare_cells.tcl``) repeating the scan stitcher's in shape, and
+  the lattice and fill loops of that script sharing their placement of a
+  module. They are left as they are, since merging them would change the
+  flow's inputs after the release.
