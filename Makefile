@@ -20,6 +20,7 @@ export NUM_CORES FLOW_HOME PARTITION_VIEWS
 
 include tools/tools.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Content signatures
