@@ -19,6 +19,7 @@ mutation=${EQUIV_MUTATION:-}
 synth_tool=${SYNTH_TOOL:-gatesyn}
 equiv_tool=${EQUIV_TOOL:-eqcheck}
 python=${PYTHON:-python3}
+design=${EQUIV_DESIGN:-designs/$level.json}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 fail() { echo "equiv: $level: $*"; exit 1; }
@@ -42,8 +43,8 @@ mkdir -p "$inputs"
 cp "$netlist" "$inputs/final.v"
 cp -r "$stages" "$inputs/stages"
 
-read -r -a rtl_files <<< "$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$level.json)"
-read -r -a clocks <<< "$($python -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$level.json)"
+read -r -a rtl_files <<< "$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")"
+read -r -a clocks <<< "$($python -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")"
 
 # ----------------------------------------------------------------------------
 # Libraries
