@@ -18,6 +18,19 @@ FLOW_HOME ?= /opt/orfs/flow
 PARTITION_VIEWS = $(BUILD)/mdet_part/views
 export NUM_CORES FLOW_HOME PARTITION_VIEWS
 
+# Top of the current release
+# Release 1.3 changes release 1.2's routed top by metal alone (flow/eco.mk).
+# The own checks, the hand-off and sign-off read the changed top from
+# TOP_RESULTS under the configuration TOP_RUN. TOP_RESULTS=$(BUILD)/shrike_mdet
+# and TOP_RUN=shrike_mdet give release 1.2's top.
+TOP_RESULTS ?= $(BUILD)/shrike_mdet_eco
+TOP_RUN     ?= shrike_mdet_eco
+LEVEL_RESULTS_mdet_part   = $(BUILD)/mdet_part
+LEVEL_RESULTS_shrike_mdet = $(TOP_RESULTS)
+EQUIV_DESIGN_shrike_mdet  = designs/$(TOP_RUN).json
+EQUIV_NETLIST_shrike_mdet = $(TOP_RESULTS)/final.v
+EQUIV_STAGES_shrike_mdet  = $(TOP_RESULTS)/stages
+
 include tools/tools.mk
 include flow/handoff.mk
 include flow/eco.mk
@@ -254,14 +267,18 @@ FRONT_CHECKS ?= lock,design,bench,coverage,mutants
 front:
 	$(SIGNOFF) run signoff/mdet_part.toml --only $(FRONT_CHECKS)
 	$(SIGNOFF) run signoff/shrike_mdet.toml --only $(FRONT_CHECKS)
+	$(if $(filter-out shrike_mdet,$(TOP_RUN)),$(SIGNOFF) run signoff/$(TOP_RUN).toml --only $(FRONT_CHECKS))
 
 # Continuous integration
+# The change of the current release is built on its routed top and judged
+# as the base is.
 CI_FRONT_LOG = $(BUILD)/ci_front.log
+CI_CHANGE    = $(if $(filter-out shrike_mdet,$(TOP_RUN)),eco eco-check-route eco-timing)
 ci:
 	@status=0; mkdir -p $(BUILD); \
 	echo "ci: front, beside the flow"; \
 	$(MAKE) --no-print-directory front > $(CI_FRONT_LOG) 2>&1 & front=$$!; \
-	for step in gds views early check check-fault check-route check-final spare-fault equiv netsim xcheck; do \
+	for step in gds views early check check-fault check-route $(CI_CHANGE) check-final spare-fault equiv netsim xcheck; do \
 	    echo "ci: $$step"; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
@@ -279,7 +296,7 @@ ci:
 SIGNOFF_CORES_PART ?= 8
 SIGNOFF_CORES_TOP  ?= 10
 SIGNOFF_LOGS        = $(BUILD)/signoff_logs
-OWN_CHECKS          = check-final equiv netsim xcheck flat-timing clock-skew
+OWN_CHECKS          = check-final equiv netsim xcheck flat-timing clock-skew $(if $(filter-out shrike_mdet,$(TOP_RUN)),eco-timing)
 
 # $(call signoff_level,LEVEL,CORES)
 signoff_level = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$1.time \
@@ -290,18 +307,18 @@ signoff:
 	$(MAKE) --no-print-directory route-part || exit 1; \
 	echo "signoff: mdet_part, beside the top's flow"; \
 	$(call signoff_level,mdet_part,$(SIGNOFF_CORES_PART)) & part=$$!; \
-	$(MAKE) --no-print-directory gds || status=1; \
+	$(MAKE) --no-print-directory gds $(TOP_RESULTS)/final.gds || status=1; \
 	wait $$part || status=1; \
 	cat $(SIGNOFF_LOGS)/mdet_part.log; \
-	echo "signoff: shrike_mdet, beside the own checks"; \
-	$(call signoff_level,shrike_mdet,$(SIGNOFF_CORES_TOP)) & top=$$!; \
+	echo "signoff: $(TOP_RUN), beside the own checks"; \
+	$(call signoff_level,$(TOP_RUN),$(SIGNOFF_CORES_TOP)) & top=$$!; \
 	for step in $(OWN_CHECKS); do \
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || { status=1; echo "signoff: $$step failed"; }; \
 	    tail -20 $(SIGNOFF_LOGS)/$$step.log; \
 	done; \
 	wait $$top || status=1; \
-	cat $(SIGNOFF_LOGS)/shrike_mdet.log; \
+	cat $(SIGNOFF_LOGS)/$(TOP_RUN).log; \
 	echo "signoff: ir-sum"; \
 	$(MAKE) --no-print-directory ir-sum || status=1; \
 	exit $$status
@@ -331,7 +348,8 @@ FLAT_ENV      = FLAT_INPUTS=$(FLAT_INPUTS) NUM_CORES=$(FLAT_THREADS)
 flat-inputs:
 	mkdir -p $(FLAT)/inputs
 	for level in $(FLAT_LEVELS); do \
-	    for kind in v spef; do cp -p $(BUILD)/$$level/final.$$kind $(FLAT)/inputs/$$level.final.$$kind; done; \
+	    results=$$(case $$level in mdet_part) echo $(LEVEL_RESULTS_mdet_part);; *) echo $(TOP_RESULTS);; esac); \
+	    for kind in v spef; do cp -p $$results/final.$$kind $(FLAT)/inputs/$$level.final.$$kind; done; \
 	done
 
 # Flat setup and hold
@@ -393,7 +411,7 @@ NETSIM_TIMEOUT ?= 600
 NETSIM_ARGS    ?=
 XCHECK_ARGS    ?=
 PART_NETLIST   ?= $(BUILD)/mdet_part/final.v
-TOP_NETLIST    ?= $(BUILD)/shrike_mdet/final.v
+TOP_NETLIST    ?= $(TOP_RESULTS)/final.v
 CELL_DIR        = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS     = $(wildcard $(CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_DIR)/empty.v
 MACRO_MODELS    = $(addprefix tests/models/,fakeram_256x128.v fakeram7_64x256.v fakeram_256x64.v)
@@ -460,7 +478,7 @@ netsim-fault: netsim-part
 xcheck:
 	mkdir -p $(NETSIM)/xcheck
 	printf '%s\n' tb/mdet_fault_pkg.sv tests/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) \
-	    $(call rtl_files,shrike_mdet) tb/netlist/top_xcheck_tb.sv > $(NETSIM)/xcheck/files.f
+	    $$(cat $(TOP_RESULTS)/rtl.f) tb/netlist/top_xcheck_tb.sv > $(NETSIM)/xcheck/files.f
 	@$(call bench_passes,$(NETSIM)/xcheck/xcheck.log,$(call simulate_xcheck,$(NETSIM)/xcheck/files.f,top_xcheck_tb) $(XCHECK_ARGS))
 
 # Unknown forced onto mbist_done
@@ -478,9 +496,9 @@ IR_SIGNOFF    ?= build/signoff
 IR_GRID       ?= $(BUILD)/ir_grid
 IR_SUM_OUT    ?= $(BUILD)/checks
 IR_GRID_LEFS   = $(filter-out %/asap7_tech_1x_201209.lef,$(wildcard $(PLATFORM_LEF)/*.lef)) $(PARTITION_VIEWS)/mdet_part.lef
-ir_grid = $(PYTHON) scripts/ir_grid.py --def $(BUILD)/shrike_mdet/final.def \
+ir_grid = $(PYTHON) scripts/ir_grid.py --def $(TOP_RESULTS)/final.def \
     --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(addprefix --lef ,$(IR_GRID_LEFS)) \
-    --power $(IR_SIGNOFF)/shrike_mdet/power/instances.tsv --part-run $(IR_SIGNOFF)/mdet_part \
+    --power $(IR_SIGNOFF)/$(TOP_RUN)/power/instances.tsv --part-run $(IR_SIGNOFF)/mdet_part \
     --bumps signoff/shrike_mdet.bumps.toml --limits signoff/shrike_mdet.limits.toml
 .PHONY: ir-grid ir-grid-agree ir-grid-fault
 
@@ -499,8 +517,8 @@ ir-grid-agree:
 	@status=0; mkdir -p $(IR_GRID); \
 	$(ir_grid) --partitions none --out $(IR_GRID)/none --agree $(IR_GRID_OWN_RUN)/report.json \
 	    --compare $(IR_GRID_OWN_RUN) | tee $(IR_GRID)/none.txt || status=1; \
-	$(ir_grid) --partitions centre --out $(IR_GRID)/centre --agree $(IR_SIGNOFF)/shrike_mdet/report.json \
-	    --compare $(IR_SIGNOFF)/shrike_mdet | tee $(IR_GRID)/centre.txt || status=1; \
+	$(ir_grid) --partitions centre --out $(IR_GRID)/centre --agree $(IR_SIGNOFF)/$(TOP_RUN)/report.json \
+	    --compare $(IR_SIGNOFF)/$(TOP_RUN) | tee $(IR_GRID)/centre.txt || status=1; \
 	exit $$status
 
 # M8 straps cut over u_part3
@@ -522,7 +540,7 @@ IR_TOP_LIMIT = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("si
 .PHONY: ir-grid-maps
 ir-grid-maps:
 	$(foreach rail,VDD VSS,$(PYTHON) scripts/ir_map.py drop $(IR_GRID)/pins/$(rail).voltage.csv $(IR_GRID)/ir_grid_$(rail).png \
-	    --bin 2 --def $(BUILD)/shrike_mdet/final.def --limit $(IR_TOP_LIMIT) --bumps signoff/shrike_mdet.bumps.toml;)
+	    --bin 2 --def $(TOP_RESULTS)/final.def --limit $(IR_TOP_LIMIT) --bumps signoff/shrike_mdet.bumps.toml;)
 
 # IR drop of both levels, summed
 # A top share missed in ir-grid fails the target only after the sum is shown.
@@ -530,7 +548,7 @@ ir-sum:
 	@status=0; mkdir -p $(IR_SUM_OUT); \
 	$(MAKE) --no-print-directory ir-grid || status=1; \
 	$(PYTHON) scripts/ir_sum.py --partition $(IR_SIGNOFF)/mdet_part/report.json \
-	    --top $(IR_SIGNOFF)/shrike_mdet/report.json --grid $(IR_GRID)/pins/summary.json | tee $(IR_SUM_OUT)/ir_sum.txt || status=1; \
+	    --top $(IR_SIGNOFF)/$(TOP_RUN)/report.json --grid $(IR_GRID)/pins/summary.json | tee $(IR_SUM_OUT)/ir_sum.txt || status=1; \
 	exit $$status
 
 # Workload power by unit
@@ -539,9 +557,9 @@ ir-sum:
 # The report's power_mw counts power.macro_mw and each partition copy's own run.
 POWER_UNITS_OUT       ?= $(BUILD)/power_units
 POWER_RUN_mdet_part   ?= $(BUILD)/signoff/mdet_part
-POWER_RUN_shrike_mdet ?= $(BUILD)/signoff/shrike_mdet
+POWER_RUN_shrike_mdet ?= $(BUILD)/signoff/$(TOP_RUN)
 POWER_NET_mdet_part   ?= $(BUILD)/mdet_part/final.v
-POWER_NET_shrike_mdet ?= $(BUILD)/shrike_mdet/final.v
+POWER_NET_shrike_mdet ?= $(TOP_RESULTS)/final.v
 POWER_UNITS_OTHER     ?=
 POWER_BLOCKS_shrike_mdet = --block mdet_part=$(POWER_RUN_mdet_part)/report.json
 power_units = $(PYTHON) scripts/power_units.py
@@ -568,7 +586,7 @@ power-units-fault:
 IR_MAPS              = $(BUILD)/ir_maps
 IR_MAP_LEVELS       ?= $(LEVELS)
 IR_RUN_mdet_part    ?= build/signoff/mdet_part
-IR_RUN_shrike_mdet  ?= build/signoff/shrike_mdet
+IR_RUN_shrike_mdet  ?= build/signoff/$(TOP_RUN)
 IR_BIN_mdet_part     = 1
 IR_BIN_shrike_mdet   = 2
 IR_BUMPS_shrike_mdet = --bumps signoff/shrike_mdet.bumps.toml
@@ -592,16 +610,16 @@ ir-maps-doc: ir-maps ir-grid-maps ir-report-build
 # worst drops gives the figures of the build's runs. The hand-off compares
 # the fields with the build that it packages.
 ir_run_def = $(PYTHON) -c 'import json, sys; print(*[digest for name, digest in json.load(open(sys.argv[1]))["inputs"].items() \
-    if name.endswith(sys.argv[2])])' $(IR_RUN_$1)/report.json /$1/final.def
+    if name.endswith(sys.argv[2])])' $(IR_RUN_$1)/report.json /$(notdir $(LEVEL_RESULTS_$1))/final.def
 .PHONY: ir-report-build
 
 ir-report-build:
 	@$(PYTHON) scripts/ir_report_check.py $(IR_REPORT) --part-run $(IR_RUN_mdet_part) --top-run $(IR_RUN_shrike_mdet) \
 	    --grid $(IR_GRID)/pins/summary.json
 	@$(foreach level,$(LEVELS),\
-	    sum=$$(sha256sum < $(BUILD)/$(level)/final.def | cut -d' ' -f1); \
+	    sum=$$(sha256sum < $(LEVEL_RESULTS_$(level))/final.def | cut -d' ' -f1); \
 	    test "$$($(call ir_run_def,$(level)))" = "$$sum" || \
-	        { echo "FAIL  ir-report-build: $(IR_RUN_$(level)) did not read $(BUILD)/$(level)/final.def"; exit 1; }; \
+	        { echo "FAIL  ir-report-build: $(IR_RUN_$(level)) did not read $(LEVEL_RESULTS_$(level))/final.def"; exit 1; }; \
 	    sed -i "s/^:$(level): .*/:$(level): $$sum/" $(IR_REPORT); \
 	    grep -qx ":$(level): $$sum" $(IR_REPORT) || \
 	        { echo "FAIL  ir-report-build: $(IR_REPORT) has no field :$(level):"; exit 1; };)
@@ -610,10 +628,11 @@ ir-report-build:
 # Utilization, channels and SLVT share; spare cells of each level
 # SPARE_DEF_<level> names another DEF than the level's final.def. Every check
 # runs before the target fails.
+SPARE_DEF_shrike_mdet ?= $(TOP_RESULTS)/final.def
 spare_check = $(PYTHON) scripts/spare_check.py $1 --build $(BUILD) $(if $(SPARE_DEF_$1),--def $(SPARE_DEF_$1))
 check-final:
 	@status=0; mkdir -p $(BUILD)/checks; \
-	$(PYTHON) scripts/check_final.py --build $(BUILD) | tee $(BUILD)/checks/final_targets.txt || status=1; \
+	$(PYTHON) scripts/check_final.py --build $(BUILD) --top-def $(TOP_RESULTS)/final.def | tee $(BUILD)/checks/final_targets.txt || status=1; \
 	$(foreach level,$(LEVELS),$(call spare_check,$(level)) 2>&1 | tee $(BUILD)/checks/spares_$(level).txt || status=1;) \
 	exit $$status
 

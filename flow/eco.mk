@@ -108,22 +108,9 @@ eco: $(ECO)/final.gds $(ECO)/synth.v
 # ----------------------------------------------------------------------------
 # Own checks of the changed top
 # ----------------------------------------------------------------------------
-.PHONY: eco-equiv eco-netsim eco-xcheck eco-check-route eco-timing eco-checks
-
-# The changed netlist against the patched RTL
-eco-equiv: EQUIV_DESIGN  = designs/shrike_mdet_eco.json
-eco-equiv: EQUIV_NETLIST = $(ECO)/final.v
-eco-equiv: EQUIV_STAGES  = $(ECO)/stages
-eco-equiv: $(ECO)/final.v $(ECO)/synth.v
-	$(call equivalence,shrike_mdet,$(ECO)/equiv,mdet_part)
-
-# Scan shift through every chain and MBIST on every macro, on the changed netlist
-eco-netsim: $(ECO)/final.v
-	$(MAKE) --no-print-directory netsim-top TOP_NETLIST=$(ECO)/final.v NETSIM=$(ECO)/netsim
-
-# Four-state reset run on the patched RTL
-eco-xcheck: $(ECO)/synth.v
-	$(MAKE) --no-print-directory xcheck RTL_LIST_shrike_mdet=$(ECO)/rtl.f NETSIM=$(ECO)/netsim
+# Equivalence, scan and MBIST on the netlist and the four-state run read the
+# changed top through TOP_RESULTS (Makefile); these two are its own.
+.PHONY: eco-check-route eco-timing
 
 # Routed-layout gate
 eco-check-route: $(ECO)/final.def
@@ -133,5 +120,3 @@ eco-check-route: $(ECO)/final.def
 eco-timing: $(ECO)/final.def
 	$(call logged,$(ECO)/change_timing.log,$(ECO_LAYOUT) NUM_CORES=4 $(call layout,flow/change_timing.tcl))
 	cat $(ECO)/reports/change_timing.rpt
-
-eco-checks: eco-check-route eco-timing eco-equiv eco-netsim eco-xcheck

@@ -41,22 +41,25 @@ case_corner = $(patsubst ss,SS,$(patsubst tt,TT,$(patsubst ff,FF,$(word 2,$(subs
 # ----------------------------------------------------------------------------
 # The top's final GDS already holds the partitions' own. Its tree alone is
 # delivered, without the unused library cells that the merge leaves beside it.
-$(HANDOFF)/shrike_mdet.gds: $(BUILD)/shrike_mdet/final.gds scripts/handoff_gds.py
+$(HANDOFF)/shrike_mdet.gds: $(TOP_RESULTS)/final.gds scripts/handoff_gds.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_gds.py --block mdet_part $< $@
 
-# The final stage writes the netlist and SPEF beside its database.
-$(HANDOFF)/%.v: $(BUILD)/%/final.odb
-	mkdir -p $(@D)
-	cp $(BUILD)/$*/final.v $@
+# The final stage writes the netlist and SPEF beside its database. The kit's
+# extraction rules hold one RC model, which the flow reads for every corner,
+# so one SPEF of each level serves SS, TT and FF alike.
+define handoff_level
+$$(HANDOFF)/$1.v: $$(LEVEL_RESULTS_$1)/final.odb
+	mkdir -p $$(@D)
+	cp $$(LEVEL_RESULTS_$1)/final.v $$@
 
-# The kit's extraction rules hold one RC model, which the flow reads for
-# every corner, so one SPEF of each level serves SS, TT and FF alike.
-$(HANDOFF)/%.spef: $(BUILD)/%/final.odb $(RC_RULES)
-	test "$$(grep -c '^DensityModel' $(RC_RULES))" = 1 || \
-	    { echo "handoff: $(RC_RULES) holds several RC models, so each corner needs a SPEF of its own"; exit 1; }
-	mkdir -p $(@D)
-	cp $(BUILD)/$*/final.spef $@
+$$(HANDOFF)/$1.spef: $$(LEVEL_RESULTS_$1)/final.odb $$(RC_RULES)
+	test "$$$$(grep -c '^DensityModel' $$(RC_RULES))" = 1 || \
+	    { echo "handoff: $$(RC_RULES) holds several RC models, so each corner needs a SPEF of its own"; exit 1; }
+	mkdir -p $$(@D)
+	cp $$(LEVEL_RESULTS_$1)/final.spef $$@
+endef
+$(foreach level,mdet_part shrike_mdet,$(eval $(call handoff_level,$(level))))
 
 # ----------------------------------------------------------------------------
 # Abstract, bumps and IR report
@@ -65,9 +68,9 @@ $(HANDOFF)/shrike_mdet.bumps.txt: signoff/shrike_mdet.bumps.toml scripts/bump_ta
 	mkdir -p $(@D)
 	$(PYTHON) scripts/bump_table.py $< $@
 
-$(HANDOFF)/shrike_mdet.lef: $(BUILD)/shrike_mdet/final.odb $(HANDOFF)/shrike_mdet.bumps.txt flow/handoff_lef.tcl
+$(HANDOFF)/shrike_mdet.lef: $(TOP_RESULTS)/final.odb $(HANDOFF)/shrike_mdet.bumps.txt flow/handoff_lef.tcl
 	mkdir -p $(HANDOFF_WORK)
-	$(call logged,$(HANDOFF_WORK)/lef.log,RESULTS_DIR=$(BUILD)/shrike_mdet HANDOFF=$(HANDOFF) $(call layout,flow/handoff_lef.tcl))
+	$(call logged,$(HANDOFF_WORK)/lef.log,RESULTS_DIR=$(TOP_RESULTS) HANDOFF=$(HANDOFF) $(call layout,flow/handoff_lef.tcl))
 
 # The IR report comes with the grid's sign-off record, and its figures with
 # it. Without the report the hand-off is incomplete, and the target stops here.
@@ -77,7 +80,7 @@ $(HANDOFF)/shrike_mdet.lef: $(BUILD)/shrike_mdet/final.odb $(HANDOFF)/shrike_mde
 $(HANDOFF)/ir_report.rst: $(IR_REPORT) FORCE
 	rm -f $@
 	@$(foreach level,mdet_part shrike_mdet,\
-	    built=$$(sha256sum < $(BUILD)/$(level)/final.def | cut -d' ' -f1); \
+	    built=$$(sha256sum < $(LEVEL_RESULTS_$(level))/final.def | cut -d' ' -f1); \
 	    named=$$(sed -n 's/^:$(level): *//p' $<); \
 	    test "$$named" = "$$built" || { echo "handoff: $< is not of this build:" \
 	        "$(level) final.def $${named:-not named} in the report, $$built in $(BUILD)"; exit 1; };)
@@ -134,7 +137,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/model_check.py scripts/soc_b
 	    --stated $(SOC_RESET_BOUND) --out $(HANDOFF)/soc_bound.txt || status=1; \
 	$(PYTHON) scripts/model_check.py --cases $(HANDOFF_CASES) --flat $(HANDOFF_WORK)/check --model $(HANDOFF_WORK)/check \
 	    --tolerance $(MODEL_TOLERANCE) --out $(HANDOFF)/model_check.txt \
-	    --build "$(abspath $(BUILD)), top database of $$(date -u -r $(BUILD)/shrike_mdet/final.odb '+%Y-%m-%d %H:%M UTC')" || status=1; \
+	    --build "$(abspath $(BUILD)), top database of $$(date -u -r $(TOP_RESULTS)/final.odb '+%Y-%m-%d %H:%M UTC')" || status=1; \
 	exit $$status
 
 # Fault tests of the model check
