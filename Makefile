@@ -629,7 +629,8 @@ ir-report-build:
 # SPARE_DEF_<level> names another DEF than the level's final.def. Every check
 # runs before the target fails.
 SPARE_DEF_shrike_mdet ?= $(TOP_RESULTS)/final.def
-spare_check = $(PYTHON) scripts/spare_check.py $1 --build $(BUILD) $(if $(SPARE_DEF_$1),--def $(SPARE_DEF_$1))
+SPARE_CHANGE_shrike_mdet = $(if $(filter-out shrike_mdet,$(TOP_RUN)),--change)
+spare_check = $(PYTHON) scripts/spare_check.py $1 --build $(BUILD) $(if $(SPARE_DEF_$1),--def $(SPARE_DEF_$1)) $(SPARE_CHANGE_$1)
 check-final:
 	@status=0; mkdir -p $(BUILD)/checks; \
 	$(PYTHON) scripts/check_final.py --build $(BUILD) --top-def $(TOP_RESULTS)/final.def | tee $(BUILD)/checks/final_targets.txt || status=1; \

@@ -120,3 +120,9 @@ eco-check-route: $(ECO)/final.def
 eco-timing: $(ECO)/final.def
 	$(call logged,$(ECO)/change_timing.log,$(ECO_LAYOUT) NUM_CORES=4 $(call layout,flow/change_timing.tcl))
 	cat $(ECO)/reports/change_timing.rpt
+
+# Spares that the change used, and the reach of the complete modules left
+.PHONY: eco-spare
+eco-spare: $(ECO)/final.def
+	mkdir -p $(ECO)/reports
+	$(PYTHON) scripts/spare_check.py shrike_mdet --build $(BUILD) --def $< --change 2>&1 | tee $(ECO)/reports/spares.txt
