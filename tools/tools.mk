@@ -44,13 +44,14 @@ simulate = $(SIM_TOOL) sim -f $1 --threads $(NUM_CORES)
 # $(call equivalence,LEVEL,WORK_DIR,BLACK_BOXES): the level's final netlist
 # against its RTL. EQUIV_DESIGN_<level>, EQUIV_NETLIST_<level> and
 # EQUIV_STAGES_<level> name another design description, netlist and
-# synthesis stages (a changed top). For the fault test, EQUIV_MUTATION=NAME=NEW_CELL swaps the
+# synthesis stages (a changed top), and EQUIV_RENAME_<level> a file of spare
+# flops and the RTL registers that they implement. For the fault test, EQUIV_MUTATION=NAME=NEW_CELL swaps the
 # first cell of master NAME, or the instance NAME, and the check must fail.
 EQUIV_THREADS  ?= 4
 EQUIV_WALL_S   ?= 1800
 EQUIV_RSS_GB   ?= 16
 EQUIV_MUTATION ?=
-equivalence = EQUIV_DESIGN=$(or $(EQUIV_DESIGN_$1),designs/$1.json) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_RSS_GB=$(EQUIV_RSS_GB) \
+equivalence = EQUIV_DESIGN=$(or $(EQUIV_DESIGN_$1),designs/$1.json) EQUIV_RENAME=$(EQUIV_RENAME_$1) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_RSS_GB=$(EQUIV_RSS_GB) \
     EQUIV_MUTATION=$(EQUIV_MUTATION) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) PYTHON=$(PYTHON) \
     tools/equiv/run.sh $1 $(or $(EQUIV_NETLIST_$1),$(BUILD)/$1/final.v) $(or $(EQUIV_STAGES_$1),$(BUILD)/$1/stages) $2 $3
 

@@ -100,6 +100,29 @@ def swap_cell(text, change):
     return text[:start] + new + text[match.start(2):]
 
 
+# A changed netlist's spare flops take the names of the synthesized registers
+# that they implement, so that the search pairs them as it pairs the rest.
+# The proof itself does not rest on the names.
+def rename_registers(text, mapping, record):
+    instances = {}
+    for line in open(record):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) >= 3:
+            instances[fields[0]] = fields[2]
+    for line in open(mapping):
+        if not line.strip() or line.startswith("#"):
+            continue
+        spare, register = line.split()
+        if register not in instances:
+            fail(f"{register} is not a register of the synthesized netlist")
+        pattern = rf"^(\s*\w+\s+){re.escape(spare)}(\s*\()"
+        if len(re.findall(pattern, text, re.M)) != 1:
+            fail(f"no single instance {spare} to rename")
+        text = re.sub(pattern, lambda match: f"{match.group(1)}\\{instances[register]} {match.group(2)}", text, flags=re.M)
+        print(f"candidate: {spare} renamed {instances[register]}")
+    return text
+
+
 # Fill, tap and decap cells are dropped by name in the job, so each must be
 # free of connections, or a real cell could hide behind the pattern.
 def check_dropped(text, patterns):
@@ -123,6 +146,8 @@ parser.add_argument("--reference")
 parser.add_argument("--box-pin", action="append", default=[], help="MODULE/PIN")
 parser.add_argument("--dropped-cells", nargs="*", default=[])
 parser.add_argument("--swap", help="CELL=NEW_CELL")
+parser.add_argument("--rename", help="file of spare instances and the RTL registers that they implement")
+parser.add_argument("--registers", help="synthesis's register record, RTL name to instance")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -139,6 +164,9 @@ if args.box_pin:
 
 if args.dropped_cells:
     print(f"candidate: {check_dropped(text, args.dropped_cells)} unconnected physical cells")
+
+if args.rename:
+    text = rename_registers(text, args.rename, args.registers)
 
 if args.swap:
     text = swap_cell(text, args.swap)

@@ -87,6 +87,9 @@ if [ ${#black_boxes[@]} -gt 0 ]; then
     for box in "${black_boxes[@]}"; do candidate_options+=(--box-pin "$box/scan_in"); done
 fi
 if [ -n "$mutation" ]; then candidate_options+=(--swap "$mutation"); fi
+if [ -n "${EQUIV_RENAME:-}" ]; then
+    candidate_options+=(--rename "$EQUIV_RENAME" --registers "$(dirname "$stages")/reports/registers.tsv")
+fi
 $python tools/equiv/candidate.py "$inputs/final.v" "$inputs/net.v" "${candidate_options[@]}" \
     > "$work/candidate.log" 2>&1 || { cat "$work/candidate.log"; fail "no candidate"; }
 
