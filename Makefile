@@ -30,6 +30,7 @@ LEVEL_RESULTS_shrike_mdet = $(TOP_RESULTS)
 EQUIV_DESIGN_shrike_mdet  = designs/$(TOP_RUN).json
 EQUIV_NETLIST_shrike_mdet = $(TOP_RESULTS)/final.v
 EQUIV_STAGES_shrike_mdet  = $(TOP_RESULTS)/stages
+EQUIV_RENAME_shrike_mdet  = $(if $(filter-out shrike_mdet,$(TOP_RUN)),$(TOP_RESULTS)/reports/10_change_registers.txt)
 
 include tools/tools.mk
 include flow/handoff.mk

@@ -285,9 +285,12 @@ lassign [centre $ring_bits] ring_x ring_y
 # The flops come first, beside the ring bits that they sample, so that each
 # gate can be taken between its inputs and its loads.
 set ring_flops {}
+set implemented {}
 for {set i 0} {$i < 4} {incr i} {
     set bit [register "u_cfg_ring.ring_bits\[[expr {16 + $i}]\]"]
-    lappend ring_flops [take {flop_0 flop_1} {*}[centre $bit]]
+    set flop [take {flop_0 flop_1} {*}[centre $bit]]
+    lappend ring_flops $flop
+    lappend implemented [$flop getName] "u_cfg_ring.error_clear\[$i\]"
 }
 set flop_points [lmap flop $ring_flops { centre $flop }]
 
@@ -367,18 +370,19 @@ proc clear_sticky {name sticky clear_n} {
     connect [$pin getInst] [[$pin getMTerm] getName] $masked
 }
 
-# ring bit, sticky flop, clear name
+# ring bit, sticky flop, clear name, register of the clear beside it
 set stickies {
-    0 u_rxv_ingress.last_error         last
-    1 u_rxv_ingress.gap_error          gap
-    2 u_llr_collect.chest_partial_error chest_partial
-    3 u_llr_collect.unloaded_error     unloaded
+    0 u_rxv_ingress.last_error          last          u_rxv_ingress.error_clear_q[0]
+    1 u_rxv_ingress.gap_error           gap           u_rxv_ingress.error_clear_q[1]
+    2 u_llr_collect.chest_partial_error chest_partial u_llr_collect.error_clear_q[0]
+    3 u_llr_collect.unloaded_error      unloaded      u_llr_collect.error_clear_q[1]
 }
-foreach {bit name label} $stickies {
+foreach {bit name label clear} $stickies {
     set sticky [register $name]
     set ring_flop [lindex $ring_flops $bit]
     set target [centre $sticky]
     set flop [take {flop_0 flop_1} {*}$target]
+    lappend implemented [$flop getName] $clear
     set d [inverter_chain clear_$label [pin_net $ring_flop QN] [centre $ring_flop] [centre $flop]]
     connect $flop D $d
     clear_sticky $label $sticky [pin_net $flop QN]
@@ -429,6 +433,11 @@ foreach name [lsort [dict keys $used]] {
 }
 close $report
 puts "Change: [dict size $used] spare cells used, [dict size $touched] nets touched"
+
+# Spare flops and the RTL registers that they implement, for equivalence
+set report [open $results/reports/10_change_registers.txt w]
+foreach {flop register} $implemented { puts $report "$flop $register" }
+close $report
 
 # ----------------------------------------------------------------------------
 # Changed nets
