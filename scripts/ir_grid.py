@@ -422,6 +422,7 @@ class Network:
         self.kinds = []
         self.sources = set()
         self.loads = defaultdict(float)
+        self.groups = {}
 
     def add_rect(self, layers, box, conductance):
         """A wire on one or more stacked layers. Conductance is per square."""
@@ -456,13 +457,31 @@ class Network:
         return node
 
     def attach(self, number, x, y):
-        """Node of a wire at the projection of (x, y) onto its centre line."""
+        """Node of a wire at the projection of (x, y) onto its centre line.
+
+        On a wire with merged nodes the projection moves back to the start of
+        the group that holds it.
+        """
         layers, box, axis, _ = self.rects[number]
+        position = min(max((x, y)[axis], box[axis]), box[axis + 2])
+        starts = self.groups.get(number)
+        if starts is not None:
+            position = int(starts[max(0, np.searchsorted(starts, position, side="right") - 1)])
         if axis == 0:
-            position = min(max(x, box[0]), box[2])
             return self.new_node((number, position), layers[0], position, (box[1] + box[3]) // 2)
-        position = min(max(y, box[1]), box[3])
         return self.new_node((number, position), layers[0], (box[0] + box[2]) // 2, position)
+
+    def snap(self, layer, points):
+        """Points moved to their group's start on the one grouped wire that holds them all."""
+        first = set(self.containing(layer, *points[0]))
+        common = [number for number in self.containing(layer, *points[-1]) if number in first and number in self.groups]
+        if not common:
+            return points
+        axis = self.rects[common[0]][2]
+        starts = self.groups[common[0]]
+        moved = points.copy()
+        moved[:, axis] = starts[np.maximum(0, np.searchsorted(starts, points[:, axis], side="right") - 1)]
+        return moved
 
     def land(self, layer, x, y, fallback):
         """Node of every wire of the layer under (x, y), shorted, or a lone node."""
@@ -556,15 +575,83 @@ def check_spans(network, number, pieces, arrays):
     return result
 
 
-def build(design, rail, macros, tech, feeds, loads_spec, feed_half, feed_rule="pad"):
+def group_starts(values, radius):
+    """Start of each group of sorted values, a group spanning radius from its first."""
+    starts = []
+    for value in values.tolist():
+        if not starts or value > starts[-1] + radius:
+            starts.append(value)
+    return np.array(starts, dtype=np.int64)
+
+
+def via_ends(via, x, y, tech):
+    """Cut centres, cut counts and the landing point of each cut on both layers."""
+    cuts = np.array(via["cuts"], dtype=np.int64)
+    centres = np.stack([x + (cuts[:, 0] + cuts[:, 2]) // 2, y + (cuts[:, 1] + cuts[:, 3]) // 2], axis=1)
+    counts = np.array([effective_cuts(tech["classes"], via["cut"], c[2] - c[0], c[3] - c[1]) for c in via["cuts"]])
+    pitch = {layer: tech["node_pitch"][layer] for layer in (via["bottom"], via["top"])}
+    span = max(via["extent"][2] - via["extent"][0], via["extent"][3] - via["extent"][1])
+    ends = {}
+    for layer in pitch:
+        if span < min(pitch.values()):
+            ends[layer] = np.tile([x, y], (len(cuts), 1))
+        else:
+            ends[layer] = np.stack([band_start(centres[:, axis], pitch[layer] // 2) for axis in (0, 1)], axis=1)
+    return centres, counts, ends
+
+
+def group_rail_nodes(network, design, rail, macros, tech):
+    """Nodes of the M1 and M2 wires grouped as the sign-off network groups them.
+
+    A wire has a position at every V1 cut, at every cell's supply pin and at
+    every other via landing. Walking along the wire, a position within half a
+    node pitch of the current group's first joins that group, and the next
+    one starts a new group.
+    """
+    positions = defaultdict(list)
+
+    def collect(layer, points):
+        first = set(network.containing(layer, *points[0]))
+        common = [number for number in network.containing(layer, *points[-1]) if number in first]
+        if common:
+            positions[common[0]].append(points[:, network.rects[common[0]][2]])
+            return
+        for point in points:
+            for number in network.containing(layer, *point)[:1]:
+                positions[number].append(np.array([point[network.rects[number][2]]]))
+
+    for name, x, y in design["via_uses"][rail]:
+        via = design["vias"][name]
+        if via["bottom"] == "M1" and via["top"] == "M2":
+            centres, _, _ = via_ends(via, x, y, tech)
+            collect("M1", centres)
+            collect("M2", centres)
+        elif "M2" in (via["bottom"], via["top"]):
+            _, _, ends = via_ends(via, x, y, tech)
+            collect("M2", np.unique(ends["M2"], axis=0))
+    for master, x, y, orient in design["components"].values():
+        view = macros.get(master)
+        if view is None or view["kind"] != "cell":
+            continue
+        for layer, box in view["pins"][rail]:
+            if layer in ("M1", "M2"):
+                placed = place(box, x, y, orient, view["size"])
+                collect(layer, np.array([[(placed[0] + placed[2]) // 2, (placed[1] + placed[3]) // 2]]))
+    for number, pieces in positions.items():
+        layer = network.rects[number][0][0]
+        network.groups[number] = group_starts(np.unique(np.concatenate(pieces)), tech["node_pitch"][layer] // 2)
+
+
+def build(design, rail, macros, tech, feeds, loads_spec, feed_half, feed_rule="pad", rail_model="check"):
     network = Network()
     components = design["components"]
 
     # Wires
-    # Each M1 rail with an M2 rail over it is one conductor.
+    # With the metal rail model each M1 rail with an M2 rail over it is one
+    # conductor. The check model keeps both and joins them at V1.
     wires = design["wires"][rail]
     m1 = {box for layer, box in wires if layer == "M1"}
-    stacked = {box for layer, box in wires if layer == "M2" and box in m1}
+    stacked = {box for layer, box in wires if layer == "M2" and box in m1} if rail_model == "metal" else set()
     for layer, box in wires:
         if box in stacked:
             if layer == "M1":
@@ -583,7 +670,10 @@ def build(design, rail, macros, tech, feeds, loads_spec, feed_half, feed_rule="p
     # Vias
     # An array narrower than a node pitch of its wires is one node. A wider one
     # meets each wire in bands of half a node pitch, each at its first cut, as
-    # the sign-off analysis builds them.
+    # the sign-off analysis builds them. In the check model each V1 cut joins
+    # the M1 and M2 node groups that hold it.
+    if rail_model == "check":
+        group_rail_nodes(network, design, rail, macros, tech)
     lone = defaultdict(int)
     arrays = defaultdict(list)
     for name, x, y in design["via_uses"][rail]:
@@ -593,18 +683,10 @@ def build(design, rail, macros, tech, feeds, loads_spec, feed_half, feed_rule="p
             under = network.containing("M2", left, y)
             if under and all(network.rects[n][0] == ("M1", "M2") for n in under):
                 continue
-        cuts = np.array(via["cuts"], dtype=np.int64)
-        centres = np.stack([x + (cuts[:, 0] + cuts[:, 2]) // 2, y + (cuts[:, 1] + cuts[:, 3]) // 2], axis=1)
-        counts = np.array([effective_cuts(tech["classes"], via["cut"], c[2] - c[0], c[3] - c[1]) for c in via["cuts"]])
-        pitch = {layer: tech["node_pitch"][layer] for layer in (via["bottom"], via["top"])}
-        span = max(via["extent"][2] - via["extent"][0], via["extent"][3] - via["extent"][1])
-        ends = {}
-        for layer in pitch:
-            if span < min(pitch.values()):
-                ends[layer] = np.tile([x, y], (len(cuts), 1))
-            else:
-                ends[layer] = np.stack([band_start(centres[:, axis], pitch[layer] // 2) for axis in (0, 1)], axis=1)
-        if len(cuts) > 1:
+        centres, counts, ends = via_ends(via, x, y, tech)
+        if rail_model == "check" and via["bottom"] == "M1" and via["top"] == "M2":
+            ends = {layer: network.snap(layer, centres) for layer in ("M1", "M2")}
+        if len(centres) > 1:
             arrays[via["top"]].append((centres[:, 0].min(), centres[:, 1].min(), centres[:, 0].max(), centres[:, 1].max()))
         links = defaultdict(int)
         for bottom_end, top_end, count in zip(map(tuple, ends[via["bottom"]]), map(tuple, ends[via["top"]]), counts):
@@ -790,6 +872,9 @@ def main():
     parser.add_argument("--feed-size", type=float, default=2.0, help="side of the square held at each feed point, um")
     parser.add_argument("--feed-model", choices=("pad", "check"), default="check",
                         help="check: a pad is reached from below at its first row of via cuts, as in the sign-off network")
+    parser.add_argument("--rail-model", choices=("check", "metal"), default="check",
+                        help="check: M1 and M2 rails joined by V1 at the sign-off network's merged nodes; "
+                             "metal: each stacked pair one conductor")
     parser.add_argument("--compare", help="a sign-off run folder whose ir voltages are compared")
     parser.add_argument("--agree", help="a sign-off report of the same case; its worst drop per rail must agree")
     parser.add_argument("--agree-within", type=float, default=AGREE_POINTS, help="in points of %%")
@@ -841,9 +926,10 @@ def run(args):
     summary = {"partitions": args.partitions, "def": args.def_file, "limit_pct": limit, "rails": {}}
     failed = False
     summary["feed_model"] = args.feed_model
+    summary["rail_model"] = args.rail_model
     print(f"Static drop of the top, partitions drawn at {args.partitions}, "
           f"{len(copies)} copies of {args.part} at {part_mw:.2f} mW each; "
-          f"feed points as {args.feed_model}")
+          f"feed points as {args.feed_model}, rails as {args.rail_model}")
     for rail in rails:
         rail_started = time.time()
         loads = []
@@ -871,7 +957,7 @@ def run(args):
                   f"{len(pin_boxes)} pin shapes; its power gives {part_mw / args.supply:.2f} mA")
 
         network, tied, lone = build(design, rail, macros, tech, feeds, loads, round(args.feed_size * 500),
-                                    args.feed_model)
+                                    args.feed_model, args.rail_model)
         built = time.time()
         drop, edge_current, steps, size = solve(network, args.tolerance, args.steps)
         solved = time.time()
