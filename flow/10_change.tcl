@@ -141,7 +141,8 @@ proc is_free {inst module role} {
 }
 
 # Each gate already taken from a module counts as MODULE_CROWDING um more
-# distance for the next gate, and a module gives at most MODULE_GATES gates,
+# distance for the next gate, and a module gives at most MODULE_GATES gates
+# (its flops and hold buffers, which pad them, aside),
 # because pin access failed with three or four gates of one module in use
 # and every other wire held.
 set MODULE_CROWDING 12.0
@@ -155,7 +156,7 @@ proc take {roles x y} {
         foreach entry [dict get $spares $role] {
             lassign $entry inst module mx my
             if {[dict exists $used [$inst getName]] || ![is_free $inst $module $role]} continue
-            set crowding [expr {[dict exists $module_use $module] && ![string match flop_* $role] ? [dict get $module_use $module] : 0}]
+            set crowding [expr {[dict exists $module_use $module] && ![regexp {^(flop|hold)_} $role] ? [dict get $module_use $module] : 0}]
             if {$crowding >= $MODULE_GATES} continue
             set distance [expr {abs($mx - $x) + abs($my - $y) + $MODULE_CROWDING * $crowding}]
             if {$best eq "" || $distance < $best_distance} {
@@ -167,7 +168,7 @@ proc take {roles x y} {
     if {$best eq ""} { error "change: no free spare of [join $roles /] near $x $y" }
     set inst [lindex $best 0]
     dict set used [$inst getName] [lindex $best 1]
-    if {![string match *_flop_* [$inst getName]]} { dict incr module_use [lindex $best 1] }
+    if {![regexp {_(flop|hold)_[01]$} [$inst getName]]} { dict incr module_use [lindex $best 1] }
     $inst setDoNotTouch 0
     return $inst
 }
@@ -277,7 +278,9 @@ proc inverter_chain {name net from to} {
 #   running        nor2 of the core reset and the ring reset, both asserted high
 #   enable_n       nand2 of running and request
 #   error_clear[i] nor2 (or aoi21, oai21) of enable_n and ring bit 16 + i
-#                  inverted (QN), into a flop
+#                  inverted (QN), through a hold buffer into a flop
+# In scan shift the ring bits and these flops share the test clock, and the
+# path from a ring bit missed hold at FF by 1.8 ps without the hold buffer.
 # The core reset arrives last, so it passes the fewest gates.
 set ring_bits [register {u_cfg_ring.ring_bits[9]}]
 lassign [centre $ring_bits] ring_x ring_y
@@ -308,7 +311,8 @@ for {set i 0} {$i < 4} {incr i} {
     set bit  [register "u_cfg_ring.ring_bits\[[expr {16 + $i}]\]"]
     set flop [lindex $ring_flops $i]
     set d [gate {nor2 aoi21 oai21} clear_ring_$i [list [centre $flop]] [list A $enable_n B [pin_net $bit QN]]]
-    connect $flop D $d
+    set padded [gate {hold_0 hold_1} hold_ring_$i [list [centre $flop] [centre $flop]] [list A $d]]
+    connect $flop D $padded
 }
 
 set toggle  [gate xor2 toggle  {} [list A $sync_n B $seen_n]]

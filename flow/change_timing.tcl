@@ -6,9 +6,6 @@ set previous_stage final
 source flow/load_corners.tcl
 foreach scene {ss ff} { read_spef -corner $scene $results/final.spef }
 
-# Sign-off's view: the test ports held
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 
 # Endpoints: the used spare flops and the sticky flops
 set endpoints {}
@@ -20,19 +17,24 @@ foreach pattern {u_rxv_ingress.last_error* u_rxv_ingress.gap_error* u_llr_collec
     foreach inst [get_cells $pattern] { lappend endpoints [get_full_name $inst]/D }
 }
 
+# Sign-off's functional view. Scan shift, in which the ring and the core
+# share the test clock, is judged by sign-off's slack check.
 set report [open $results/reports/change_timing.rpt w]
-puts $report [format "%-44s %12s %12s" endpoint "setup SS ps" "hold FF ps"]
 set worst_setup 1e9
 set worst_hold 1e9
-foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
-    set setup [expr {[get_property $pin slack_max]}]
-    set hold  [expr {[get_property $pin slack_min]}]
-    set worst_setup [expr {min($worst_setup, $setup)}]
-    set worst_hold  [expr {min($worst_hold, $hold)}]
-    puts $report [format "%-44s %12.1f %12.1f" $endpoint $setup $hold]
+foreach mode {func} {
+    read_sdc constraints/$level.$mode.sdc
+    set_propagated_clock [all_clocks]
+    puts $report [format "%-44s %12s %12s" "endpoint, $mode" "setup SS ps" "hold FF ps"]
+    foreach endpoint $endpoints {
+        set pin [get_pins $endpoint]
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        set worst_setup [expr {min($worst_setup, $setup)}]
+        set worst_hold  [expr {min($worst_hold, $hold)}]
+        puts $report [format "%-44s %12.1f %12.1f" $endpoint $setup $hold]
+    }
 }
 puts $report [format "%-44s %12.1f %12.1f" worst $worst_setup $worst_hold]
 close $report
 puts [format "Change timing: worst setup %.1f ps (SS), hold %.1f ps (FF) over %d endpoints" $worst_setup $worst_hold [llength $endpoints]]
-report_checks -path_delay max -through [get_pins spare_*/Y] -format full -digits 1 -scene ss

@@ -163,4 +163,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 75
+max    = 79
