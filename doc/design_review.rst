@@ -290,3 +290,57 @@ entered in the following table with the fix and the check or run of release
        1.1's release build.
      - run records r28 and r29 (section 9), against release 1.1 rebuilt
        from 71cf398 in its own folder
+   * - DR-22
+     - A clear of all four errors on any update with bit 9 high would clear
+       an error raised between the handler's read-out, which can be 8 ring
+       cycles old, and its write, which follows at least 66 ring cycles
+       later, so that error would be lost unseen.
+     - high
+     - Bits [19:16] are write-one-to-clear, enabled by bit 9, and only a
+       take caused by the update toggle clears. The core samples ring bits
+       9 and [19:16] without a ring register, inside a window that the
+       specification states and the testbench asserts (specification
+       section 13.1, interface section 4.1).
+     - release 1.3 bench phases in the ring update, core reset, ring reset,
+       protocol and unloaded runs, and the window assertion in every run
+       (testbench patch of release 1.3); equivalence of the changed top
+       with the patched RTL (``make equiv``)
+   * - DR-23
+     - The take decode at the ring and some 190 um of wire to
+       ``rxv_ingress`` through 30 um spare gates could miss 709 ps, and no
+       cell may be resized or added to repair it.
+     - high
+     - The clear is registered beside the ring and again beside each group
+       of sticky flops, so every long wire runs between two registers, and
+       the late core reset passes the fewest gates.
+     - ``make eco-timing`` lists every new path: +81.8 ps setup at SS and
+       +50.0 ps hold at FF in the flow's extraction on the development
+       build of the change (commit e4a28a0)
+   * - DR-24
+     - The top's bench already has 12 runs, the sign-off's largest number,
+       so further runs for the new cases would fail the design check.
+     - medium
+     - The new cases run as further phases of existing runs.
+     - the patched design description keeps 12 runs (sign-off's design
+       check on ``signoff/shrike_mdet_eco.toml``)
+   * - DR-25
+     - CI could judge the changed top by lock, design and bench alone, and
+       land a change that leaves a net open or misses setup.
+     - medium
+     - CI builds the change on its routed top and runs the front checks on
+       its configuration, the routed-layout gate, the slack of the new
+       paths, the own equivalence job against the patched RTL under its
+       own design description, scan shift, MBIST and the four-state run.
+     - ``make ci`` (steps eco, eco-check-route, eco-timing, equiv, netsim,
+       xcheck on the changed top, front on its configuration)
+   * - DR-26
+     - A pending row covers only its configuration's name, so a
+       configuration of its own for the change would end SIGNOFF FAIL on
+       the top's ir fault, and crossing entries must name the final
+       netlist's instances.
+     - medium
+     - The changed top has its own configuration with a ``tool:`` row of
+       the same reason, and its crossing entry names the sampled ring bits,
+       whose names the change keeps.
+     - ``signoff/pending`` row ``shrike_mdet_eco:ir``; sign-off's crossings
+       check on the changed top (10 of 10 items on the development build)

@@ -882,8 +882,9 @@ request                ``ao32``                  toggle, QN of ``load_pending``,
 running                ``nor2``                  core reset (asserted high, the nearest
                                                  copy), QN of the ring reset stage
 enable (low)           ``nand2``                 running, request
-``error_clear[i]``     ``nor2``, ``aoi21`` or    enable, QN of ring bit 16 + i, into a
-                       ``oai21`` as a NOR        spare flop
+``error_clear[i]``     ``nor2``, ``aoi21`` or    enable, QN of ring bit 16 + i, through
+                       ``oai21`` as a NOR        one ``hold_0`` or ``hold_1`` of the
+                                                 flop's module into a spare flop
 ``error_clear_q``      spare flop                ``error_clear`` through an odd chain of
                                                  ``inv_0`` and ``inv_1``, one stage per
                                                  40 um
@@ -900,14 +901,17 @@ takes the cleared value. Spares are found by query: the flops first, beside
 the ring bits and the sticky flops, and then each gate from the free module
 nearest the mean of its input drivers and its loads. A gate already taken
 from a module adds 12 um to that module's distance, and a module gives at
-most two gates, because pin access failed with three or four gates of one
-module in use. A spare whose pins keep router markers is barred, and the
+most two gates besides its flops and hold buffers, because pin access
+failed with three or four gates of one module in use. A spare whose pins keep router markers is barred, and the
 stage runs again.
 
 The changed nets are routed with every other wire held as fixed wire, on M2
 to M5, and only their wires are spliced into release 1.2's DEF, so no other
 net moves. M1 carries the new pin connections. M5 changes because two
 rerouted feedback nets of ``rxv_ingress`` had wire there. M6 to M9, the vias
-above V4 and the power grid are unchanged. No hold padding was needed, since
-every new path met hold at FF by 50 ps or more in the flow's extraction.
+above V4 and the power grid are unchanged. In scan shift the ring bits and
+the ring-stage flops share the test clock, and the path from a ring bit
+missed hold at FF by 1.8 ps without padding, so each of those flops takes
+its data through one hold buffer of its own module (section 15.4). Every
+other new path met hold at FF by 50 ps or more in the flow's extraction.
 

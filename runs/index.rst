@@ -54,6 +54,7 @@ r28   shrike_mdet    final        +33.6      0             +10.2        -       
 r29   mdet_part      release 1.2  +4.86      0             +11.81       -       0         -          r29_release_1_2
 r29   shrike_mdet    release 1.2  +22.32     0             +4.91        -       0         -          r29_release_1_2
 r29   both           flat, func   +4.44      0             +9.80        -       -         -          r29_release_1_2
+r30   changed top    change       +25.63     0             +5.28        -       -         -          r30_change_development
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
