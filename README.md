@@ -26,6 +26,14 @@ build it agreed with the check in one of its two agreement cases and read
 up to 0.23 points more drop than the check in the other. The release note
 is `doc/release.rst`.
 
+Release 1.3 is in development and not made. It lets the SoC's error
+handler clear each sticky error by a ring write (bit 9 enables
+write-one-to-clear of bits 19 to 16), made by metal alone on release 1.2's
+routed top from spare cells: 40 spare cells, 79 nets routed again on M1 to
+M5, and no cell added, removed, moved or resized (run record r30). Main
+builds this change on release 1.2's databases, and `make signoff` signs
+off the partition and the changed top.
+
 ![Routed top level: four partitions as abstracts, the spine and the columns with their wires, delay-buffer macros in the east column](doc/images/shrike_mdet_routed.png)
 
 The picture is the routed top of the release 1.2 build (`make pictures-doc`);
@@ -39,11 +47,35 @@ The picture is the routed top of the release 1.2 build (`make pictures-doc`);
 | 1.1 | `71cf398` | `runs/r27_release_1_1.rst` | macro clocks gated on each macro's chip enable; block power 562.45 mW |
 | 1.0 | `d3bab88` | `runs/r25_release.rst` | first release; block power 684.54 mW |
 
-Main builds release 1.2: the commits after `b4bbb8e` change documents, run
-records, pictures, the IR report's check before the hand-off, the SoC reset
-bound that the hand-off states, and no input of the flow's results. The
-hand-off of release 1.2 is made on its build from these later commits
-(`runs/r29_release_1_2.rst`, section 6).
+Main builds release 1.2's databases unchanged (the flow's inputs of
+`b4bbb8e` are kept, and the base layers' final DEFs are those of r29) and
+then release 1.3's change on its routed top (`flow/eco.mk`). The hand-off
+of release 1.2 was made on its build from `69edb89`
+(`runs/r29_release_1_2.rst`, section 6). `make ... TOP_RESULTS=build/shrike_mdet
+TOP_RUN=shrike_mdet` points the own checks, the hand-off and sign-off at
+release 1.2's top again.
+
+## Release 1.3 in development
+
+The change's figures from its development on release 1.2's build
+(`runs/r30_change_development.rst`, commit `3789d99` unless named) are
+listed in the following table. The release run has not been made, so
+these are not release figures.
+
+| item | figure |
+|---|---|
+| change | ring bit 9 `error_clear`, bits [19:16] write-one-to-clear; interface section 4.1, specification sections 13.1 and 15.7 |
+| patches | `eco/rtl.patch`, `eco/tb.patch`, `eco/model.patch`, applied to a copy in the build folder; `rtl/`, `tb/`, `tests/` unchanged |
+| spares used | 40 of 1,235 (8 flops, 4 hold buffers, 28 gates) in 15 of 77 modules |
+| frozen (sign-off) | 16 of 16 items: base layers, ports, pins, pin order, outline, clock tree; 0 cells added, removed, moved, resized; 79 nets rerouted |
+| layers changed | M1 to M5 and V1 to V4; M6 to M9 and the grid unchanged; no other net has new wire |
+| timing (sign-off) | slack 72 of 72: setup +25.6 ps (func SS), hold +5.3 ps (shift FF); new paths from +26.2 ps setup and +50.0 ps hold |
+| bench | 12 runs pass on the patched RTL and fail on release 1.2's; coverage 100% / 99.645%; mutants 28 of 30 and 16 of 20; gatesim 24 of 24 |
+| equivalence | own job EQUIVALENT against the patched RTL (fails with one spare gate swapped); sign-off equiv and rtl 6 of 6 (`e4a28a0`) |
+| scan, MBIST, four-state run | every chain and macro pass on the changed netlist; 0 unknown control outputs |
+| spares left | reach of the complete modules left 94.446 um at the ring (28.944 um before), listed as what the change consumed |
+| whole sign-off (`e4a28a0`, with `--out`) | 28 passed; slack (mended since), levels and record failed, as a run outside `make signoff` must |
+| open | the release run (`make signoff`, `--release`, `make handoff`, flat timing, IR stand-in, block power); the top's ir check stays a tool row (`shrike_mdet_eco:ir`) |
 
 ## Status
 
@@ -54,7 +86,8 @@ column names another run. The RTL was frozen at run record r11, and the
 changes after the freeze name their reasons in their commits; release 1.2
 changes no RTL, testbench or constraint.
 
-The targets and their status are listed in the following table.
+The targets and their status are listed in the following table, all of
+release 1.2.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
@@ -87,7 +120,7 @@ The targets and their status are listed in the following table.
 
 The project needs the installed tools named in `tools/README.rst`, the
 sign-off command `signoff`, the OpenROAD flow scripts' ASAP7 platform
-(`$FLOW_HOME`), Verilator, Python 3 with numpy (for the IR stand-in of `make signoff`), GNU make and GNU time.
+(`$FLOW_HOME`), Verilator, Python 3 with numpy (for the IR stand-in of `make signoff`), GNU make, GNU time and `patch`.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -102,12 +135,20 @@ macros, unconnected supplies, unrouted nets, router markers and negative
 slack not listed in `signoff/pending`), the final-layout targets with the
 spare check and its fault test (`make spare-fault`), the equivalence proof of both final netlists, scan shift and MBIST on the final
 netlists, and the four-state reset run. The front checks run beside the
-flow. A trial from a clean clone of `69edb89` passed in 12 minutes with
-the machine to itself, and its final DEFs are identical byte for byte to
-those of release 1.2 (`runs/r29_release_1_2.rst`).
+flow. It also builds release 1.3's change on the routed top (`make eco`) and
+judges it as the base: the front checks on its configuration
+(`signoff/shrike_mdet_eco.toml`), the routed-layout gate
+(`make eco-check-route`), the new paths' slack (`make eco-timing`), and the
+final-layout targets, equivalence against the patched RTL, scan shift,
+MBIST and the four-state run on the changed top. The base layers' CI trial
+from a clean clone of `69edb89` passed in 12 minutes with the machine to
+itself, with final DEFs identical byte for byte to those of release 1.2
+(`runs/r29_release_1_2.rst`).
 
-`make signoff` builds every level from a clean checkout to GDS, runs the
-whole sign-off of each level, and then the project's own checks: final-layout
+`make signoff` builds every level from a clean checkout to GDS, applies
+release 1.3's change to the routed top, runs the whole sign-off of the
+partition and of the changed top (`signoff/shrike_mdet_eco.toml`), and then
+the project's own checks: final-layout
 targets with the spare check, equivalence, netlist simulations, flat timing
 across the hierarchy and clock latency, and last the top's IR drop from the
 project's grid stand-in with the IR drop of both levels summed per rail next
@@ -132,7 +173,8 @@ copied into `doc/images` by `make ir-maps-doc`, `doc/ir_report.rst`), and each o
 (`check-final`, `ir-sum`, `equiv`, `netsim`, `xcheck`, `flat-timing`,
 `clock-skew`) with its fault test (`check-fault`, `netsim-fault`,
 `xcheck-fault`, `flat-fault`, `spare-fault`, `ir-grid-fault`,
-`handoff-fault`, `handoff-ir-fault`), and `make ir-grid-agree` (the IR
+`handoff-fault`, `handoff-ir-fault`), `make eco` (the change on the routed
+top), `make eco-spare` (the spares that it used), and `make ir-grid-agree` (the IR
 stand-in against the check in the check's own cases). `make density-map`
 gives the placement density in 10 um bins, and with `DENSITY_OTHER` its
 difference to another build. `make gate-fault` breaks the macro clock
@@ -151,6 +193,8 @@ The folders of the repository hold what the following table lists.
 | `tb/` | top-level self-checking testbench; `netlist/` benches of scan shift, MBIST and the four-state reset run |
 | `model/` | bit-exact arithmetic, cycle-exact block model, vector and table generators |
 | `tests/` | bench vectors (`cases/`), unit benches (`unit/`), simulation models of the kit cells (`models/`) |
+| `eco/` | release 1.3's patches of the RTL, testbench and model, applied to a copy |
+| `designs/` | design descriptions of both levels and of the changed top |
 | `constraints/` | SDC for each level and mode (func, shift, mbist) |
 | `flow/` | one layout script per stage, settings per level, the timing checks across the hierarchy |
 | `tools/` | command lines of the synthesis, layout, simulation and equivalence tools, synthesis script, equivalence jobs |
