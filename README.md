@@ -73,6 +73,8 @@ these are not release figures.
 | bench | 12 runs pass on the patched RTL and fail on release 1.2's; coverage 100% / 99.645%; mutants 28 of 30 and 16 of 20; gatesim 24 of 24 |
 | equivalence | own job EQUIVALENT against the patched RTL (fails with one spare gate swapped); sign-off equiv and rtl 6 of 6 (`e4a28a0`) |
 | scan, MBIST, four-state run | every chain and macro pass on the changed netlist; 0 unknown control outputs |
+| IR stand-in | rails now modelled as the check models them: on release 1.2's build both agreement cases agree (within 0.041 points), and the top reads 1.120% / 1.340% (1.210% / 1.569% with the former model); the rise from 1.1 came from a clock buffer at a row end in the east column |
+| reset bound | `rst_n`'s flat slack fell (1,079 to 796 ps) because placement moved the west port's reset synchronizer; the stated SoC bound of 803 ps follows the clock latency at the synchronizers and had 0.81 ps left on release 1.2 |
 | spares left | reach of the complete modules left 94.446 um at the ring (28.944 um before), listed as what the change consumed |
 | whole sign-off (`e4a28a0`, with `--out`) | 28 passed; slack (mended since), levels and record failed, as a run outside `make signoff` must |
 | open | the release run (`make signoff`, `--release`, `make handoff`, flat timing, IR stand-in, block power); the top's ir check stays a tool row (`shrike_mdet_eco:ir`) |
