@@ -325,7 +325,7 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS) unit,$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS) unit shrike_mdet_eco,$(BUILD)/$(level))
 
 rebuild: clean
 	$(MAKE) all
