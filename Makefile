@@ -265,7 +265,8 @@ early: place views
 
 # Sign-off front checks
 FRONT_CHECKS ?= lock,design,bench,coverage,mutants
-front:
+# The changed top's configuration reads its patched copy and netlist.
+front: $(if $(filter-out shrike_mdet,$(TOP_RUN)),$(BUILD)/shrike_mdet_eco/synth.v)
 	$(SIGNOFF) run signoff/mdet_part.toml --only $(FRONT_CHECKS)
 	$(SIGNOFF) run signoff/shrike_mdet.toml --only $(FRONT_CHECKS)
 	$(if $(filter-out shrike_mdet,$(TOP_RUN)),$(SIGNOFF) run signoff/$(TOP_RUN).toml --only $(FRONT_CHECKS))
