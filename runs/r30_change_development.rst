@@ -29,7 +29,7 @@ The following were run on the changed top, each sign-off run with its own
   spare check, each on the changed top.
 
 The partition was not run again: its databases are release 1.2's. No
-``make signoff``, ``make handoff``, flat timing or IR stand-in ran on the
+``make signoff``, ``make handoff``, flat timing or IR sum ran on the
 changed top, and the block's power was not measured, because the top's
 runs with ``--out`` find no partition run beside them. Those belong to the
 release run.
@@ -126,7 +126,10 @@ beside it) and record (``runs/signoff.csv`` has no row for the new
 configuration until a run with ``--record``). Its ir check passed for the
 same reason as levels failed: it is the agreement case without partition
 current, 1.0096% (VDD) and 1.2363% (VSS) at ``_25052_``, as on release 1.2
-(1.010% and 1.236%).
+(1.010% and 1.236%). The IR stand-in (``make ir-grid``, with the rails as
+the check models them, section 6) on the changed top's DEF of 3789d99, with
+that run's power and release 1.2's partition run, gives 1.120% (VDD) and
+1.340% (VSS) at ``_25052_``, the figures of release 1.2's build.
 
 5. Spares consumed
 ==================
@@ -204,8 +207,8 @@ late timed write and a renamed bench file.
 ==================
 
 * No ``make signoff``, ``--release`` run, ``make handoff``, flat timing,
-  clock skew, IR stand-in or block power on the changed top: release 1.3 is
-  not made.
+  clock skew, IR sum or block power on the changed top: release 1.3 is not
+  made.
 * The changed top's ir check stays a tool row (``shrike_mdet_eco:ir``).
 * The patched copy's ``tests/cases/README.rst`` does not describe the new
   control kinds (10 and 11) or the new cycle counts, because the vectors
