@@ -192,7 +192,16 @@ the clock latency at the reset synchronizers: 803.81 ps on release 1.2
 clock tree unchanged (sign-off's frozen check keeps it), so it should not
 move the bound; ``make handoff`` on release 1.3's build decides it.
 
-8. Fault tests
+8. CI trial
+===========
+
+``.ci/run`` on a clean clone of a7bc755, with ``../shared`` beside it and
+an empty HOME, passed in 16 minutes beside an IR stand-in run. Its final
+DEFs of the partition and of release 1.2's top are identical byte for byte
+to those of release 1.2 (r29), and its changed top's final DEF to the
+development build's of 3789d99, so the change rebuilds from main.
+
+9. Fault tests
 ==============
 
 Each new check was seen to fail on a bad input: the wire comparison on the
@@ -203,8 +212,8 @@ output pins could not be read; the equivalence job with a spare NOR2
 swapped; the testbench's window assertion with a ring period of 2.4 ns, its
 late timed write and a renamed bench file.
 
-9. Not run or open
-==================
+10. Not run or open
+===================
 
 * No ``make signoff``, ``--release`` run, ``make handoff``, flat timing,
   clock skew, IR sum or block power on the changed top: release 1.3 is not

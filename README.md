@@ -142,7 +142,11 @@ judges it as the base: the front checks on its configuration
 (`signoff/shrike_mdet_eco.toml`), the routed-layout gate
 (`make eco-check-route`), the new paths' slack (`make eco-timing`), and the
 final-layout targets, equivalence against the patched RTL, scan shift,
-MBIST and the four-state run on the changed top. The base layers' CI trial
+MBIST and the four-state run on the changed top. A trial from a clean
+clone of `a7bc755` passed in 16 minutes, with the partition's and release
+1.2's top's final DEFs identical byte for byte to release 1.2's and the
+changed top's to the development build's (`runs/r30_change_development.rst`).
+The base layers' CI trial
 from a clean clone of `69edb89` passed in 12 minutes with the machine to
 itself, with final DEFs identical byte for byte to those of release 1.2
 (`runs/r29_release_1_2.rst`).
