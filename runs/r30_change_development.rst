@@ -29,8 +29,7 @@ The following were run on the changed top, each sign-off run with its own
   spare check, each on the changed top.
 
 The partition was not run again: its databases are release 1.2's. No
-``make signoff``, ``make handoff``, flat timing or IR sum ran on the
-changed top, and the block's power was not measured, because the top's
+``make signoff``, ``make handoff`` or IR sum ran on the changed top, and the block's power was not measured, because the top's
 runs with ``--out`` find no partition run beside them. Those belong to the
 release run.
 
@@ -192,6 +191,11 @@ the clock latency at the reset synchronizers: 803.81 ps on release 1.2
 clock tree unchanged (sign-off's frozen check keeps it), so it should not
 move the bound; ``make handoff`` on release 1.3's build decides it.
 
+Flat timing across the hierarchy (``make flat-timing`` with its own
+folder, 4 threads, on 3789d99's netlists and SPEF) met every mode at SS and
+FF: func setup +4.44 ps (inside the partitions, as release 1.2), hold
++9.80 ps; shift hold +6.26 ps (+6.06 ps on release 1.2); mbist as func.
+
 8. CI trial
 ===========
 
@@ -215,9 +219,8 @@ late timed write and a renamed bench file.
 10. Not run or open
 ===================
 
-* No ``make signoff``, ``--release`` run, ``make handoff``, flat timing,
-  clock skew, IR sum or block power on the changed top: release 1.3 is not
-  made.
+* No ``make signoff``, ``--release`` run, ``make handoff``, clock skew,
+  IR sum or block power on the changed top: release 1.3 is not made.
 * The changed top's ir check stays a tool row (``shrike_mdet_eco:ir``).
 * The patched copy's ``tests/cases/README.rst`` does not describe the new
   control kinds (10 and 11) or the new cycle counts, because the vectors
@@ -228,3 +231,7 @@ late timed write and a renamed bench file.
   ports; the take at a reset's end is judged by the unloaded run's held
   write.
 * Two-lane vectors of the new phases were generated but not simulated.
+* The change's two scripts read the LEF views themselves, as the picture
+  script does, rather than through ``flow/load.tcl``: with the libraries
+  loaded the global router turns timing-driven, and a trial gave 26 of the
+  79 changed nets other routes, which would need the change's checks again.

@@ -69,7 +69,7 @@ these are not release figures.
 | spares used | 40 of 1,235 (8 flops, 4 hold buffers, 28 gates) in 15 of 77 modules |
 | frozen (sign-off) | 16 of 16 items: base layers, ports, pins, pin order, outline, clock tree; 0 cells added, removed, moved, resized; 79 nets rerouted |
 | layers changed | M1 to M5 and V1 to V4; M6 to M9 and the grid unchanged; no other net has new wire |
-| timing (sign-off) | slack 72 of 72: setup +25.6 ps (func SS), hold +5.3 ps (shift FF); new paths from +26.2 ps setup and +50.0 ps hold |
+| timing (sign-off) | slack 72 of 72: setup +25.6 ps (func SS), hold +5.3 ps (shift FF); new paths from +26.2 ps setup and +50.0 ps hold; flat timing func +4.44 / +9.80 ps, shift hold +6.26 ps |
 | bench | 12 runs pass on the patched RTL and fail on release 1.2's; coverage 100% / 99.645%; mutants 28 of 30 and 16 of 20; gatesim 24 of 24 |
 | equivalence | own job EQUIVALENT against the patched RTL (fails with one spare gate swapped); sign-off equiv and rtl 6 of 6 (`e4a28a0`) |
 | scan, MBIST, four-state run | every chain and macro pass on the changed netlist; 0 unknown control outputs |
@@ -77,7 +77,7 @@ these are not release figures.
 | reset bound | `rst_n`'s flat slack fell (1,079 to 796 ps) because placement moved the west port's reset synchronizer; the stated SoC bound of 803 ps follows the clock latency at the synchronizers and had 0.81 ps left on release 1.2 |
 | spares left | reach of the complete modules left 94.446 um at the ring (28.944 um before), listed as what the change consumed |
 | whole sign-off (`e4a28a0`, with `--out`) | 28 passed; slack (mended since), levels and record failed, as a run outside `make signoff` must |
-| open | the release run (`make signoff`, `--release`, `make handoff`, flat timing, IR stand-in, block power); the top's ir check stays a tool row (`shrike_mdet_eco:ir`) |
+| open | the release run (`make signoff`, `--release`, `make handoff`, IR sum, block power); the top's ir check stays a tool row (`shrike_mdet_eco:ir`) |
 
 ## Status
 
