@@ -199,7 +199,7 @@ FF: func setup +4.44 ps (inside the partitions, as release 1.2), hold
 8. CI trial
 ===========
 
-``.ci/run`` on a clean clone of a7bc755, with ``../shared`` beside it and
+``.ci/run`` on a clean clone of a7bc755, with the locked limits beside it and
 an empty HOME, passed in 16 minutes beside an IR stand-in run. Its final
 DEFs of the partition and of release 1.2's top are identical byte for byte
 to those of release 1.2 (r29), and its changed top's final DEF to the
