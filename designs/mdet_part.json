@@ -1,9 +1,11 @@
 {
   "top": "mdet_part",
   "files": [
+    "rtl/mdet_size_pkg.sv",
     "rtl/mdet_tables_pkg.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/reset_seen.sv",
+    "rtl/lib/mbist_seen.sv",
     "rtl/lib/sram_256x128.sv",
     "rtl/lib/sram_64x256.sv",
     "rtl/lane/rsqrt_unit.sv",

@@ -1,9 +1,11 @@
 {
   "top": "shrike_mdet",
   "files": [
+    "rtl/mdet_size_pkg.sv",
     "rtl/mdet_tables_pkg.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/reset_seen.sv",
+    "rtl/lib/mbist_seen.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_2ff.sv",

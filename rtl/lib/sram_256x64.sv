@@ -40,10 +40,12 @@ module sram_256x64 (
   // first one.
   logic edge_seen = 1'b0;
   logic enabled   = 1'b0;
+  logic scan_en_q = 1'b0;
 
   always_ff @(posedge clk) begin
     edge_seen <= 1'b1;
     enabled   <= ce || scan_en;
+    scan_en_q <= scan_en;
   end
 
   // An access whose clock edge the gate held back would be lost.
@@ -51,7 +53,10 @@ module sram_256x64 (
     else $error("sram_256x64: the gate held back the clock of an access");
 
   // A clock edge in a cycle without an access is the power that the gate saves.
-  idle_held : assert property (@(posedge macro_clk) ce !== 1'b0 || scan_en !== 1'b0)
+  // The gate opens on scan_en as it stood while the clock was low, so an edge
+  // where scan mode ends (scan_en falls as the clock multiplexer switches)
+  // is judged by scan_en at the previous edge too.
+  idle_held : assert property (@(posedge macro_clk) ce !== 1'b0 || scan_en !== 1'b0 || scan_en_q !== 1'b0)
     else $error("sram_256x64: the gate passed a clock edge in an idle cycle");
 
 endmodule

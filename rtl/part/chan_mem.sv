@@ -96,6 +96,16 @@ module chan_mem #(
     .seen  (reset_done)
   );
 
+  // They rest from MBIST's start until the core reset that follows it
+  logic mbist_rest;
+
+  mbist_seen u_mbist_seen (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mbist_run (mbist_run),
+    .seen      (mbist_rest)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_context
     logic [DEPTH-1:0]      entry_valid;
     logic [DEPTH-1:0][7:0] entry_addr;
@@ -156,11 +166,11 @@ module chan_mem #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_rest)
                      push[l] |-> !entry_valid[write_pointer] || (pop && write_pointer == read_pointer))
       else $error("chan_mem: context overflow on lane %0d", l);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_rest)
                      pop |-> entry_valid[read_pointer])
       else $error("chan_mem: write-back without a context on lane %0d", l);
   end
@@ -223,11 +233,11 @@ module chan_mem #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_rest)
                    (|wb_valid) |-> !wb_pending || wb_write)
     else $error("chan_mem: write-back register overrun");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_rest)
                    $onehot0(wb_valid))
     else $error("chan_mem: write-backs of two lanes in one cycle");
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mdet_part #(
-  parameter int LANES = 1
+  parameter int LANES = mdet_size_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

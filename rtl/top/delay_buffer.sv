@@ -280,14 +280,24 @@ module delay_buffer #(
     .seen  (reset_done)
   );
 
+  // They rest from MBIST's start until the core reset that follows it
+  logic mbist_rest;
+
+  mbist_seen u_mbist_seen (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mbist_run (mbist_run),
+    .seen      (mbist_rest)
+  );
+
   for (genvar h = 0; h < 2; h++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_rest)
                      grant[h] |-> 8'(chosen[h][104:97] - last_read - 8'd1) < 8'd252)
       else $error("delay_buffer: LLR of word %0d written after its release read", chosen[h][104:97]);
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_level
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) in_valid[p] && !pop[p] |-> level[p] != LEVEL_BITS'(DEPTH))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_rest) in_valid[p] && !pop[p] |-> level[p] != LEVEL_BITS'(DEPTH))
       else $error("delay_buffer: write queue %0d overflows", p);
   end
 

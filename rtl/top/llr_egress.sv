@@ -19,7 +19,10 @@ module llr_egress #(
 
   output logic         llr_valid,
   output logic [95:0]  llr_data,
-  output logic         llr_last
+  output logic         llr_last,
+
+  // read by the checks alone
+  input  logic         mbist_run
 );
 
   // From the line tap: the read request register, the macro cycle, the macro
@@ -156,7 +159,18 @@ module llr_egress #(
     .seen  (reset_done)
   );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) release_valid[3] |-> slot[104:96] == release_seq[3])
+  // They rest from MBIST's start until the core reset that follows it, since
+  // MBIST overwrites the delay buffer.
+  logic mbist_rest;
+
+  mbist_seen u_mbist_seen (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mbist_run (mbist_run),
+    .seen      (mbist_rest)
+  );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done || mbist_rest) release_valid[3] |-> slot[104:96] == release_seq[3])
     else $error("llr_egress: released slot holds sequence number %0d, expected %0d", slot[104:96], release_seq[3]);
 
 endmodule

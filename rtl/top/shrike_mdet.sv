@@ -2,9 +2,7 @@
 // shrike_mdet.sv : soft-output MIMO detector, top level
 // ============================================================================
 
-module shrike_mdet #(
-  parameter int LANES = 1
-) (
+module shrike_mdet (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -40,6 +38,7 @@ module shrike_mdet #(
   output logic         mbist_fail
 );
 
+  localparam int LANES   = mdet_size_pkg::LANES;
   localparam int LATENCY = 480;
 
   // Chains are stitched by the flow: chain 4p + c enters chain c of
@@ -314,8 +313,6 @@ module shrike_mdet #(
   logic [3:0]       part_unloaded;
   logic [3:0]       part_chest_partial;
 
-  // The partition is hardened once with its own LANES, so it takes no
-  // override here. Both defaults must be equal.
   mdet_part u_part0 (
     .clk               (core_clk),
     .rst_n             (part_reset_n[0]),
@@ -520,7 +517,8 @@ module shrike_mdet #(
     .read_word    (buffer_word),
     .llr_valid    (egress_valid),
     .llr_data     (egress_data),
-    .llr_last     (egress_last)
+    .llr_last     (egress_last),
+    .mbist_run    (mbist_run)
   );
 
   // llr_data is cleared by the registers' own reset a few cycles after

@@ -1,5 +1,7 @@
 tb/mdet_fault_pkg.sv
+rtl/mdet_size_pkg.sv
 rtl/lib/reset_seen.sv
+rtl/lib/mbist_seen.sv
 rtl/mdet_tables_pkg.sv
 rtl/lib/clock_gate.sv
 rtl/lib/sram_256x128.sv

@@ -1,5 +1,6 @@
 tb/mdet_fault_pkg.sv
 rtl/lib/reset_seen.sv
+rtl/lib/mbist_seen.sv
 rtl/lib/sync_2ff.sv
 rtl/lib/clock_gate.sv
 rtl/lib/sram_256x64.sv

@@ -91,7 +91,8 @@ module tb_llr_release;
     .read_word    (read_word),
     .llr_valid    (llr_valid),
     .llr_data     (llr_data),
-    .llr_last     (llr_last)
+    .llr_last     (llr_last),
+    .mbist_run    (1'b0)
   );
 
   // ==========================================================================
