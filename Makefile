@@ -18,23 +18,19 @@ FLOW_HOME ?= /opt/orfs/flow
 PARTITION_VIEWS = $(BUILD)/mdet_part/views
 export NUM_CORES FLOW_HOME PARTITION_VIEWS
 
-# Top of the current release
-# Release 1.3 changes release 1.2's routed top by metal alone (flow/eco.mk).
-# The own checks, the hand-off and sign-off read the changed top from
-# TOP_RESULTS under the configuration TOP_RUN. TOP_RESULTS=$(BUILD)/shrike_mdet
-# and TOP_RUN=shrike_mdet give release 1.2's top.
-TOP_RESULTS ?= $(BUILD)/shrike_mdet_eco
-TOP_RUN     ?= shrike_mdet_eco
+# Top's results and sign-off configuration
+# The own checks, the hand-off and sign-off read the top from TOP_RESULTS
+# under the configuration TOP_RUN.
+TOP_RESULTS ?= $(BUILD)/shrike_mdet
+TOP_RUN     ?= shrike_mdet
 LEVEL_RESULTS_mdet_part   = $(BUILD)/mdet_part
 LEVEL_RESULTS_shrike_mdet = $(TOP_RESULTS)
 EQUIV_DESIGN_shrike_mdet  = designs/$(TOP_RUN).json
 EQUIV_NETLIST_shrike_mdet = $(TOP_RESULTS)/final.v
 EQUIV_STAGES_shrike_mdet  = $(TOP_RESULTS)/stages
-EQUIV_RENAME_shrike_mdet  = $(if $(filter-out shrike_mdet,$(TOP_RUN)),$(TOP_RESULTS)/reports/10_change_registers.txt)
 
 include tools/tools.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Content signatures
@@ -265,22 +261,17 @@ early: place views
 
 # Sign-off front checks
 FRONT_CHECKS ?= lock,design,bench,coverage,mutants
-# The changed top's configuration reads its patched copy and netlist.
-front: $(if $(filter-out shrike_mdet,$(TOP_RUN)),$(BUILD)/shrike_mdet_eco/synth.v)
+front:
 	$(SIGNOFF) run signoff/mdet_part.toml --only $(FRONT_CHECKS)
 	$(SIGNOFF) run signoff/shrike_mdet.toml --only $(FRONT_CHECKS)
-	$(if $(filter-out shrike_mdet,$(TOP_RUN)),$(SIGNOFF) run signoff/$(TOP_RUN).toml --only $(FRONT_CHECKS))
 
 # Continuous integration
-# The change of the current release is built on its routed top and judged
-# as the base is.
 CI_FRONT_LOG = $(BUILD)/ci_front.log
-CI_CHANGE    = $(if $(filter-out shrike_mdet,$(TOP_RUN)),eco eco-check-route eco-timing)
 ci:
 	@status=0; mkdir -p $(BUILD); \
 	echo "ci: front, beside the flow"; \
 	$(MAKE) --no-print-directory front > $(CI_FRONT_LOG) 2>&1 & front=$$!; \
-	for step in gds views early check check-fault check-route $(CI_CHANGE) check-final spare-fault equiv netsim xcheck; do \
+	for step in gds views early check check-fault check-route check-final spare-fault equiv netsim xcheck; do \
 	    echo "ci: $$step"; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
@@ -298,7 +289,7 @@ ci:
 SIGNOFF_CORES_PART ?= 8
 SIGNOFF_CORES_TOP  ?= 10
 SIGNOFF_LOGS        = $(BUILD)/signoff_logs
-OWN_CHECKS          = check-final equiv netsim xcheck flat-timing clock-skew $(if $(filter-out shrike_mdet,$(TOP_RUN)),eco-timing)
+OWN_CHECKS          = check-final equiv netsim xcheck flat-timing clock-skew
 
 # $(call signoff_level,LEVEL,CORES)
 signoff_level = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$1.time \
@@ -326,7 +317,7 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS) unit shrike_mdet_eco,$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS) unit,$(BUILD)/$(level))
 
 rebuild: clean
 	$(MAKE) all
@@ -631,8 +622,7 @@ ir-report-build:
 # SPARE_DEF_<level> names another DEF than the level's final.def. Every check
 # runs before the target fails.
 SPARE_DEF_shrike_mdet ?= $(TOP_RESULTS)/final.def
-SPARE_CHANGE_shrike_mdet = $(if $(filter-out shrike_mdet,$(TOP_RUN)),--change)
-spare_check = $(PYTHON) scripts/spare_check.py $1 --build $(BUILD) $(if $(SPARE_DEF_$1),--def $(SPARE_DEF_$1)) $(SPARE_CHANGE_$1)
+spare_check = $(PYTHON) scripts/spare_check.py $1 --build $(BUILD) $(if $(SPARE_DEF_$1),--def $(SPARE_DEF_$1))
 check-final:
 	@status=0; mkdir -p $(BUILD)/checks; \
 	$(PYTHON) scripts/check_final.py --build $(BUILD) --top-def $(TOP_RESULTS)/final.def | tee $(BUILD)/checks/final_targets.txt || status=1; \
