@@ -479,8 +479,11 @@ about 64 us.
 
 MBIST runs March C- on every macro at core speed, with ``clk`` at 709 ps and
 both resets released. It starts when ``mbist_mode`` rises, and all engines
-start together. A 256-word macro takes 2,565 cycles and a 64-word macro 645
-(specification, section 14), and ``mbist_done`` rises when the last engine
+start together. Traffic in flight when ``mbist_mode`` rises is lost. From
+then until the core reset that must follow MBIST, ``llr_valid``,
+``llr_data``, ``llr_last`` and the sticky errors are undefined. A 256-word
+macro takes 2,565 cycles and a 64-word macro 645 (specification, section
+14), and ``mbist_done`` rises when the last engine
 has finished. On the netlist of run record r07 the top's ``mbist_done`` rose
 2,573 cycles after ``mbist_mode``.
 

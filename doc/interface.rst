@@ -128,7 +128,8 @@ their outcome.
      - An RB starting at S uses an estimate whose last beat was accepted before
        S. An estimate accepted at S or later is not used and cancels that RB's
        write-back.
-   * - beat of another RB while a matrix is partly gathered
+   * - beat of another RB of the same partition while a matrix is partly
+       gathered
      - The partial matrix is discarded and ``chest_partial_error`` is set. The
        new beat starts a new matrix.
    * - repeated beat number
@@ -139,8 +140,9 @@ their outcome.
      - Order is free inside the block. Each subcarrier leaves exactly L = 480
        cycles after acceptance.
    * - configuration update while RBs are in the lanes
-     - Each lane takes the configuration at the start of an RB. RBs that
-       started before the core took the update keep the old values.
+     - Each lane takes the configuration at the start of an RB. An RB with
+       S < T keeps the old values, and one with S >= T takes the new ones
+       (T as in section 4.1).
 
 3. Resets
 =========
@@ -154,9 +156,14 @@ The effect of each reset alone is given here.
    * - reset
      - effect
    * - ``rst_n`` low
-     - ``rxv_ready`` and ``chest_ready`` fall at once, before the next clock
-       edge, and no port accepts a transfer until every reset stage has
-       released. ``llr_valid`` and ``llr_last`` fall at once too, and
+     - Any low pulse that meets the reset synchronizers' minimum reset pulse
+       width is a full core reset, with or without a clock edge inside it.
+       ``rxv_ready`` and ``chest_ready`` fall at once, before the next clock
+       edge, and rise together at the fifth rising clock edge after ``rst_n``
+       rises (the sixth if the synchronizer misses the first). The cycle that
+       starts at this edge is t = 0 of *shrike-mdet soft-output MIMO
+       detector*, section 4.1. ``llr_valid`` and ``llr_last`` fall at once
+       too, and
        ``llr_data`` is zero from the third clock edge of the reset. All traffic in flight is discarded, no soft bits are released
        for it, the matrix valid bits and sticky errors are cleared, the
        channel memory contents are kept. When the reset ends the core takes
@@ -214,8 +221,9 @@ bits           field                       access
 =============  ==========================  ===============================================================
 
 In a partition, macro *k* = 0 to 5 is channel-memory macro *k* and
-*k* = 6 + 2l + m is buffer *m* of lane *l*. The sticky errors are cleared by
-the core reset, and from release 1.3 also by a ring write (section 4.1). The
+*k* = 6 + 2l + m is buffer *m* of lane *l*. At one lane, the flags of lane 1
+(*k* = 8 and 9) read 0. The sticky errors are cleared by the core reset, and
+from release 1.3 also by a ring write (section 4.1). The
 held configuration and the toggle leave their reset two ring clock edges
 after ``ring_rst_n`` rises, and an update before then is ignored. A status
 change reaches the shift register within eight ring clock cycles. A ring
@@ -257,6 +265,20 @@ end of T + 2   each error in the mask clears, unless an error event sets it
                at this edge
 T + 3 on       a cleared error reads 0 in the core's status
 =============  ===============================================================
+
+An error event sets its sticky error at the end of the core cycle listed in
+the following table.
+
+=========================  ===================================================
+error                      set at the end of
+=========================  ===================================================
+``rxv_last_error``         *a* + 1, *a* the acceptance of the subcarrier with
+                           ``rxv_last`` that closes the RB short
+``rxv_gap_error``          S′, the cycle of the RB's moved target
+``chest_partial_error``    *b* + 6, *b* the acceptance of the beat that
+                           discards the partial matrix
+``unloaded_error``         S + 7, S the cycle in which the RB starts
+=========================  ===================================================
 
 The status reaches the shift register through a handshake. The core takes
 a snapshot of its status and flips a toggle. The toggle passes two ring

@@ -31,8 +31,10 @@ partition     ``mdet_part``     4       6 x 256x128, 2 x 64x256 per lane
 top           ``shrike_mdet``   1       4 x 256x64
 ============  ================  ======  ====================================
 
-The sizing parameter ``LANES`` (1 or 2) sets the lanes per partition. At two
-lanes the block accepts one subcarrier per cycle, which covers three 400 MHz
+The sizing parameter ``LANES`` (1 or 2) sets the lanes per partition. It is
+set once, in the package ``mdet_size_pkg``. The top and every partition take
+it from there, also where the partition is synthesized on its own, and the
+top passes it to the received-vector ingress. At two lanes the block accepts one subcarrier per cycle, which covers three 400 MHz
 sectors. At one lane it accepts one subcarrier every second cycle.
 
 2. Signal model and number formats
@@ -159,7 +161,7 @@ detection. The channel is updated over the 12 subcarriers of the RB in order,
 
 .. math::
 
-   H \leftarrow H + 2^{-m} (y - \tfrac{1}{8} H \hat{x}) \hat{x}^H ,
+   H \leftarrow H + 2^{-m} (8 y - H \hat{x}) \hat{x}^H ,
 
 in a 20-bit accumulator with 8 fractional bits that saturates after every
 step. Padded subcarriers (section 4.3) take part with a zero vector. The
@@ -173,13 +175,13 @@ symbol levels are shifts and additions.
 The lane takes three fields of the configuration ring when it starts an RB,
 listed here.
 
-===============  ====  =======  =============================================
+===============  ====  =======  ====================================================
 field            bits  default  use
-===============  ====  =======  =============================================
-``lms_shift``    4     7        LMS step 2\ :sup:`-m`
+===============  ====  =======  ====================================================
+``lms_shift``    4     7        LMS step 2\ :sup:`-m` on the error 8\ *y* - *H* x̂
 ``llr_shift``    4     12       LLR scaling *s*\ :sub:`llr`
 ``lms_enable``   1     1        0 leaves the matrix unchanged
-===============  ====  =======  =============================================
+===============  ====  =======  ====================================================
 
 4. Admission and release
 ========================
@@ -187,11 +189,13 @@ field            bits  default  use
 4.1 Frame and slots
 -------------------
 
-Times are core cycles from the first cycle after a core reset in which
-``rxv_ready`` can be high (t = 0). The admission frame runs freely with a
-period of 96 cycles and phase phi(t) = (t + 72) mod 96, so the first
-subcarrier after a reset is accepted at once. The slots of the frame are
-listed in the following table.
+Times are core cycles from t = 0, the cycle that starts at the fifth rising
+clock edge after ``rst_n`` rises (the sixth if the reset synchronizer misses
+the first). ``rxv_ready`` and ``chest_ready`` rise together at that edge, so
+t = 0 is the first cycle after a core reset in which ``rxv_ready`` can be
+high. The admission frame runs freely with a period of 96 cycles and phase
+phi(t) = (t + 72) mod 96, so the first subcarrier after a reset is accepted
+at once. The slots of the frame are listed in the following table.
 
 =======  =========================  ===========  =========
 LANES    slot *j* starts at phi     partition    lane
@@ -227,9 +231,13 @@ per cycle at two lanes without a gap.
 An RB closes after its 12th subcarrier or after a subcarrier with
 ``rxv_last``. If its target arrives before it is complete, the target moves
 once by P\ :sub:`s`. If the moved target arrives first too, the RB closes
-short. A short RB (closed by ``rxv_last`` before the 12th subcarrier, or by
-the moved target) is completed with zero vectors that are detected but never
-released, and sets the sticky error ``rxv_last_error`` or ``rxv_gap_error``.
+short. The target is judged before the acceptance in its own cycle. An RB
+whose 12th subcarrier is accepted in cycle S therefore moves to
+S + P\ :sub:`s`, and a subcarrier accepted in the cycle of the moved target
+opens the next RB. A short RB (closed by ``rxv_last`` before the 12th
+subcarrier, or by the moved target) is completed with zero vectors that are
+detected but never released, and sets the sticky error ``rxv_last_error`` or
+``rxv_gap_error``.
 Idle cycles of the source inside an RB are normal. At least P\ :sub:`s` of
 them (48 at two lanes, 96 at one) are absorbed in every RB without loss.
 
@@ -260,11 +268,13 @@ edge after it. The soft-bit port has no ready.
 ---------------------
 
 ``chest_ready`` is high whenever the core is out of reset. A beat is steered
-to the partition of ``chest_rb``. The six beats of one RB are gathered under a
-six-bit mask, and the complete matrix is written in one cycle, so a lane
-never reads a half-updated matrix. A beat of another RB while a matrix is
-partly gathered discards the partial matrix and sets the sticky error
-``chest_partial_error``. A repeated beat number replaces the earlier beat.
+to the partition of ``chest_rb``. Each partition gathers its own matrix, so
+beats of RBs of different partitions may interleave. The six beats of one RB
+are gathered under a six-bit mask, and the complete matrix is written in one
+cycle, so a lane never reads a half-updated matrix. A beat of another RB of
+the same partition while a matrix is partly gathered discards the partial
+matrix and sets the sticky error ``chest_partial_error``. A repeated beat
+number replaces the earlier beat.
 
 An RB that starts at S uses a complete estimate of its index whose last beat
 was accepted in a cycle before S. An estimate accepted at S or later is not
@@ -697,7 +707,13 @@ down(r0,w1), down(r1,w0), down(r0) with all-zeros and all-ones data. A
 256-word macro takes 2,565 cycles and a 64-word macro 645. All engines start
 together when ``mbist_mode`` rises, and ``mbist_done`` rises when the last one
 has finished. While MBIST runs, the functional accesses to the macros are
-blocked and the matrix valid bits are cleared.
+blocked and the matrix valid bits are cleared. Traffic in flight when
+``mbist_mode`` rises is lost. From then until the core reset that must follow
+MBIST, ``llr_valid``, ``llr_data``, ``llr_last`` and the sticky errors are
+undefined.
+
+A core reset stops MBIST. If ``mbist_mode`` is still high when the reset
+ends, MBIST starts again from the beginning.
 
 15. Spare cells
 ===============
