@@ -34,8 +34,8 @@ top           ``shrike_mdet``   1       4 x 256x64
 The sizing parameter ``LANES`` (1 or 2) sets the lanes per partition. It is
 set once, in the package ``mdet_size_pkg``. The top and every partition take
 it from there, also where the partition is synthesized on its own, and the
-top passes it to the received-vector ingress. At two lanes the block accepts one subcarrier per cycle, which covers three 400 MHz
-sectors. At one lane it accepts one subcarrier every second cycle.
+top passes it to the received-vector ingress. At two lanes the block accepts
+one subcarrier per cycle, which covers three 400 MHz sectors. At one lane it accepts one subcarrier every second cycle.
 
 2. Signal model and number formats
 ==================================
