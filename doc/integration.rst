@@ -405,15 +405,6 @@ table states what it means for the SoC.
        core reset. An update within two ring clock edges of the release is
        ignored.
 
-From release 1.3 the error handler does not need the core reset to clear a
-sticky error. It writes the ring with bit 9 (``error_clear``) set and a 1 in
-bits [19:16] for each error that it has read and handled, and the core
-clears exactly those errors without disturbing traffic. An error raised
-after the handler's read-out keeps its bit, because its bit is written as
-0. The status read-out that the ring loads seven or more ring edges after
-the update shows the clear (shrike-mdet interface, section 4.1). Software
-written for release 1.2 writes 0 into bit 9 and clears nothing.
-
 4.5 Resets in test
 ------------------
 

@@ -172,21 +172,12 @@ The effect of each reset alone is given here.
        cycles later. With ``scan_mode`` high the four outputs follow their
        registers alone, so no input pin reaches an output pin while the
        chains shift.
-
-       From release 1.3 an update that reaches the core during the reset
-       causes no take of its own, and the take at the end of the reset
-       clears no error, even when an update reaches the core in that same
-       cycle.
    * - ``ring_rst_n`` low
      - The held configuration and the update toggle return to their defaults.
        The core keeps its configuration and its traffic, because its copy of
        the toggle follows the ring's during the reset. The shift register has
        no reset, so bits shifted from the first ring cycle after the reset
        ends are kept.
-
-       From release 1.3 an update that the core has not taken when
-       ``ring_rst_n`` falls is dropped with its error clear, and the sticky
-       errors keep their values. A clear already taken completes.
 
 4. Configuration ring
 =====================
@@ -202,69 +193,39 @@ shift reads them out. The bit map follows.
 The ring is 66 bits long. Bit 0 is next to ``ring_si`` and bit 65 drives
 ``ring_so``, so a configuration is shifted in with bit 0 last.
 
-=============  ==========================  ===============================================================
+=============  ==========================  =======================================
 bits           field                       access
-=============  ==========================  ===============================================================
+=============  ==========================  =======================================
 [3:0]          ``lms_shift``               write, reads back the held value
 [7:4]          ``llr_shift``               write, reads back the held value
 [8]            ``lms_enable``              write, reads back the held value
-[9]            ``error_clear``             write, reads zero (new in release 1.3)
-[15:10]        reserved                    write zero, reads zero
-[16]           ``rxv_last_error``          read, sticky, write 1 with bit 9 to clear (new in 1.3)
-[17]           ``rxv_gap_error``           read, sticky, write 1 with bit 9 to clear (new in 1.3)
-[18]           ``chest_partial_error``     read, sticky, write 1 with bit 9 to clear (new in 1.3)
-[19]           ``unloaded_error``          read, sticky, write 1 with bit 9 to clear (new in 1.3)
+[15:9]         reserved                    write zero, reads zero
+[16]           ``rxv_last_error``          read, sticky
+[17]           ``rxv_gap_error``           read, sticky
+[18]           ``chest_partial_error``     read, sticky
+[19]           ``unloaded_error``          read, sticky
 [20]           ``mbist_done``              read
 [21]           ``mbist_fail``              read, any macro
 [22+10p+k]     partition *p* macro *k*     read, MBIST fail flag
 [62+m]         delay-buffer macro *m*      read, MBIST fail flag
-=============  ==========================  ===============================================================
+=============  ==========================  =======================================
 
 In a partition, macro *k* = 0 to 5 is channel-memory macro *k* and
 *k* = 6 + 2l + m is buffer *m* of lane *l*. At one lane, the flags of lane 1
-(*k* = 8 and 9) read 0. The sticky errors are cleared by the core reset, and
-from release 1.3 also by a ring write (section 4.1). The
+(*k* = 8 and 9) read 0. The sticky errors are cleared by the core reset. The
 held configuration and the toggle leave their reset two ring clock edges
 after ``ring_rst_n`` rises, and an update before then is ignored. A status
 change reaches the shift register within eight ring clock cycles. A ring
 cycle with neither shift nor update reloads bits [65:0], so ``ring_update``
 must directly follow the last shift of a configuration.
 
-Release 1.2 reserved bits [15:9]. From release 1.3 bit 9 is ``error_clear``
-and bits [15:10] stay reserved. The ring is still 66 bits long, and the
-status load still writes zero into bits [15:9].
+4.1 Update and sticky errors
+----------------------------
 
-4.1 Error clear (new in release 1.3)
-------------------------------------
-
-An update with bit 9 set clears each sticky error whose bit in [19:16] was
-shifted in as 1 and leaves the others as they are. An update with bit 9 at 0
-clears nothing, as in release 1.2. Every update also takes bits [8:0], so a
-clear must carry the wanted configuration in those bits. Bit 9 reads zero,
-so a status word shifted back in unchanged clears nothing. An error raised
-after the handler's read-out keeps its bit unless the handler writes a 1 for
-it.
-
-Let U be the ring clock edge of the update (``ring_update`` high,
+Let U be the ring clock edge of an update (``ring_update`` high,
 ``ring_shift`` low) and T the core cycle at whose end the core takes it. T
 ends at the third or fourth core clock edge after U, at most 2.84 ns after
-U. The core reads bits 9 and [19:16] straight from the shift register at the
-end of T. The ring holds them from the last shift until the ring edge after
-U, which the ring clock of section 1.4 keeps well clear of T. The shortest
-ring period that does so is derived in *shrike-mdet soft-output MIMO
-detector*, section 13.1. The clear then takes the core cycles listed in the
-following table.
-
-=============  ===============================================================
-core cycle     step
-=============  ===============================================================
-end of T       the configuration is taken, and bits [19:16] are registered
-               as the clear mask if bit 9 is 1
-end of T + 1   the mask is registered again beside the sticky errors
-end of T + 2   each error in the mask clears, unless an error event sets it
-               at this edge
-T + 3 on       a cleared error reads 0 in the core's status
-=============  ===============================================================
+U.
 
 An error event sets its sticky error at the end of the core cycle listed in
 the following table.
@@ -280,64 +241,3 @@ error                      set at the end of
 ``unloaded_error``         S + 7, S the cycle in which the RB starts
 =========================  ===================================================
 
-The status reaches the shift register through a handshake. The core takes
-a snapshot of its status and flips a toggle. The toggle passes two ring
-clock synchronizer stages, and at the next ring edge the snapshot is loaded
-into the ring's status register and an acknowledge flips. The acknowledge
-passes two core clock stages, and the core takes the next snapshot at most
-four core cycles (2.84 ns) after that ring edge. At the clock periods of
-section 1.4 the status register is therefore loaded at every third ring
-edge, each time with a snapshot taken within 2.84 ns after the previous
-load. The cleared error is first in the snapshot taken at the end of T + 3,
-which lies 3.5 to 5.0 ns after U, or in a later one. The first snapshot
-taken that late follows a load 10, 20 or 30 ns after U, depending on the
-handshake's phase, and reaches the status register 30 ns after that load.
-A status load (a ring cycle with neither shift nor update) copies the status
-register as it was before its own edge. The read-outs after an update are
-listed in the following table, with the status load counted in ring clock
-edges after U and no reset in between.
-
-=====================  ==============================================================
-status load after U    bits [19:16] read out
-=====================  ==============================================================
-1 to 4 ring edges      a snapshot taken before the clear
-5 or 6 ring edges      before or after the clear, by the handshake's phase
-7 or more ring edges   after the clear, with any error set at the end of T + 2 or later
-=====================  ==============================================================
-
-A handler that starts its read-out after a status load at least seven ring
-edges after its update therefore sees the result of its clear.
-
-The cases in which a clear meets another event are listed with their
-outcome.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - case
-     - outcome
-   * - error event at the edge that clears the error (end of T + 2)
-     - The error is set. An error set at the end of T + 1 or earlier is
-       cleared with the mask, and one set at the end of T + 2 or later
-       stays set.
-   * - core reset before the take
-     - An update that reaches the core during the reset causes no take of
-       its own. The take at the end of the reset loads the held
-       configuration and clears nothing, even when an update reaches the
-       core in that same cycle. The reset has cleared the sticky errors.
-   * - core reset after the take
-     - The reset clears the sticky errors.
-   * - ring reset before the take
-     - The core drops the update as soon as ``ring_rst_n`` falls, so neither
-       its configuration nor its clear is taken and the sticky errors keep
-       their values. The held configuration returns to its defaults.
-   * - ring reset after the take
-     - The clear completes, because its registers are in the core and have
-       no ring reset.
-   * - second update
-     - Each update clears by the bits 9 and [19:16] that the shift register
-       held at its own update edge. An update that follows a status load
-       without new shifts finds bit 9 at 0 and clears nothing. Two updates
-       on consecutive ring edges with no shift between them clear the same
-       errors twice.

@@ -415,9 +415,8 @@ which the core reset is pipelined through register stages to the
 partitions. ``rxv_ready`` and ``chest_ready`` fall as soon as ``rst_n`` falls
 and rise only after every pipelined reset stage has released. A core reset
 discards all traffic in flight and clears the matrix valid bits and the sticky
-errors. From release 1.3 a ring write can clear each sticky error as well
-(section 13.1). A ring reset alone returns the ring to its defaults and
-leaves the core's configuration as it is.
+errors. A ring reset alone returns the ring to its defaults and leaves the
+core's configuration as it is.
 
 The modes are functional, scan shift and MBIST at core speed. MBIST and scan
 overwrite state, so both resets must follow either.
@@ -624,9 +623,7 @@ which are the ingress storage entries, the QR unit's column, Q and R stores, the
 two R banks and the lane's R register, and the estimate assembly, and for
 every SRAM macro (section 8). Every
 register that crosses between ``clk`` and ``ring_clk`` is a two-flop
-synchronizer or held data qualified by a synchronized toggle. From release
-1.3 the held data of the error clear is the ring's shift register itself,
-which holds for one ring period only (section 13.1).
+synchronizer or held data qualified by a synchronized toggle.
 
 The top's tree balances each partition's clock pin with the latency range
 of its timing view, which would leave the partition's registers ahead of the
@@ -635,69 +632,6 @@ registers below the clock pin at each corner, and the top places each
 partition's registers on the mean latency of its own registers, within half
 a buffer's delay, by buffers at the partition's clock pin. The port budgets
 of both levels count from this common mean.
-
-13.1 Error clear (new in release 1.3)
--------------------------------------
-
-A ring update with bit 9 (``error_clear``) set clears the sticky errors whose
-ring bits [19:16] were shifted in as 1. The ring keeps its 66 bits, and
-neither the block nor the partition gains a port. The ring's update edge U
-flips ``request``, which passes ``u_request_sync``, and the take happens in
-the core cycle T in which ``request_sync`` differs from ``request_seen``,
-with the core reset released, ``ring_active`` high and ``load_pending``
-low. The clear passes the registers listed in the following table.
-
-====================  ===================  ========  ============================================
-register              unit                 loads at  value
-====================  ===================  ========  ============================================
-``error_clear[3:0]``  ``cfg_ring``, spine  end of T  ring bits [19:16] on a take by the toggle
-                                                     with ring bit 9 at 1, otherwise 0
-``error_clear_q``     ``rxv_ingress``,     T + 1     ``error_clear[1:0]`` (gap, last)
-                      west
-``error_clear_q``     ``llr_collect``,     T + 1     ``error_clear[3:2]`` (unloaded,
-                      east                           chest_partial)
-sticky error          same units           T + 2     1 on an error event, else 0 where
-                                                     ``error_clear_q`` is 1, else held
-====================  ===================  ========  ============================================
-
-A cleared error therefore reads 0 from cycle T + 3, and an error event in
-T + 2 wins over the clear. The take at the end of a core reset
-(``load_pending``) clears nothing, even when an update toggle reaches the
-core in the same cycle. The second register turns the wires from the spine
-to the west and east columns into paths between registers. Neither register
-has a reset. The take is low during a core reset, so ``error_clear`` is 0
-from the first core edge of the reset and ``error_clear_q`` from the second,
-and the spine, west and east reset stages release in the same cycle.
-
-No ring register is added. ``error_clear`` samples ring bits 9 and [19:16]
-straight from the shift register at the end of T. The first stage of
-``u_request_sync`` catches the toggle at the first core edge after U, or at
-the second if the toggle arrives too late for the first, the second stage
-one edge later, and the take loads at the next edge. The sampled bits were
-written by the last shift one ring period before U, are held at U, and
-change at the earliest on the next ring edge, by a shift or by a status
-load. The window that results is derived in the following table.
-
-===========================================  ===========================
-item                                         value
-===========================================  ===========================
-update edge to the sample, at most           4 x 709 ps = 2.84 ns
-ring bits stable after the update edge       one ring period, 10 ns
-margin at the ring period of section 9       7.16 ns
-shortest ring period for a stable sample     about 3 ns
-===========================================  ===========================
-
-The path falls under the one-core-period bound of the other ring-to-core
-crossings, and its data is stable for a whole ring period before the sample.
-The testbench asserts in every run that whenever ``error_clear`` loads on a
-take, ring bits 9 and [19:16] have not changed since the update edge that
-caused the take.
-
-A toggle that reaches the core during a core reset is copied into
-``request_seen`` without a take. A ring reset lowers ``ring_active`` in the
-core at once, so an update not yet taken is dropped and nothing clears,
-while the sticky errors keep their values. Each later update clears by the
-ring bits of its own update edge.
 
 14. MBIST
 =========
@@ -878,56 +812,3 @@ for the following reasons, which follow from section 15.3.
   it passes the chain's data on like every other flop, so the flush tests
   it. The four-state reset run judges control outputs, which no spare
   cell drives.
-
-15.7 Release 1.3 change
------------------------
-
-The error clear of section 13.1 is made on release 1.2's routed top by metal
-alone. The flow's change stage connects spare cells of the top's modules and
-routes the changed nets, and no cell is added, removed, moved or resized.
-The change maps onto the spare kinds of section 15.1 as listed in the
-following table, in which a QN net is a flop's inverted output.
-
-=====================  ========================  ==========================================
-function               spare                     inputs
-=====================  ========================  ==========================================
-toggle                 ``xor2``                  QN of ``request_sync`` and of
-                                                 ``request_seen``
-request                ``ao32``                  toggle, QN of ``load_pending``, ring bit
-                                                 9 (B1 on the low tie)
-running                ``nor2``                  core reset (asserted high, the nearest
-                                                 copy), QN of the ring reset stage
-enable (low)           ``nand2``                 running, request
-``error_clear[i]``     ``nor2``, ``aoi21`` or    enable, QN of ring bit 16 + i, through
-                       ``oai21`` as a NOR        one ``hold_0`` or ``hold_1`` of the
-                                                 flop's module into a spare flop
-``error_clear_q``      spare flop                ``error_clear`` through an odd chain of
-                                                 ``inv_0`` and ``inv_1``, one stage per
-                                                 40 um
-sticky feedback        ``ao32`` where the        the feedback pin takes q and not the
-                       feedback pin reads q,     clear, or not q or the clear
-                       ``nand2`` where it reads
-                       QN
-=====================  ========================  ==========================================
-
-The core reset arrives last at the ring, so it passes the fewest gates. Each
-sticky flop's feedback enters its next-state logic at one pin within three
-gates of D, and that pin, moved back through buffers that feed it alone,
-takes the cleared value. Spares are found by query: the flops first, beside
-the ring bits and the sticky flops, and then each gate from the free module
-nearest the mean of its input drivers and its loads. A gate already taken
-from a module adds 12 um to that module's distance, and a module gives at
-most two gates besides its flops and hold buffers, because pin access
-failed with three or four gates of one module in use. A spare whose pins keep router markers is barred, and the
-stage runs again.
-
-The changed nets are routed with every other wire held as fixed wire, on M2
-to M5, and only their wires are spliced into release 1.2's DEF, so no other
-net moves. M1 carries the new pin connections. M5 changes because two
-rerouted feedback nets of ``rxv_ingress`` had wire there. M6 to M9, the vias
-above V4 and the power grid are unchanged. In scan shift the ring bits and
-the ring-stage flops share the test clock, and the path from a ring bit
-missed hold at FF by 1.8 ps without padding, so each of those flops takes
-its data through one hold buffer of its own module (section 15.4). Every
-other new path met hold at FF by 50 ps or more in the flow's extraction.
-
