@@ -38,6 +38,10 @@ analyze = $(PNR_TOOL) -exit $1
 # $(call simulate,FILE_LIST): compiles and runs a unit testbench at once
 simulate = $(SIM_TOOL) sim -f $1 --threads $(NUM_CORES)
 
+# $(call simulate_bench,FILE_LIST,TOP): a testbench of the whole block, whose
+# files set no time unit of their own
+simulate_bench = $(SIM_TOOL) sim -f $1 --top $2 --timescale 1ns/1ps --threads $(NUM_CORES)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
