@@ -62,10 +62,11 @@ module llr_unit (
   );
 
   // The first survivor that carries a bit value has the least metric with
-  // that value only because the list arrives sorted.
+  // that value only because the list arrives sorted. An RB whose matrix was
+  // never loaded carries unknown metrics in a four-state simulation.
   sorted_input : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
-    in_valid |-> (in_metric[0 +: 24] <= in_metric[24 +: 24]) &&
+    in_valid && !$isunknown(in_metric) |-> (in_metric[0 +: 24] <= in_metric[24 +: 24]) &&
                  (in_metric[24 +: 24] <= in_metric[48 +: 24]) &&
                  (in_metric[48 +: 24] <= in_metric[72 +: 24])
   );
