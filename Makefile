@@ -238,6 +238,32 @@ gate-fault:
 	@$(call gate_stuck,open,the gate passed a clock edge in an idle cycle)
 	@$(call gate_stuck,closed,the gate held back the clock of an access)
 
+# Two lanes
+# The block's bench runs every case at two lanes, on a copy of the sizing
+# package with LANES = 2 and with the cases written for two lanes.
+MODES = $(BUILD)/modes
+
+# $(call block_files,PACKAGE): the block's RTL and bench files, with PACKAGE
+# in place of the sizing package
+block_files = $(PYTHON) -c 'import json, sys; d = json.load(open("designs/shrike_mdet.json")); \
+    print("\n".join([sys.argv[1] if f == "rtl/mdet_size_pkg.sv" else f for f in d["files"]] + d["bench"]["files"]))' $1
+
+lanes2:
+	@mkdir -p $(MODES)/lanes2
+	sed 's/localparam int LANES = 1;/localparam int LANES = 2;/' rtl/mdet_size_pkg.sv > $(MODES)/lanes2/mdet_size_pkg.sv
+	grep -q 'localparam int LANES = 2;' $(MODES)/lanes2/mdet_size_pkg.sv
+	$(call block_files,$(MODES)/lanes2/mdet_size_pkg.sv) > $(MODES)/lanes2/files.f
+	$(PYTHON) model/gen_cases.py --lanes 2 --out $(MODES)/lanes2/cases > $(MODES)/lanes2/cases.log
+	@status=0; count=0; cases=$$(realpath --relative-to=tests/cases $(MODES)/lanes2/cases); \
+	runs=$$($(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/shrike_mdet.json"))["bench"]["plusargs"]))'); \
+	while read -r arguments; do \
+	    count=$$((count + 1)); \
+	    log=$(MODES)/lanes2/run$$count.log; \
+	    ( $(call bench_passes,$$log,$(call simulate_bench,$(MODES)/lanes2/files.f,shrike_mdet_tb) $${arguments//+test=/+test=$$cases/}) ) || status=1; \
+	done <<< "$$runs"; \
+	[ $$count -gt 0 ] || { echo "FAIL  no bench run listed"; status=1; }; \
+	exit $$status
+
 # Floorplan and scan targets
 check: place
 	$(PYTHON) scripts/check_floorplan.py mdet_part --build $(BUILD)
