@@ -1235,6 +1235,41 @@ def check_mbist(run):
             assert max(ascending) + MBIST_OVERHEAD < fault.start < min(descending) - MBIST_OVERHEAD
 
 
+# MBIST raised over one symbol at full load. The first segment stops at the
+# latest MBIST start that the bench can be given, counted from the first
+# acceptance, and the bench may raise mbist_mode at any earlier cycle.
+MBIST_TRAFFIC_LATEST = 400
+
+
+def build_mbist_traffic(run):
+    first = run.segment()
+    first.chest.load_all(range(8))
+    first.rxv.symbol(8)
+    start = first.preview()[0].subcarriers[0].accept
+    first.mbist(start + MBIST_TRAFFIC_LATEST)
+
+    # MBIST clears the estimates, so all are loaded again
+    second = run.segment()
+    second.chest.load_all(range(8))
+    for _ in range(2):
+        second.rxv.symbol(8)
+    second.read_status(100)
+
+
+def check_mbist_traffic(run):
+    first, second = (s.segment for s in run.segments)
+    accepts = first.rxv_accepts
+    spacing = slot_spacing(run.lanes)
+    expected = [accepts[0] + spacing * (n // model.SUBCARRIERS) + n % model.SUBCARRIERS
+                for n in range(len(accepts))]
+    assert len(accepts) == 8 * model.SUBCARRIERS and accepts == expected, "symbol not at full load"
+    assert accepts[-1] < run.segments[0].stop and not first.outputs
+    assert all(b.loaded for b in first.blocks) and not first.errors
+    assert sorted({b.lane for b in first.blocks}) == list(range(run.lanes))
+    assert all(b.loaded for b in second.blocks) and not second.errors
+    assert len(second.outputs) == 16 * model.SUBCARRIERS
+
+
 RUNS = {
     "workload":      (build_workload,      check_workload,      101),
     "gaps":          (build_gaps,          check_gaps,          102),
@@ -1247,6 +1282,7 @@ RUNS = {
     "small_symbols": (build_small_symbols, check_small_symbols, 109),
     "odd_symbols":   (build_odd_symbols,   check_odd_symbols,   110),
     "mbist":         (build_mbist,         check_mbist,         111),
+    "mbist_traffic": (build_mbist_traffic, check_mbist_traffic, 112),
 }
 
 
