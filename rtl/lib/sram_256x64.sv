@@ -38,6 +38,11 @@ module sram_256x64 (
   // Only assertions read these flags, so synthesis removes them. They start
   // at 0 from their declaration, so a random start shows no edge before the
   // first one.
+  //
+  // The gate latches its enable while the clock is low, and scan_en may
+  // change at the very edge that the clock multiplexer makes when scan mode
+  // starts or ends. Both checks therefore take the enable as it stood before
+  // that edge as well ($past, scan_en_q).
   logic edge_seen = 1'b0;
   logic enabled   = 1'b0;
   logic scan_en_q = 1'b0;
@@ -49,13 +54,10 @@ module sram_256x64 (
   end
 
   // An access whose clock edge the gate held back would be lost.
-  access_passed : assert property (@(negedge clk) edge_seen && enabled |-> macro_clk)
+  access_passed : assert property (@(negedge clk) edge_seen && enabled && $past(ce || scan_en) |-> macro_clk)
     else $error("sram_256x64: the gate held back the clock of an access");
 
   // A clock edge in a cycle without an access is the power that the gate saves.
-  // The gate opens on scan_en as it stood while the clock was low, so an edge
-  // where scan mode ends (scan_en falls as the clock multiplexer switches)
-  // is judged by scan_en at the previous edge too.
   idle_held : assert property (@(posedge macro_clk) ce !== 1'b0 || scan_en !== 1'b0 || scan_en_q !== 1'b0)
     else $error("sram_256x64: the gate passed a clock edge in an idle cycle");
 
