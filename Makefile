@@ -238,21 +238,28 @@ gate-fault:
 	@$(call gate_stuck,open,the gate passed a clock edge in an idle cycle)
 	@$(call gate_stuck,closed,the gate held back the clock of an access)
 
-# Two lanes
+# Two lanes and mode changes
 # The block's bench runs every case at two lanes, on a copy of the sizing
-# package with LANES = 2 and with the cases written for two lanes.
+# package with LANES = 2 and with the cases written for two lanes. Benches of
+# their own leave scan mode at every level of the clock pins, and start MBIST
+# over traffic at one and at two lanes.
 MODES = $(BUILD)/modes
+MBIST_AFTER = 100 250 400
 
-# $(call block_files,PACKAGE): the block's RTL and bench files, with PACKAGE
-# in place of the sizing package
+# $(call block_files,PACKAGE,BENCH): the block's RTL with PACKAGE in place of
+# the sizing package, the bench's models and BENCH
 block_files = $(PYTHON) -c 'import json, sys; d = json.load(open("designs/shrike_mdet.json")); \
-    print("\n".join([sys.argv[1] if f == "rtl/mdet_size_pkg.sv" else f for f in d["files"]] + d["bench"]["files"]))' $1
+    print("\n".join([sys.argv[1] if f == "rtl/mdet_size_pkg.sv" else f for f in d["files"]] \
+    + [f for f in d["bench"]["files"] if f != "tb/shrike_mdet_tb.sv"] + [sys.argv[2]]))' $1 $2
 
-lanes2:
+$(MODES)/size2/mdet_size_pkg.sv: rtl/mdet_size_pkg.sv
+	mkdir -p $(@D)
+	sed 's/localparam int LANES = 1;/localparam int LANES = 2;/' $< > $@
+	grep -q 'localparam int LANES = 2;' $@
+
+lanes2: $(MODES)/size2/mdet_size_pkg.sv
 	@mkdir -p $(MODES)/lanes2
-	sed 's/localparam int LANES = 1;/localparam int LANES = 2;/' rtl/mdet_size_pkg.sv > $(MODES)/lanes2/mdet_size_pkg.sv
-	grep -q 'localparam int LANES = 2;' $(MODES)/lanes2/mdet_size_pkg.sv
-	$(call block_files,$(MODES)/lanes2/mdet_size_pkg.sv) > $(MODES)/lanes2/files.f
+	$(call block_files,$<,tb/shrike_mdet_tb.sv) > $(MODES)/lanes2/files.f
 	$(PYTHON) model/gen_cases.py --lanes 2 --out $(MODES)/lanes2/cases > $(MODES)/lanes2/cases.log
 	@status=0; count=0; cases=$$(realpath --relative-to=tests/cases $(MODES)/lanes2/cases); \
 	runs=$$($(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/shrike_mdet.json"))["bench"]["plusargs"]))'); \
@@ -263,6 +270,29 @@ lanes2:
 	done <<< "$$runs"; \
 	[ $$count -gt 0 ] || { echo "FAIL  no bench run listed"; status=1; }; \
 	exit $$status
+
+scan-exit:
+	@mkdir -p $(MODES)/scan
+	$(call block_files,rtl/mdet_size_pkg.sv,tests/modes/tb_scan_exit.sv) > $(MODES)/scan/files.f
+	@$(call bench_passes,$(MODES)/scan/scan_exit.log,$(call simulate_bench,$(MODES)/scan/files.f,tb_scan_exit))
+
+mbist-traffic: $(MODES)/size2/mdet_size_pkg.sv
+	@mkdir -p $(MODES)/mbist
+	$(call block_files,rtl/mdet_size_pkg.sv,tests/modes/tb_mbist_traffic.sv) > $(MODES)/mbist/files1.f
+	$(call block_files,$<,tests/modes/tb_mbist_traffic.sv) > $(MODES)/mbist/files2.f
+	$(PYTHON) model/gen_cases.py --out $(MODES)/mbist/cases1 --runs mbist_traffic > $(MODES)/mbist/cases1.log
+	$(PYTHON) model/gen_cases.py --lanes 2 --out $(MODES)/mbist/cases2 --runs mbist_traffic > $(MODES)/mbist/cases2.log
+	@status=0; \
+	for lanes in 1 2; do \
+	    for after in $(MBIST_AFTER); do \
+	        log=$(MODES)/mbist/lanes$${lanes}_after$$after.log; \
+	        ( $(call bench_passes,$$log,$(call simulate_bench,$(MODES)/mbist/files$$lanes.f,tb_mbist_traffic) \
+	            +cases=$(MODES)/mbist/cases$$lanes/mbist_traffic +mbist_after=$$after) ) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+modes: lanes2 scan-exit mbist-traffic
 
 # Floorplan and scan targets
 check: place
@@ -297,7 +327,7 @@ ci:
 	@status=0; mkdir -p $(BUILD); \
 	echo "ci: front, beside the flow"; \
 	$(MAKE) --no-print-directory front > $(CI_FRONT_LOG) 2>&1 & front=$$!; \
-	for step in gds views early check check-fault check-route check-final spare-fault equiv netsim xcheck; do \
+	for step in gds views early check check-fault check-route check-final spare-fault equiv netsim xcheck modes; do \
 	    echo "ci: $$step"; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
