@@ -290,6 +290,25 @@ entered in the following table with the fix and the check or run of release
        1.1's release build.
      - run records r28 and r29 (section 9), against release 1.1 rebuilt
        from 71cf398 in its own folder
+
+5. Review of the sticky-error clear
+===================================
+
+The plan of the sticky-error clear, a metal-only change on release 1.2's
+routed top that stays in ``eco/`` and is not part of a release, was
+reviewed by reading before the work began. Its findings are entered in the
+following table with the fix and the check or run that exercised it at
+commit c38c209 (run record r30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - DR-22
      - A clear of all four errors on any update with bit 9 high would clear
        an error raised between the handler's read-out, which can be 8 ring
@@ -299,8 +318,8 @@ entered in the following table with the fix and the check or run of release
      - Bits [19:16] are write-one-to-clear, enabled by bit 9, and only a
        take caused by the update toggle clears. The core samples ring bits
        9 and [19:16] without a ring register, inside a window that the
-       specification states and the testbench asserts (specification
-       section 13.1, interface section 4.1).
+       specification states and the testbench asserts (the change's
+       sections of the specification and interface, ``eco/doc.patch``).
      - release 1.3 bench phases in the ring update, core reset, ring reset,
        protocol and unloaded runs, and the window assertion in every run
        (testbench patch of release 1.3); equivalence of the changed top
@@ -331,8 +350,9 @@ entered in the following table with the fix and the check or run of release
        its configuration, the routed-layout gate, the slack of the new
        paths, the own equivalence job against the patched RTL under its
        own design description, scan shift, MBIST and the four-state run.
-     - ``make ci`` (steps eco, eco-check-route, eco-timing, equiv, netsim,
-       xcheck on the changed top, front on its configuration)
+     - ``make ci`` at c38c209 (steps eco, eco-check-route, eco-timing,
+       equiv, netsim, xcheck on the changed top, front on its
+       configuration)
    * - DR-26
      - A pending row covers only its configuration's name, so a
        configuration of its own for the change would end SIGNOFF FAIL on
