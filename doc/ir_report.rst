@@ -53,8 +53,8 @@ resistances are nominal and the sources are ideal.
 2.1 Runs
 --------
 
-Every figure of this report comes from the release 1.2 run of commit
-b4bbb8e (run record r29), namely the partition's whole sign-off run, the
+Every figure of this report comes from the release 1.3 run of commit
+15e23d2 (run record r31), namely the partition's whole sign-off run, the
 top's whole sign-off run and the project's stand-in for the top,
 ``make ir-grid``, on that build. Each run takes its activity over the
 workload's full-load window, from 387.5 to 1,127.0 ns of the run (1,043
@@ -82,12 +82,12 @@ grid from its final DEF with the resistances of the specification,
 section 12.1. In the stand-in the top's cells and macros draw their power
 per instance from the top's power analysis, and each partition copy draws
 its current at the 1,856 points where its own ir run drew it through V5,
-placed through the copy's origin and orientation. With each partition drawn
-at the check's one node it gives the check's figures within 0.05 points on
-both rails (run record r29, section 8, on the release 1.2 build), and
-with the partitions drawing nothing it did so on release 1.0's candidate
-build (run record r22, section 5) and on the release 1.2 build (run record
-r29, section 8).
+placed through the copy's origin and orientation. The M1 and M2 rails are
+separate layers joined by the V1 rungs, as the check models them. On
+release 1.2's build, whose final DEFs release 1.3 repeats byte for byte,
+the stand-in gave the check's figures within 0.05 points on both rails,
+with each partition drawn at the check's one node and with the partitions
+drawing nothing (run record r30, section 6).
 
 3. Results
 ==========
@@ -104,16 +104,16 @@ VDD    partition          0.558% (3.91 mV)   0.8%   ``clkbuf_leaf_342_clk``
                                                     at (264.816, 59.13) um
 VSS    partition          0.568% (3.98 mV)   0.8%   ``clkbuf_leaf_342_clk``
                                                     at (264.816, 59.4) um
-VDD    top, stand-in      1.210% (8.47 mV)   1.6%   ``hold8749`` at (680.913, 214.65) um
-VSS    top, stand-in      1.569% (10.98 mV)  1.6%   ``_25052_`` at (680.967, 173.34) um
+VDD    top, stand-in      1.120% (7.84 mV)   1.6%   ``clkbuf_15_9__f__12623_``
+                                                    at (680.292, 116.91) um
+VSS    top, stand-in      1.340% (9.38 mV)   1.6%   ``_25052_`` at (680.967, 173.34) um
 VDD    top, check         4.647% (32.5 mV)   1.6%   ``u_part3`` at (508.173, 81.002) um
 VSS    top, check         4.465% (31.3 mV)   1.6%   ``u_part2`` at (178.749, 81.386) um
 =====  =================  =================  =====  ===================================
 
 The top's worst points in the stand-in lie in the east column beside the
-delay-buffer macros, between bump rows: a hold buffer on VDD and a gate on
-VSS. They rose from 1.052% and 1.262% in release 1.1; the VSS point has
-0.031 points of the top's limit to spare. Each partition copy's pins see
+delay-buffer macros, between bump rows: a clock buffer on VDD and a gate on
+VSS, with 0.26 points of the top's limit to spare on VSS. Each partition copy's pins see
 at most 7.3 mV, and its current spreads over the 841 V6 arrays with at most
 0.71 mA in one. The partition's worst point on both rails is a clock leaf
 buffer at (264.8, 59.1) um; in release 1.1 it lay near the west edge, in
@@ -127,12 +127,12 @@ figure at 1.25 times is given beside it and is not judged.
 rail   partition x 1.25  top x 1.25    sum     limit  result  check's top
                          (stand-in)                           x 1.25
 =====  ================  ============  ======  =====  ======  =============
-VDD    0.698%            1.513%        2.210%  3%     met     5.809%
-VSS    0.711%            1.961%        2.671%  3%     met     5.581%
+VDD    0.698%            1.400%        2.098%  3%     met     5.809%
+VSS    0.711%            1.675%        2.386%  3%     met     5.581%
 =====  ================  ============  ======  =====  ======  =============
 
 The partition stays within its 1.0% share and the top within its 2.0%,
-with 0.79 points of the sum to spare on VDD and 0.33 on VSS.
+with 0.90 points of the sum to spare on VDD and 0.61 on VSS.
 
 4. Drop maps
 ============
@@ -155,7 +155,7 @@ Each picture also carries the name of its voltage file in its text chunk.
    :width: 100%
 
    Static VDD drop of the partition (estimate), from its whole run in the
-   release 1.2 run. Worst 0.558% at ``clkbuf_leaf_342_clk``, limit 0.8%.
+   release 1.3 run. Worst 0.558% at ``clkbuf_leaf_342_clk``, limit 0.8%.
 
 .. figure:: images/ir_mdet_part_VSS.png
    :width: 100%
@@ -167,15 +167,16 @@ Each picture also carries the name of its voltage file in its text chunk.
    :width: 100%
 
    Static VDD drop of the top with the four partitions drawing at their
-   pins (stand-in, estimate), on the release 1.2 build, with the VDD bumps.
-   Worst 1.210% at ``hold8749`` in the east column, limit 1.6%.
+   pins (stand-in, estimate), on the release 1.3 build, with the VDD bumps.
+   Worst 1.120% at ``clkbuf_15_9__f__12623_`` in the east column, limit
+   1.6%.
 
 .. figure:: images/ir_grid_VSS.png
    :width: 100%
 
    Static VSS drop of the top with the four partitions drawing at their
-   pins (stand-in, estimate), on the release 1.2 build, with the VSS bumps.
-   Worst 1.569% at ``_25052_`` in the east column, limit 1.6%.
+   pins (stand-in, estimate), on the release 1.3 build, with the VSS bumps.
+   Worst 1.340% at ``_25052_`` in the east column, limit 1.6%.
 
 5. Open
 =======
