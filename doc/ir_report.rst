@@ -184,6 +184,6 @@ Each picture also carries the name of its voltage file in its text chunk.
 The sign-off check's top figure draws each partition's current at one
 point and stays a fault of the check, so the top is not signed off on IR
 drop. The stand-in's figure judges the top's share and the sum. The
-stand-in does not model the check's merged V1 nodes, and a case at a row
-end may differ from the check by up to 0.13 points (run record r22,
-section 8).
+stand-in models the M1 and M2 rails with the check's merged nodes and V1
+rungs, and both of its agreement cases agreed with the check on this
+layout (run record r30, section 6).
