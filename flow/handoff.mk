@@ -74,7 +74,9 @@ $(HANDOFF)/shrike_mdet.lef: $(TOP_RESULTS)/final.odb $(HANDOFF)/shrike_mdet.bump
 
 # The IR report comes with the grid's sign-off record, and its figures with
 # it. Without the report the hand-off is incomplete, and the target stops here.
-# The report must name the final DEFs of the build that it is delivered with.
+# The report must name the final DEFs of the build that it is delivered with,
+# and its table must give that build's figures: a new build can repeat the
+# DEFs of the one that the report was written for.
 # The DEFs are read in the recipe and the rule runs every time, because their
 # own rule would start the flow.
 $(HANDOFF)/ir_report.rst: $(IR_REPORT) FORCE
@@ -84,6 +86,8 @@ $(HANDOFF)/ir_report.rst: $(IR_REPORT) FORCE
 	    named=$$(sed -n 's/^:$(level): *//p' $<); \
 	    test "$$named" = "$$built" || { echo "handoff: $< is not of this build:" \
 	        "$(level) final.def $${named:-not named} in the report, $$built in $(BUILD)"; exit 1; };)
+	$(PYTHON) scripts/ir_report_check.py $< --part-run $(IR_RUN_mdet_part) --top-run $(IR_RUN_shrike_mdet) \
+	    --grid $(IR_GRID)/pins/summary.json
 	mkdir -p $(@D)
 	cp $< $@
 	for figure in $$(sed -n 's/^\.\. \(figure\|image\):: *//p' $<); do \
