@@ -55,6 +55,10 @@ r29   mdet_part      release 1.2  +4.86      0             +11.81       -       
 r29   shrike_mdet    release 1.2  +22.32     0             +4.91        -       0         -          r29_release_1_2
 r29   both           flat, func   +4.44      0             +9.80        -       -         -          r29_release_1_2
 r30   changed top    change       +25.63     0             +5.28        -       -         -          r30_change_development
+r31   mdet_part      release 1.3  +4.86      0             +11.81       -       0         -          r31_release_1_3
+r31   shrike_mdet    release 1.3  +22.32     0             +4.91        -       0         -          r31_release_1_3
+r31   both           flat, func   +4.44      0             +9.80        -       -         -          r31_release_1_3
+r31   both           modes        -          -             -            -       -         -          r31_release_1_3
 ====  =============  ===========  =========  ============  ===========  ======  ========  =========  ==================
 
 The r01 slack is synthesis's path report for two lanes, before any repair,
