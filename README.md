@@ -138,7 +138,7 @@ project's grid stand-in with the IR drop of both levels summed per rail next
 to the bump map. The partition's sign-off (`-j 8`) starts once its GDS and
 views exist, beside the top's flow; the top's (`-j 10`) follows, beside the
 own checks. The release 1.3 run took 3 h 1 min 54 s on 15 cores and
-48 GB, with the partition's release bars beside its last hour: about 7
+48 GB, with the partition's release bars beside its last 95 minutes: about 7
 minutes to the partition's GDS and views, 1 h 16 min 15 s of partition
 sign-off and 1 h 24 min 51 s of top sign-off, with 14.9 GB and 14.6 GB in
 the largest process (`runs/r31_release_1_3.rst`; release 1.2's alone took
