@@ -64,7 +64,7 @@ build (`make handoff`), and its IR report was delivered from a clone of
 Every figure below comes from the release 1.3 run, one `make signoff` from
 a clean checkout of commit `15e23d2` with an empty build folder, which took
 3 h 1 min 54 s on 15 cores with the release bars of the partition beside
-its last hour (`runs/r31_release_1_3.rst`), unless the last column names
+its last 95 minutes (`runs/r31_release_1_3.rst`), unless the last column names
 another run. Release 1.3 changes the RTL's sizing package and assertions
 alone, and its final DEFs are those of release 1.2 byte for byte, so the
 layout figures equal release 1.2's. Figures that rest on the kit's
