@@ -112,8 +112,8 @@ the top's sign-off ir check        4.647% (VDD), 4.465% (VSS)      the check dra
                                    against 1.6%                    node; the stand-in reads 1.120% and 1.340%
 sign-off of the top                SIGNOFF OPEN, 28 checks         the ir check above, which is the only open item
                                    passed, ir open
-release bars of the top            ir failed, 25 checks passed,    the ir check above; drc, levels, goals and record
-                                   not ended (r31, section 6)      had not ended when this note was written
+release bars of the top            SIGNOFF FAIL, 29 checks         the ir check above
+                                   passed, ir failed
 ``idle_held`` at scan exit         no failing sequence found       the exit with ``clk`` high did not fail before the
                                                                    mend in either simulator here, so the mend of
                                                                    this check has no test that fails without it

@@ -217,6 +217,7 @@ hand-off, the fault tests and a CI trial. Their verdicts were the
 following::
 
     SIGNOFF PASS mdet_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL shrike_mdet (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 Under the release bars the record check compared the figures with
 ``runs/signoff.csv`` as ``make signoff`` wrote it, and passed at the
@@ -224,11 +225,10 @@ partition (18 items). The partition's run took 2 h 54 min 53 s, with
 12.8 GB in its largest process; its single-threaded timing audits took
 most of its last hour. Memory in use reached the machine's 47 GB at 02:50,
 with up to 9 GB in swap, when both levels' runs and the own checks ran
-together. The top's run had not ended when this record was
-written (05:45): it had passed 25 checks, failed ir on the tool fault of
-the pending row, as release 1.2's release bars did, and was still running
-drc (328 of 512 windows), with levels, goals and record still to run. Its
-verdict is therefore not recorded here.
+together. The top's run ended at 06:05 after 1 h 59 min,
+with 14.8 GB in its largest process, and failed on ir alone, on the
+tool fault of the pending row, as release 1.2's release bars did. Its
+record check passed (20 items), and so did drc, levels and goals. Every other check gave the result of section 4.
 
 ``make ir-maps-doc`` on the release clone refused to name the build in the
 IR report, because the report still held release 1.2's stand-in figures

@@ -24,8 +24,8 @@ signed off (**SIGNOFF PASS**). The top is **not signed off**. Its sign-off
 ended **SIGNOFF OPEN** with 28 checks passed and ir open, because the
 sign-off's ir check draws each partition's whole current at one point of
 the top's grid (4.65% VDD, 4.46% VSS against 1.6%). Its run with the
-release bars had failed ir, as release 1.2's did, and was still running
-drc when this README was written. That row stays in `signoff/pending` as
+release bars ended SIGNOFF FAIL on ir alone (29 checks passed), as release
+1.2's did. That row stays in `signoff/pending` as
 a fault of the check. The project's stand-in, `make ir-grid`, draws each
 partition's current at its pins and gives the top 1.120% and 1.340%. The
 release note is `doc/release.rst`.
@@ -101,7 +101,7 @@ release 1.3.
 | bench mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19; top 27 of 30 and 16 | met | release |
 | hand-off model against flat timing (estimates on macro paths) | every arc within 8 ps | largest difference 5.40 ps, no row beyond 8 ps; SoC reset bound 803 ps found and stated (0.81 ps to spare) | met | release, `make handoff` |
 | cells | partition ceiling 144,000 synthesized | 127,107 | met | release |
-| sign-off | SIGNOFF PASS at every level from one `make signoff` | partition PASS (28 checks); top OPEN on ir alone, 28 checks passed; release bars: partition PASS (29 checks), top ir failed and 25 checks passed, drc still running (not recorded) | open | release |
+| sign-off | SIGNOFF PASS at every level from one `make signoff` | partition PASS (28 checks); top OPEN on ir alone, 28 checks passed; release bars: partition PASS (29 checks), top FAIL on ir alone (29 passed) | open | release |
 
 ## Building and testing
 
